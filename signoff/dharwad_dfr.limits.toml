@@ -79,11 +79,18 @@ name = ["rx_*"]
 modes = ["func_a", "func_b"]
 input_pct = [0.0, 45.0]
 
-# FEC decoder, east edge, clk_fec
+# FEC decoder, east edge, clk_fec: half its nominal period (960.38 ps in mode A,
+# 1,166.18 ps in mode B), rounded down to 0.1 ps. It is longer than the
+# period that clk_fec is timed at.
 [[timing.port]]
 name = ["fec_*"]
-modes = ["func_a", "func_b"]
-output_pct = [0.0, 50.0]
+modes = ["func_a"]
+output_ns = [0.0, 0.4801]
+
+[[timing.port]]
+name = ["fec_*"]
+modes = ["func_b"]
+output_ns = [0.0, 0.5830]
 
 # estimators, north edge, clk_rx
 [[timing.port]]
@@ -120,3 +127,8 @@ max = 0
 [[goal]]
 figure = "bench_fec_words"
 min = 2000
+
+# Outline at RTL freeze: 48% starting utilization, die 137.160 x 105.840 um.
+[[goal]]
+figure = "die_area_um2"
+max = 14517.1

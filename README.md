@@ -19,9 +19,10 @@ the west edge to the `fec_` pins on the east edge.
 **Status: signed off.** `signoff run signoff/dharwad_dfr.toml` gave SIGNOFF
 PASS on commit 21a3a6d (run S-3: 28 checks passed, none open) on the routed
 layout of run R-1, and the project's own checks passed on the same build. The
-commits after it change documents and run records only. One item stands in
-`signoff/pending`: the locked limit of the east output delay is looser than the
-requirement it states, which the constraints meet (see the pending row).
+commits after it change documents and run records only. The limits now state
+the east output budget as the requirement does (half the nominal `clk_fec`
+period), and the die of the frozen floorplan joins them as a goal; no row stands
+in `signoff/pending`.
 
 ## Targets and results
 
