@@ -213,7 +213,7 @@ clock-report: $(FINAL_VIEWS) scripts/clock_report.tcl FORCE
 	@DATABASE=$(FLOW_DIR)/final.odb PARASITICS=$(FLOW_DIR)/final.spef REPORT_DIR=$(REPORT_DIR)/clock \
 	  LAYOUT_TOOL="$(LAYOUT)" tclsh scripts/clock_report.tcl | tee $(REPORT_DIR)/clock_report.txt
 
-# The same report must reject a tree with one register clocked late
+# The same report must reject a tree with one register clocked late, and a mode that lacks a domain or has one too many
 clock-report-fails: $(FLOW_DIR)/final.odb tests/cases/clock_skew_break.tcl scripts/clock_report.tcl
 	@mkdir -p $(FLOW_DIR)/clock_fails
 	@PREVIOUS_ODB=$(FLOW_DIR)/final.odb STAGE_ODB=$(FLOW_DIR)/clock_fails/late.odb \
@@ -226,6 +226,16 @@ clock-report-fails: $(FLOW_DIR)/final.odb tests/cases/clock_skew_break.tcl scrip
 	  echo "clock-report-fails: the late register was rejected, as it must be"; \
 	else \
 	  echo "clock-report-fails: the late register was not rejected for its skew"; exit 1; \
+	fi
+	@status=0; DATABASE=$(FLOW_DIR)/final.odb REPORT_DIR=$(FLOW_DIR)/clock_fails LAYOUT_TOOL="$(LAYOUT)" \
+	  EXPECTED_DOMAINS="func_a {clk_b clk_c clk_fec clk_rx pclk} func_b {clk_a clk_b clk_fec clk_rx pclk} shift scan_clk" \
+	  tclsh scripts/clock_report.tcl > $(FLOW_DIR)/clock_fails/domains.txt 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(FLOW_DIR)/clock_fails/domains.txt || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .*clk_c: no register clocked' $(FLOW_DIR)/clock_fails/domains.txt \
+	  && grep -q '^FAIL .*clock clk_a reaches registers' $(FLOW_DIR)/clock_fails/domains.txt; then \
+	  echo "clock-report-fails: a missing and an unlisted domain were rejected, as they must be"; \
+	else \
+	  echo "clock-report-fails: a missing or an unlisted domain was not rejected"; exit 1; \
 	fi
 
 # Every chain shifted through in the routed netlist

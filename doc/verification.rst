@@ -358,6 +358,23 @@ tied off, and one AND gate turned into an OR.
    * - equivalence, stitched netlist
      - proved equal in about 25 s
 
+Clock report
+------------
+
+``make clock-report`` times the routed block in each mode at the slow and the
+fast corner, one session each, and reads the rising-edge arrival at every
+register clock pin. For each domain it gives the insertion (the latest arrival
+from the clock port, the switch included for ``clk_rx``) and the skew (the
+spread of the mean of early and late arrival). Each functional mode must show
+``clk_a``, ``clk_b`` (the switch's own registers), ``clk_rx``, ``clk_fec`` and
+``pclk``, and shift must show ``scan_clk`` alone. The report fails on a domain
+over 350 ps of insertion or 80 ps of skew, on a listed domain that clocks no
+register, on a clock that the mode does not list, and on a clock pin that no
+clock reaches. ``make clock-report-fails`` runs it on a copy of the layout with
+twelve buffers ahead of one register, and on the real layout with ``clk_a``
+left out of the list for ``func_a`` and a ``clk_c`` added, and must see all
+three rejected.
+
 Not covered
 -----------
 

@@ -6,6 +6,14 @@ set skew_limit_ps 80.0
 set modes {func_a func_b shift}
 set corners {slow fast}
 
+# Domains that each mode must show, with registers of its own
+set expected_domains {
+  func_a {clk_a clk_b clk_fec clk_rx pclk}
+  func_b {clk_a clk_b clk_fec clk_rx pclk}
+  shift {scan_clk}
+}
+if {[info exists ::env(EXPECTED_DOMAINS)]} { set expected_domains $::env(EXPECTED_DOMAINS) }
+
 # Measure one mode at one corner when MODE is given, in the layout tool
 if {[info exists ::env(MODE)]} {
   source [file join [file dirname $script] .. flow settings.tcl]
@@ -84,6 +92,7 @@ puts [format "%-7s %-5s %-9s %9s %14s %8s %10s" mode corner domain registers ins
 set misses {}
 set worst_insertion 0.0
 set worst_skew 0.0
+set reported {}
 foreach mode $modes {
   foreach corner $corners {
     set domains {}
@@ -97,8 +106,9 @@ foreach mode $modes {
       lappend misses "$mode $corner: [llength [dict get $domains none]] clock pins reached by no clock"
       dict unset domains none
     }
-    if {$mode eq "shift" && [dict keys $domains] ne "scan_clk"} {
-      lappend misses "$mode $corner: clocks [dict keys $domains] in place of scan_clk alone"
+    set expected [dict get $expected_domains $mode]
+    foreach domain [dict keys $domains] {
+      if {$domain ni $expected} { lappend misses "$mode $corner: clock $domain reaches registers, but the mode has only $expected" }
     }
     foreach domain [lsort [dict keys $domains]] {
       set middles {}
@@ -112,6 +122,7 @@ foreach mode $modes {
         }
       }
       if {[llength $middles] == 0} { continue }
+      dict set reported $mode $corner $domain 1
       set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
       foreach entry [dict get $domains $domain] {
         lassign $entry kind middle
@@ -125,6 +136,15 @@ foreach mode $modes {
       set worst_skew [expr {max($worst_skew, $skew)}]
       if {$insertion > $insertion_limit_ps} { lappend misses "$mode $corner $domain: insertion [format %.1f $insertion] ps" }
       if {$skew > $skew_limit_ps} { lappend misses "$mode $corner $domain: skew [format %.1f $skew] ps" }
+    }
+  }
+}
+
+# Fail on a domain of a mode that no register showed
+foreach mode $modes {
+  foreach corner $corners {
+    foreach domain [dict get $expected_domains $mode] {
+      if {![dict exists $reported $mode $corner $domain]} { lappend misses "$mode $corner $domain: no register clocked" }
     }
   }
 }
