@@ -197,15 +197,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 	  > $(LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep '^stream_gds:' $(LOG_DIR)/gds.log
 
-# Picture of the routed block
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl $(FLOW_SETTINGS)
-	@PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
-	@echo "wrote $@"
+# Pictures of the block: the routed layout, and the placement with the SRAM columns, keep-out and pin groups outlined
+# $(call picture,STYLE,PNG,WIDTH) draws one, and the placement picture then gets its outlines.
+define picture
+	@mkdir -p $(FLOW_DIR)/picture
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(if $(filter floorplan,$(1)),$(FLOW_DIR)/picture/plain.png,$(2)) \
+	  PICTURE_SHAPES=$(FLOW_DIR)/picture/shapes.tsv PICTURE_STYLE=$(1) PICTURE_WIDTH=$(3) \
+	  $(VIEWER) flow/picture.tcl > $(LOG_DIR)/picture_$(1).log 2>&1 || { tail -n 20 $(LOG_DIR)/picture_$(1).log; exit 1; }
+	$(if $(filter floorplan,$(1)),@python3 flow/picture_marks.py $(FLOW_DIR)/picture/plain.png $(FLOW_DIR)/picture/shapes.tsv $(2))
+	@echo "wrote $(2)"
+endef
 
-# Small picture for the README, committed with this rule as its generator
-doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl $(FLOW_SETTINGS)
-	@PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 $(VIEWER) flow/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/doc_picture.log; exit 1; }
-	@echo "wrote doc/layout.png"
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture_marks.py $(FLOW_SETTINGS)
+	$(call picture,routed,$@,1600)
+	$(call picture,floorplan,$(FLOW_DIR)/floorplan.png,1200)
+
+# Small pictures for the README and the documents, committed with this rule as their generator
+doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture_marks.py $(FLOW_SETTINGS)
+	$(call picture,floorplan,doc/layout.png,640)
+	$(call picture,routed,doc/layout_routed.png,800)
 
 # Clock insertion and skew in every mode at both corners, on the extracted final block
 clock-report: $(FINAL_VIEWS) scripts/clock_report.tcl FORCE

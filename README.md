@@ -10,11 +10,16 @@ ASAP7 as the block `dharwad_dfr`, at 1,062.5 MHz in mode A (34 GBd 16QAM) and
 875 MHz in mode B (28 GBd QPSK), with scan shift as the third mode, on one
 netlist and one layout.
 
-![Routed layout of dharwad_dfr](doc/layout.png)
+![Placement of dharwad_dfr with the SRAM columns, keep-out and pin groups outlined](doc/layout.png)
 
-The SRAMs stand in three columns on the east side, the PLL B keep-out is the
-empty square in the south-west corner, and the data flows from the `rx_` pins on
-the west edge to the `fec_` pins on the east edge.
+The picture shows the placed cells of the routed block with the wires left out.
+The eight SRAMs stand in three columns (yellow), the PLL B keep-out is the
+empty square in the south-west corner (orange), and the blue outlines are the
+placement guides of the clock switch and the APB registers. The bars outside
+the die mark the pin groups: `rx_` on the west edge, `fec_` on the east edge,
+the estimator outputs `est_` on the north edge, and the clocks, scan and APB
+pins on the south edge. The routed layout is in `doc/layout_routed.png`. Both
+pictures are written by `make doc-picture`.
 
 **Status: signed off.** `signoff run signoff/dharwad_dfr.toml` gave SIGNOFF
 PASS on commit 21a3a6d (run S-3: 28 checks passed, none open) on the routed
