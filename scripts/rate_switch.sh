@@ -14,13 +14,15 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 # Collect the cell models, the SRAM model and the netlist
 "$here/scripts/netlist_files.sh" "$netlist" "$work"
 
-# Add the bench and the clk_rx phase monitor
+# Add the bench, the clk_rx phase monitor and the switch timeline
 {
     cat "$work/netlist.f"
     echo "$here/tb/dfr_model_pkg.sv"
     echo "$here/tb/dharwad_dfr_tb.sv"
     echo "$here/tests/netlist/clock_phase_monitor.sv"
     echo "$here/tests/netlist/clock_phase_bind.sv"
+    echo "$here/tests/netlist/switch_timeline.sv"
+    echo "$here/tests/netlist/switch_timeline_bind.sv"
 } > "$work/files.f"
 
 # Run the bench's rate_switch test from an unknown start state
@@ -31,7 +33,7 @@ echo "rate_switch: simulating +test=rate_switch, log in $log"
 start=$(date +%s)
 set +e
 (cd "$here" && $SIMULATE -f "$work/files.f" --top dharwad_dfr_tb +test=rate_switch "+period_ns=$period_ns") 2>&1 \
-    | tee "$log" | grep --line-buffered -E '^(INFO|BENCH|ERROR|clock_phase_monitor:)' | sed -u 's/^/  /'
+    | tee "$log" | grep --line-buffered -E '^(INFO|BENCH|ERROR|clock_phase_monitor:|switch_timeline:)' | sed -u 's/^/  /'
 status=${PIPESTATUS[0]}
 set -e
 echo "rate_switch: simulation took $(( $(date +%s) - start )) s and exited with $status"
@@ -50,6 +52,10 @@ if [[ $verdict != "BENCH PASS" ]] || grep -q '^ERROR' "$log"; then
 fi
 if ! grep -q '^clock_phase_monitor: PASS' "$log"; then
     echo "rate_switch: the clk_rx phase monitor did not pass"
+    failed=1
+fi
+if ! grep -q '^switch_timeline: PASS' "$log"; then
+    echo "rate_switch: the switch timeline is incomplete"
     failed=1
 fi
 if [[ $failed -ne 0 ]]; then
