@@ -387,33 +387,95 @@ Rate switch sequence
 --------------------
 
 ``rate_sel`` selects mode A at 0 and mode B at 1. You may change it at any
-time, from any clock.
+time, from any clock, and no reset is needed for a switch. Follow these steps
+for a switch from mode A to mode B, and swap A and B for the way back. The
+times are those of the routed netlist in the simulation of run S-5 (``make
+rate-switch GATE_NETLIST=build/flow/final.v``), counted from the change of
+``rate_sel``. In that run the upstream data stops 40 ``clk_rx`` cycles before
+the change and resumes 100 cycles after it, with the default framing.
 
-#. Change ``rate_sel`` for the block and for the carrier-recovery block
-   together, with both PLLs running. The carrier recovery switches its own
-   clock on the same signal and sends missing or invalid words while it does.
-#. The block stops ``clk_rx`` low and restarts it from the other PLL. No high or
-   low phase of ``clk_rx`` is shorter than 470.6 ps, half a ``clk_a`` period.
-#. The ``clk_rx`` domain sees the new ``rate_sel``, returns the lock machine to
-   hunt, selects the new mode's framing registers and flushes the elastic
-   buffer. ``fec_valid`` falls, extraction stops at the first word of the new
-   mode, and a training sequence whose last symbol was not yet written is
-   released and never offered.
-#. Move ``clk_fec`` to 49/50 of the new rate (857.5 MHz for mode B, 1,041.25 MHz
-   for mode A). Until it has moved, the reads can overtake the writes or fall
-   behind them. A read that finds the buffer empty is counted in
-   ``UNDERFLOWS`` and reading waits for ``START`` words again. A word that
-   finds it full is counted in ``OVERFLOWS`` and starts another flush.
-#. The block hunts, verifies the training over two superframes and starts the
-   output at the next superframe boundary. ``fec_valid`` rises once ``START``
-   words of the new lock are in the buffer, and then stays high on every
-   ``clk_fec`` cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 13 13 22 30
 
-The output matches the reference model again within eight superframes of the
-new mode, which is 1,143 ns in mode B and 1,882 ns in mode A with the default
-framing. In the simulation of the routed netlist, it followed the model 719 ns
-after a switch to mode B and 1,064 ns after the switch back to mode A.
-``clk_rx`` stayed low for at most 4.1 ns during each switch. ``STATUS.MODE``
-shows the mode in use, and ``LOSS_COUNT`` counts the lock that a switch ends.
-Keep the framing registers of both modes programmed before you switch, because
-the block takes up the other mode's registers as they are.
+   * - step
+     - PLL A, PLL B
+     - ``rate_sel``
+     - resets
+     - framing registers
+     - what the block does, and how long it takes
+   * - 1
+     - both running
+     - 0
+     - all released
+     - ``A_`` and ``B_`` registers programmed
+     - Runs in mode A. Program the ``B_`` registers now, because the block
+       takes them up as they are at the switch.
+   * - 2
+     - both running
+     - set to 1, together with the carrier recovery's select
+     - released
+     - unchanged
+     - The ``clk_a`` gate closes on ``clk_a``, then the ``clk_b`` gate opens on
+       ``clk_b``. ``clk_rx`` stays low for a few ns and runs from PLL B
+       6.9 ns after the change (6.0 ns on the way back to A). No phase of
+       ``clk_rx`` is shorter than 470.6 ps.
+   * - 3
+     - both running; PLL A may stop once ``STATUS.MODE`` reads 1
+     - 1
+     - released
+     - ``B_`` in use
+     - The ``clk_rx`` domain takes up the new mode. The lock machine returns to
+       hunt (``LOSS_COUNT`` counts the lock that ends), the elastic buffer is
+       flushed, ``fec_valid`` falls, and a training sequence whose last symbol
+       was not written is dropped.
+   * - 4
+     - PLL B running
+     - 1
+     - released
+     - ``B_`` in use
+     - Move ``clk_fec`` to 49/50 of the new rate (857.5 MHz for mode B,
+       1,041.25 MHz for mode A). Until it has moved, a read that finds the
+       buffer empty is counted in ``UNDERFLOWS`` and reading waits for
+       ``START`` words again, and a word that finds the buffer full is counted
+       in ``OVERFLOWS`` and starts another flush.
+   * - 5
+     - PLL B running
+     - 1
+     - released
+     - ``B_`` in use
+     - The block hunts and verifies the training over two superframes. It was
+       locked 547.5 ns after the change to mode B and 804.1 ns after the change
+       back to mode A.
+   * - 6
+     - PLL B running
+     - 1
+     - released
+     - ``B_`` in use
+     - Output starts at the next superframe boundary once ``START`` words are
+       in the buffer. The first FEC word came 718.0 ns after the change to
+       mode B and 1,063.5 ns after the change back to mode A, and then one word
+       on every ``clk_fec`` cycle.
+
+The output follows the new mode within eight superframes of it, which is
+1,143 ns in mode B and 1,882 ns in mode A with the default framing. The times
+of steps 5 and 6 follow from where the next training sequence arrives, so they
+vary with the traffic. ``clk_rx`` stayed low for at most 4.1 ns during each
+switch in the same run. ``STATUS.MODE`` shows the mode in use.
+
+If a step is left out:
+
+* A PLL stopped before its side has handed over stops the switch. With PLL A
+  stopped before its gate has closed, PLL B's gate never opens and ``clk_rx``
+  stays stopped. With PLL B stopped, the ``clk_a`` gate closes and ``clk_rx``
+  stays low. In both cases the switch completes once the stopped PLL runs
+  again, and no short phase is produced. The switch has no reset, so
+  ``rst_rx_n`` does not release it.
+* If the carrier recovery does not switch with the block, the words arrive at
+  the wrong rate or with the other mode's framing. The block keeps hunting,
+  and ``STATUS.STATE`` stays at hunt or verify.
+* If the new mode's framing registers are not programmed, the block hunts with
+  whatever they hold and may never lock.
+* If ``clk_fec`` is not moved, the buffer underflows after a switch from A to B
+  and overflows after a switch from B to A, and the counters and flushes
+  repeat for as long as the rates differ.
