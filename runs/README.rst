@@ -81,6 +81,16 @@ without the SRAMs.
      - 0
      - 40,078
      - 6,290
+   * - S-4
+     - b6275f9
+     - make signoff, clean, PASS
+     - +45.7
+     - 0
+     - +7.5
+     - 0.2% of the die over 100%
+     - 0
+     - 40,078
+     - 6,290
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -96,6 +106,7 @@ Each run has a record named after it in this folder: T-1 (trial synthesis and
 placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
 constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
-pass), S-3 (sign-off on the final bench) and N-1 (netlist checks). The RTL
+pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
+under the corrected limits) and N-1 (netlist checks). The RTL
 freeze and the outline of the frozen floorplan have a record of their own. ``signoff.csv`` holds the main figures of
 S-3, written by the sign-off command's ``--record``.
