@@ -320,10 +320,12 @@ vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
 
-# Whole sign-off from a clean build, then the project's own checks on the result
+# Whole sign-off from a clean build: the layout and its own checks, the hand-off views that the
+# sign-off holds the committed ones to, the netlist checks, then the sign-off command
 signoff:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/views build/signoff
 	$(MAKE) all
+	$(MAKE) views
 	$(MAKE) equiv rate-switch reset-x vt-share
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
