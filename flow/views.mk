@@ -10,6 +10,9 @@ VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dharwad_dfr_$(mode).sdc)
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dharwad_dfr_$(mode)_$(corner).lib))
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v spef)
 VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.lib,$(VIEW_WORK)/%.check,$(VIEW_LIBS))
+VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written.lib,$(VIEW_LIBS))
+
+.SECONDARY: $(VIEW_WRITTEN)
 
 .PHONY: views
 
@@ -57,9 +60,16 @@ $(VIEWS_DIR)/dharwad_dfr.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTIN
 
 # Timing model of one mode at one corner, each in a session of its own
 # The stem is MODE_CORNER, and the corner is the part after the last underscore.
-$(VIEWS_DIR)/dharwad_dfr_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
+view_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(VIEW_WORK)/%_written.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
   flow/views.tcl $(FLOW_SETTINGS)
-	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)))
+	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(call view_mode,$*),$(call view_corner,$*))
+
+# Derate the model's clock-to-output arcs as the block is timed, which the model writer leaves out
+$(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_written.lib $(MODES:%=$(VIEW_WORK)/%_model.sdc) flow/derate_model.py
+	@python3 flow/derate_model.py $(VIEW_WORK)/$(call view_mode,$*)_model.sdc $< $@
 
 # Check each model with the abstract and the netlist, and time it in a wrapper
 $(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v scripts/check_views.tcl

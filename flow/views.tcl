@@ -73,6 +73,14 @@ dict for {group properties} $groups {
 }
 close $channel
 
+# Stop where a path to an output passes through an SRAM
+# The model writer leaves the derates out of the clock-to-output arcs, though it keeps them in the checks,
+# so make scales those arcs afterwards by the design-wide factors. They fall short of the SRAM's own 10%.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == output"]
+if {[llength [find_timing_paths -through $sram_outputs -to [all_outputs] -path_delay min_max -group_path_count 1]] > 0} {
+  error "views: $mode $corner has a path from an SRAM output to a port, which the derated model would time short"
+}
+
 # Write the timing model of this mode and corner
 write_timing_model -library_name dharwad_dfr_${mode}_$corner -cell_name $design_top $::env(VIEW_FILE)
 puts [format "views: %s %s model written in %.1f s" $mode $corner [expr {([clock milliseconds] - $start) / 1000.0}]]
