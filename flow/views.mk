@@ -71,13 +71,17 @@ $(VIEW_WORK)/%_written.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES
 $(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_written.lib $(MODES:%=$(VIEW_WORK)/%_model.sdc) flow/derate_model.py
 	@python3 flow/derate_model.py $(VIEW_WORK)/$(call view_mode,$*)_model.sdc $< $@
 
-# Check each model with the abstract and the netlist, and time it in a wrapper
-$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v scripts/check_views.tcl
+# $(call check_view,LIB,MODE_CORNER,WORK_DIR,LOG) checks one model with the abstract and the netlist, and times
+# it in a wrapper against the routed block's port slacks
+check_view = VIEW_LIB=$(1) VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(3) \
+  PORT_SLACKS=$(VIEW_WORK)/$(2)_ports.tsv VIEW_SDC=$(VIEWS_DIR)/dharwad_dfr_$(call view_mode,$(2)).sdc \
+  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(4) 2>&1
+
+# Check each model
+$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) scripts/check_views.tcl
 	@mkdir -p $(VIEW_WORK)/$*
-	@VIEW_LIB=$< VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(VIEW_WORK)/$* \
-	  PORT_SLACKS=$(VIEW_WORK)/$(*:dharwad_dfr_%=%)_ports.tsv \
-	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(VIEW_LOGS)/$*.check.log 2>&1 \
+	@$(call check_view,$<,$(*:dharwad_dfr_%=%),$(VIEW_WORK)/$*,$(VIEW_LOGS)/$*.check.log) \
 	  || { grep -E '^check_views' $(VIEW_LOGS)/$*.check.log; tail -n 10 $(VIEW_LOGS)/$*.check.log; exit 1; }
 	@grep '^check_views' $(VIEW_LOGS)/$*.check.log > $@.new
 	@grep -E '^check_views: (top|.* PASS$$)' $@.new

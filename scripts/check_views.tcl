@@ -218,10 +218,27 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Take each clock's uncertainty from the mode's constraints, as the block was timed with it
+set uncertainties {}
+set channel [open $::env(VIEW_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_clock_uncertainty -(setup|hold) ([0-9.]+) \[(all_clocks|get_clocks \{?([^\]\}]*)\}?)\]} $line \
+    -> check value target names]} {
+    foreach name [expr {$target eq "all_clocks" ? "all" : $names}] { dict set uncertainties $check $name $value }
+  }
+}
+close $channel
+proc uncertainty {uncertainties check clock} {
+  foreach name [list $clock all] {
+    if {[dict exists $uncertainties $check $name]} { return [dict get $uncertainties $check $name] }
+  }
+  error "check_views: $::env(VIEW_SDC) gives $clock no $check uncertainty"
+}
+
 # Clock the wrapper with the periods, port budgets and loads of the constraints
 # A budget counts from the block's reference register, the one nearest the mean clock arrival, so each
 # port delay is moved by that register's arrival, as at a top whose neighbouring registers are clocked
-# with the block's own.
+# with the block's own. The clock that stands for clk_rx takes its uncertainty.
 set west_inputs {rx_data rx_valid}
 set north_inputs {est_pilot_ready est_train_ready}
 set north_outputs {est_pilot_valid est_pilot_data est_pilot_pair est_pilot_index est_train_valid est_train_first est_train_data}
@@ -229,7 +246,7 @@ set apb_inputs {apb_psel apb_penable apb_pwrite apb_pwdata apb_pstrb apb_paddr}
 set apb_outputs {apb_prdata apb_pready apb_pslverr}
 if {$mode eq "shift"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set stands_for {scan_clk scan_clk}
   set interfaces [list \
     scan in scan_clk scan_clk 4000 [concat scan_in $west_inputs $north_inputs $apb_inputs] \
     scan out scan_clk scan_clk 4000 [concat scan_out $north_outputs fec_data fec_valid $apb_outputs]]
@@ -240,9 +257,7 @@ if {$mode eq "shift"} {
   create_clock -name clk_fec -period $rx_period [get_ports clk_fec]
   create_clock -name pclk -period 10000 [get_ports pclk]
   set_clock_groups -asynchronous -group clk_a -group clk_b -group clk_fec -group pclk
-  set_clock_uncertainty -setup [expr {0.03 * $rx_period}] [get_clocks $rx_clock]
-  set_clock_uncertainty -setup [expr {0.03 * $fec_nominal}] [get_clocks clk_fec]
-  set_clock_uncertainty -setup 300 [get_clocks pclk]
+  set stands_for [list $rx_clock clk_rx clk_fec clk_fec pclk pclk]
   set interfaces [list \
     west in $rx_clock clk_rx [expr {0.45 * $rx_period}] $west_inputs \
     north in $rx_clock clk_rx [expr {0.40 * $rx_period}] $north_inputs \
@@ -251,7 +266,11 @@ if {$mode eq "shift"} {
     south in pclk pclk 4000 $apb_inputs \
     south out pclk pclk 4000 $apb_outputs]
 }
-set_clock_uncertainty -hold 8 [all_clocks]
+foreach {clock block_clock} $stands_for {
+  foreach check {setup hold} {
+    set_clock_uncertainty -$check [uncertainty $uncertainties $check $block_clock] [get_clocks $clock]
+  }
+}
 set_propagated_clock [all_clocks]
 proc group_ports {ports group} {
   get_ports [lsearch -all -inline -regexp [dict keys $ports] "^${group}(\\\[\\d+\\\])?\$"]
