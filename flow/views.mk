@@ -18,6 +18,7 @@ VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written
 
 views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS)
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
+	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
 
 # Copy the routed layout, netlist and parasitics
@@ -83,6 +84,6 @@ $(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DI
 	@mkdir -p $(VIEW_WORK)/$*
 	@$(call check_view,$<,$(*:dharwad_dfr_%=%),$(VIEW_WORK)/$*,$(VIEW_LOGS)/$*.check.log) \
 	  || { grep -E '^check_views' $(VIEW_LOGS)/$*.check.log; tail -n 10 $(VIEW_LOGS)/$*.check.log; exit 1; }
-	@grep '^check_views' $(VIEW_LOGS)/$*.check.log > $@.new
-	@grep -E '^check_views: (top|.* PASS$$)' $@.new
+	@grep -E '^(check_views|FIGURE)' $(VIEW_LOGS)/$*.check.log > $@.new
+	@grep -E '^(check_views: (top|.* PASS$$)|FIGURE)' $@.new
 	@mv $@.new $@

@@ -289,19 +289,22 @@ foreach {interface side clock reference budget groups} $interfaces {
 }
 
 # Time each port group through the model and compare it with the routed block
-# Inputs must agree within 1 ps. Outputs are allowed 30 ps, because the model gives them up to 27 ps more
-# slack than the block (about 5% of the longest output paths, in shift at SS).
-set tolerances {in 1.0 out 30.0}
+# The model must never show more slack than the block, beyond 1 ps of rounding. It may show less, and the
+# largest shortfall over every group is the model's pessimism.
+set allowance 1.0
 proc worst {delay side ports} {
   set paths [find_timing_paths -path_delay $delay $side $ports -group_path_count 1 -sort_by_slack]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 }
+set pessimism -inf
+set excess -inf
 foreach {interface side clock reference budget groups} $interfaces {
   set through [expr {$side eq "in" ? "-from" : "-to"}]
   set count 0
   set model {inf inf}
   set block {inf inf}
-  set largest 0.0
+  set over -inf
+  set under -inf
   foreach group $groups {
     set members [group_ports $ports $group]
     incr count [llength $members]
@@ -316,15 +319,27 @@ foreach {interface side clock reference budget groups} $interfaces {
       }
       lset model $index [expr {min([lindex $model $index], $model_slack)}]
       lset block $index [expr {min([lindex $block $index], $block_slack)}]
-      set largest [expr {max($largest, abs($model_slack - $block_slack))}]
-      if {abs($model_slack - $block_slack) > [dict get $tolerances $side]} {
-        fail [format "top %s %s: %s %s is %+.1f ps in the model, %+.1f ps in the block" $mode $corner $group $check $model_slack $block_slack]
+      set difference [expr {$model_slack - $block_slack}]
+      set over [expr {max($over, $difference)}]
+      set under [expr {max($under, -$difference)}]
+      if {$difference > $allowance} {
+        fail [format "top %s %s: %s %s is %+.1f ps in the model, %+.1f ps in the block, %.1f ps more" \
+          $mode $corner $group $check $model_slack $block_slack $difference]
       }
       if {$model_slack < 0} { fail "top $mode $corner: $group misses its budget for $check" }
     }
   }
-  puts [format "check_views: top %s %s %-5s %-3s %4d pins, budget %6.1f ps on %-8s setup %+7.1f (block %+7.1f) hold %+6.1f (block %+6.1f) ps, within %.1f ps" \
-    $mode $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] $largest]
+  set pessimism [expr {max($pessimism, $under)}]
+  set excess [expr {max($excess, $over)}]
+  puts [format "check_views: top %s %s %-5s %-3s %4d pins, budget %6.1f ps on %-8s setup %+7.1f (block %+7.1f) hold %+6.1f (block %+6.1f) ps, model %+.1f to %+.1f ps" \
+    $mode $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] \
+    [expr {-$under}] $over]
+}
+if {$excess == -inf} {
+  fail "top $mode $corner: no port group was timed"
+} else {
+  puts [format "FIGURE views_%s_%s_pessimism_ps %.1f" $mode $corner $pessimism]
+  puts [format "FIGURE views_%s_%s_excess_ps %.1f" $mode $corner $excess]
 }
 
 if {$failures > 0} {
