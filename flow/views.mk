@@ -14,9 +14,9 @@ VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written
 
 .SECONDARY: $(VIEW_WRITTEN)
 
-.PHONY: views
+.PHONY: views views-fails
 
-views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS)
+views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) views-fails
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
 	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
@@ -87,3 +87,21 @@ $(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DI
 	@grep -E '^(check_views|FIGURE)' $(VIEW_LOGS)/$*.check.log > $@.new
 	@grep -E '^(check_views: (top|.* PASS$$)|FIGURE)' $@.new
 	@mv $@.new $@
+
+# The same check must reject a model made optimistic, fec_valid 20 ps early and est_train_valid 20 ps late
+VIEW_FAILS := $(VIEW_WORK)/fails
+
+views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) \
+  scripts/check_views.tcl tests/cases/views_fast_output.awk
+	@mkdir -p $(VIEW_FAILS)/work
+	@awk -f tests/cases/views_fast_output.awk $< > $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib
+	@if cmp -s $< $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib; then echo "views-fails: the case changed nothing in $<"; exit 1; fi
+	@status=0; $(call check_view,$(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib,func_a_ss,$(VIEW_FAILS)/work,$(VIEW_FAILS)/check.log) \
+	  || status=$$?; \
+	grep -E '^check_views: (FAIL|top .* out)|^FIGURE' $(VIEW_FAILS)/check.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^check_views: FAIL top func_a ss: fec_valid setup' $(VIEW_FAILS)/check.log \
+	  && grep -q '^check_views: FAIL top func_a ss: est_train_valid hold' $(VIEW_FAILS)/check.log; then \
+	  echo "views-fails: the optimistic model was rejected in setup and hold, as it must be"; \
+	else \
+	  echo "views-fails: the optimistic model was not rejected in both setup and hold (exit $$status)"; exit 1; \
+	fi
