@@ -16,7 +16,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views to ``build/views`` from the routed
-block of ``make all``. It takes about a minute and a half.
+block of ``make all``. It takes about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +50,67 @@ every arc of that clock. A model holds setup and hold arcs for the inputs,
 clock-to-output arcs for the outputs, and the insertion of each clock as its
 shortest and longest clock tree path.
 
+The block is timed with a derate of 0.95 on early and 1.05 on late delays. The
+model writer keeps these in the setup and hold arcs but leaves them out of the
+clock-to-output arcs, so ``make views`` scales the late clock-to-output delays
+by 1.05 and the early ones by 0.95 after writing (``flow/derate_model.py``),
+rounding outward to 0.01 ps. The scaling is exact, because the derate applies
+alike to every cell and wire of those paths, clock tree included. The SRAM's own
+10% derate does not enter the arcs, since no path from an SRAM reaches a port,
+and the view session stops if one ever does. The clock tree paths stay at their
+nominal delays.
+
 Every model is checked by ``make views`` against the abstract and the netlist.
 Each port must exist in all three with the same direction, and each must carry
 the arcs and the clock that its mode gives it. The model is then timed in a
-wrapper at the port budgets and compared with the routed block port group by
-port group. Inputs agree within 0.1 ps. Outputs differ by up to 14.8 ps at
-``ss`` and 8.8 ps at ``ff`` in the functional modes, and by up to 27.1 ps in
-shift, nearly always with more slack in the model than in the block. You
-should keep that much margin on the block's output paths at the top.
+wrapper at the port budgets, with the uncertainties of the mode's constraints,
+and compared with the routed block port group by port group. The check fails
+when any group shows more setup or hold slack in a model than in the block by
+more than 1 ps. ``make views`` also runs ``make views-fails``, which must see
+the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
+whose ``est_train_valid`` arcs were made 20 ps slower.
+
+In run V-1, ``make views`` on the routed layout of commit b6275f9, no model
+showed more slack than the block in any group. Inputs agree within 0.01 ps.
+Outputs show less slack in the models than in the block, by the amounts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - func_a, func_b ``ss`` (ps)
+     - func_a, func_b ``ff`` (ps)
+     - shift ``ss`` (ps)
+     - shift ``ff`` (ps)
+   * - ``est_`` outputs (north)
+     - 12.2 to 12.5
+     - 7.5 to 8.0
+     - 12.0 to 12.3
+     - 7.1 to 7.5
+   * - ``fec_data``, ``fec_valid`` (east)
+     - 10.3 to 18.7
+     - 5.6 to 10.4
+     - 2.1 to 2.3
+     - 1.3 to 1.5
+   * - APB outputs (south)
+     - 10.0 to 10.6
+     - 5.4 to 9.1
+     - 2.0 to 2.5
+     - 1.3 to 1.6
+   * - ``scan_out``
+     - not compared
+     - not compared
+     - 2.5 to 12.1
+     - 1.6 to 7.1
+
+The difference is the credit for clock reconvergence. The block's output
+budgets count from a reference register, and the block takes back the part of
+the clock path that the launching register shares with it (18.3 ps for
+``fec_data`` at ``ss``). A model lumps its clock tree into each arc and cannot
+give that credit. The rest, under 0.5 ps on the paths traced, comes from reading
+the model's tables between their points. The models are never optimistic
+against the block, so you need no margin of your own for them.
 
 The ``minimum_period`` of each clock pin in the models counts only registers
 that the port clock reaches directly, not the ``clk_rx`` registers behind the
@@ -180,7 +233,7 @@ by a glitch-free switch from ``clk_a`` or ``clk_b``, so the ports on
      - 120.0 to 148.1 (shift)
 
 The insertion is the models' shortest and longest clock tree path at zero input
-slew. Both PLLs must run while ``rate_sel`` changes, because the old side
+slew, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
 closes its gate on its own clock and the new side opens its gate on its own.
 ``clk_fec`` comes from the FEC clock neighbour at 49/50 of the selected rate.
 Its fractional divider removes one ``clk_rx`` pulse in 50, and the block is

@@ -91,11 +91,22 @@ without the SRAMs.
      - 
      - 
      - 
+   * - V-1
+     - b6275f9
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run has a record named after it in this folder: T-1 (trial synthesis and
 placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
 constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
-pass), S-3 (sign-off on the final bench) and N-1 (netlist checks). The RTL
+pass), S-3 (sign-off on the final bench), N-1 (netlist checks) and V-1 (timing
+models against the routed block). The RTL
 freeze and the outline of the frozen floorplan have a record of their own. ``signoff.csv`` holds the main figures of
 S-3, written by the sign-off command's ``--record``.

@@ -73,7 +73,8 @@ netlist against the RTL, and the sign-off command's early check on the placed
 design. `make all` builds the routed layout, the GDS and the clock and scan
 reports. `make views` writes the hand-off views to `build/views`: GDS, LEF,
 netlist, SPEF, the SDC of each mode and a timing model for each mode at the
-slow and fast corners. The integration notes tell the chip team how to use
+slow and fast corners, and checks that no model shows more slack than the block
+at any port. The integration notes tell the chip team how to use
 them, and how to switch modes. `make signoff` rebuilds everything from a clean checkout and runs the
 whole sign-off. Build results go to `build/`, which you should make a link to a
 folder outside the checkout.
