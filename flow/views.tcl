@@ -77,6 +77,7 @@ close $channel
 # The model writer leaves the derates out of the clock-to-output arcs, though it keeps them in the checks,
 # so make scales those arcs afterwards by the design-wide factors. They fall short of the SRAM's own 10%.
 set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == output"]
+if {[llength $sram_outputs] == 0} { error "views: no $sram_master outputs to trace" }
 if {[llength [find_timing_paths -through $sram_outputs -to [all_outputs] -path_delay min_max -group_path_count 1]] > 0} {
   error "views: $mode $corner has a path from an SRAM output to a port, which the derated model would time short"
 }
