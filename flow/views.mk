@@ -98,7 +98,7 @@ views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef
 	@if cmp -s $< $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib; then echo "views-fails: the case changed nothing in $<"; exit 1; fi
 	@status=0; $(call check_view,$(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib,func_a_ss,$(VIEW_FAILS)/work,$(VIEW_FAILS)/check.log) \
 	  || status=$$?; \
-	grep -E '^check_views: (FAIL|top .* out)|^FIGURE' $(VIEW_FAILS)/check.log || true; \
+	grep -E '^check_views: (FAIL|top .* out)' $(VIEW_FAILS)/check.log || true; \
 	if [ $$status -eq 1 ] && grep -q '^check_views: FAIL top func_a ss: fec_valid setup' $(VIEW_FAILS)/check.log \
 	  && grep -q '^check_views: FAIL top func_a ss: est_train_valid hold' $(VIEW_FAILS)/check.log; then \
 	  echo "views-fails: the optimistic model was rejected in setup and hold, as it must be"; \
