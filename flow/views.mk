@@ -10,11 +10,15 @@ VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dharwad_dfr_$(mode).sdc)
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dharwad_dfr_$(mode)_$(corner).lib))
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v spef)
 VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.lib,$(VIEW_WORK)/%.check,$(VIEW_LIBS))
+VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written.lib,$(VIEW_LIBS))
 
-.PHONY: views
+.SECONDARY: $(VIEW_WRITTEN)
 
-views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS)
+.PHONY: views views-fails
+
+views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) views-fails
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
+	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
 
 # Copy the routed layout, netlist and parasitics
@@ -57,18 +61,47 @@ $(VIEWS_DIR)/dharwad_dfr.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTIN
 
 # Timing model of one mode at one corner, each in a session of its own
 # The stem is MODE_CORNER, and the corner is the part after the last underscore.
-$(VIEWS_DIR)/dharwad_dfr_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
-  flow/views.tcl $(FLOW_SETTINGS)
-	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)))
+view_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+view_corner = $(lastword $(subst _, ,$(1)))
 
-# Check each model with the abstract and the netlist, and time it in a wrapper
-$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v scripts/check_views.tcl
+$(VIEW_WORK)/%_written.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
+  flow/views.tcl $(FLOW_SETTINGS)
+	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(call view_mode,$*),$(call view_corner,$*))
+
+# Derate the model's clock-to-output arcs as the block is timed, which the model writer leaves out
+$(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_written.lib $(MODES:%=$(VIEW_WORK)/%_model.sdc) flow/derate_model.py
+	@python3 flow/derate_model.py $(VIEW_WORK)/$(call view_mode,$*)_model.sdc $< $@
+
+# $(call check_view,LIB,MODE_CORNER,WORK_DIR,LOG) checks one model with the abstract and the netlist, and times
+# it in a wrapper against the routed block's port slacks
+check_view = VIEW_LIB=$(1) VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(3) \
+  PORT_SLACKS=$(VIEW_WORK)/$(2)_ports.tsv VIEW_SDC=$(VIEWS_DIR)/dharwad_dfr_$(call view_mode,$(2)).sdc \
+  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(4) 2>&1
+
+# Check each model
+$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) scripts/check_views.tcl
 	@mkdir -p $(VIEW_WORK)/$*
-	@VIEW_LIB=$< VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(VIEW_WORK)/$* \
-	  PORT_SLACKS=$(VIEW_WORK)/$(*:dharwad_dfr_%=%)_ports.tsv \
-	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(VIEW_LOGS)/$*.check.log 2>&1 \
+	@$(call check_view,$<,$(*:dharwad_dfr_%=%),$(VIEW_WORK)/$*,$(VIEW_LOGS)/$*.check.log) \
 	  || { grep -E '^check_views' $(VIEW_LOGS)/$*.check.log; tail -n 10 $(VIEW_LOGS)/$*.check.log; exit 1; }
-	@grep '^check_views' $(VIEW_LOGS)/$*.check.log > $@.new
-	@grep -E '^check_views: (top|.* PASS$$)' $@.new
+	@grep -E '^(check_views|FIGURE)' $(VIEW_LOGS)/$*.check.log > $@.new
+	@grep -E '^(check_views: (top|.* PASS$$)|FIGURE)' $@.new
 	@mv $@.new $@
+
+# The same check must reject a model made optimistic, fec_valid 20 ps early and est_train_valid 20 ps late
+VIEW_FAILS := $(VIEW_WORK)/fails
+
+views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) \
+  scripts/check_views.tcl tests/cases/views_fast_output.awk
+	@mkdir -p $(VIEW_FAILS)/work
+	@awk -f tests/cases/views_fast_output.awk $< > $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib
+	@if cmp -s $< $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib; then echo "views-fails: the case changed nothing in $<"; exit 1; fi
+	@status=0; $(call check_view,$(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib,func_a_ss,$(VIEW_FAILS)/work,$(VIEW_FAILS)/check.log) \
+	  || status=$$?; \
+	grep -E '^check_views: (FAIL|top .* out)' $(VIEW_FAILS)/check.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^check_views: FAIL top func_a ss: fec_valid setup' $(VIEW_FAILS)/check.log \
+	  && grep -q '^check_views: FAIL top func_a ss: est_train_valid hold' $(VIEW_FAILS)/check.log; then \
+	  echo "views-fails: the optimistic model was rejected in setup and hold, as it must be"; \
+	else \
+	  echo "views-fails: the optimistic model was not rejected in both setup and hold (exit $$status)"; exit 1; \
+	fi

@@ -218,10 +218,27 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Take each clock's uncertainty from the mode's constraints, as the block was timed with it
+set uncertainties {}
+set channel [open $::env(VIEW_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_clock_uncertainty -(setup|hold) ([0-9.]+) \[(all_clocks|get_clocks \{?([^\]\}]*)\}?)\]} $line \
+    -> check value target names]} {
+    foreach name [expr {$target eq "all_clocks" ? "all" : $names}] { dict set uncertainties $check $name $value }
+  }
+}
+close $channel
+proc uncertainty {uncertainties check clock} {
+  foreach name [list $clock all] {
+    if {[dict exists $uncertainties $check $name]} { return [dict get $uncertainties $check $name] }
+  }
+  error "check_views: $::env(VIEW_SDC) gives $clock no $check uncertainty"
+}
+
 # Clock the wrapper with the periods, port budgets and loads of the constraints
 # A budget counts from the block's reference register, the one nearest the mean clock arrival, so each
 # port delay is moved by that register's arrival, as at a top whose neighbouring registers are clocked
-# with the block's own.
+# with the block's own. The clock that stands for clk_rx takes its uncertainty.
 set west_inputs {rx_data rx_valid}
 set north_inputs {est_pilot_ready est_train_ready}
 set north_outputs {est_pilot_valid est_pilot_data est_pilot_pair est_pilot_index est_train_valid est_train_first est_train_data}
@@ -229,7 +246,7 @@ set apb_inputs {apb_psel apb_penable apb_pwrite apb_pwdata apb_pstrb apb_paddr}
 set apb_outputs {apb_prdata apb_pready apb_pslverr}
 if {$mode eq "shift"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set stands_for {scan_clk scan_clk}
   set interfaces [list \
     scan in scan_clk scan_clk 4000 [concat scan_in $west_inputs $north_inputs $apb_inputs] \
     scan out scan_clk scan_clk 4000 [concat scan_out $north_outputs fec_data fec_valid $apb_outputs]]
@@ -240,9 +257,7 @@ if {$mode eq "shift"} {
   create_clock -name clk_fec -period $rx_period [get_ports clk_fec]
   create_clock -name pclk -period 10000 [get_ports pclk]
   set_clock_groups -asynchronous -group clk_a -group clk_b -group clk_fec -group pclk
-  set_clock_uncertainty -setup [expr {0.03 * $rx_period}] [get_clocks $rx_clock]
-  set_clock_uncertainty -setup [expr {0.03 * $fec_nominal}] [get_clocks clk_fec]
-  set_clock_uncertainty -setup 300 [get_clocks pclk]
+  set stands_for [list $rx_clock clk_rx clk_fec clk_fec pclk pclk]
   set interfaces [list \
     west in $rx_clock clk_rx [expr {0.45 * $rx_period}] $west_inputs \
     north in $rx_clock clk_rx [expr {0.40 * $rx_period}] $north_inputs \
@@ -251,7 +266,11 @@ if {$mode eq "shift"} {
     south in pclk pclk 4000 $apb_inputs \
     south out pclk pclk 4000 $apb_outputs]
 }
-set_clock_uncertainty -hold 8 [all_clocks]
+foreach {clock block_clock} $stands_for {
+  foreach check {setup hold} {
+    set_clock_uncertainty -$check [uncertainty $uncertainties $check $block_clock] [get_clocks $clock]
+  }
+}
 set_propagated_clock [all_clocks]
 proc group_ports {ports group} {
   get_ports [lsearch -all -inline -regexp [dict keys $ports] "^${group}(\\\[\\d+\\\])?\$"]
@@ -270,19 +289,22 @@ foreach {interface side clock reference budget groups} $interfaces {
 }
 
 # Time each port group through the model and compare it with the routed block
-# Inputs must agree within 1 ps. Outputs are allowed 30 ps, because the model gives them up to 27 ps more
-# slack than the block (about 5% of the longest output paths, in shift at SS).
-set tolerances {in 1.0 out 30.0}
+# The model must never show more slack than the block, beyond 1 ps of rounding. It may show less, and the
+# largest shortfall over every group is the model's pessimism.
+set allowance 1.0
 proc worst {delay side ports} {
   set paths [find_timing_paths -path_delay $delay $side $ports -group_path_count 1 -sort_by_slack]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 }
+set pessimism -inf
+set excess -inf
 foreach {interface side clock reference budget groups} $interfaces {
   set through [expr {$side eq "in" ? "-from" : "-to"}]
   set count 0
   set model {inf inf}
   set block {inf inf}
-  set largest 0.0
+  set over -inf
+  set under -inf
   foreach group $groups {
     set members [group_ports $ports $group]
     incr count [llength $members]
@@ -297,15 +319,27 @@ foreach {interface side clock reference budget groups} $interfaces {
       }
       lset model $index [expr {min([lindex $model $index], $model_slack)}]
       lset block $index [expr {min([lindex $block $index], $block_slack)}]
-      set largest [expr {max($largest, abs($model_slack - $block_slack))}]
-      if {abs($model_slack - $block_slack) > [dict get $tolerances $side]} {
-        fail [format "top %s %s: %s %s is %+.1f ps in the model, %+.1f ps in the block" $mode $corner $group $check $model_slack $block_slack]
+      set difference [expr {$model_slack - $block_slack}]
+      set over [expr {max($over, $difference)}]
+      set under [expr {max($under, -$difference)}]
+      if {$difference > $allowance} {
+        fail [format "top %s %s: %s %s is %+.1f ps in the model, %+.1f ps in the block, %.1f ps more" \
+          $mode $corner $group $check $model_slack $block_slack $difference]
       }
       if {$model_slack < 0} { fail "top $mode $corner: $group misses its budget for $check" }
     }
   }
-  puts [format "check_views: top %s %s %-5s %-3s %4d pins, budget %6.1f ps on %-8s setup %+7.1f (block %+7.1f) hold %+6.1f (block %+6.1f) ps, within %.1f ps" \
-    $mode $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] $largest]
+  set pessimism [expr {max($pessimism, $under)}]
+  set excess [expr {max($excess, $over)}]
+  puts [format "check_views: top %s %s %-5s %-3s %4d pins, budget %6.1f ps on %-8s setup %+7.1f (block %+7.1f) hold %+6.1f (block %+6.1f) ps, model %+.1f to %+.1f ps" \
+    $mode $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] \
+    [expr {-$under}] $over]
+}
+if {$excess == -inf} {
+  fail "top $mode $corner: no port group was timed"
+} else {
+  puts [format "FIGURE views_%s_%s_pessimism_ps %.1f" $mode $corner $pessimism]
+  puts [format "FIGURE views_%s_%s_excess_ps %.1f" $mode $corner $excess]
 }
 
 if {$failures > 0} {
