@@ -11,10 +11,12 @@ VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DI
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v spef)
 VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.lib,$(VIEW_WORK)/%.check,$(VIEW_LIBS))
 VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written.lib,$(VIEW_LIBS))
+VIEW_DERATED := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_derated.lib,$(VIEW_LIBS))
+HANDOFF_DIR := views
 
-.SECONDARY: $(VIEW_WRITTEN)
+.SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef
 
-.PHONY: views views-fails
+.PHONY: views views-fails handoff-views
 
 views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) views-fails
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
@@ -56,8 +58,11 @@ define view_session
 endef
 
 # Abstract of the routed block
-$(VIEWS_DIR)/dharwad_dfr.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+$(VIEW_WORK)/written.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 	$(call view_session,lef,$@,$(VIEW_LOGS)/lef.log)
+
+$(VIEWS_DIR)/dharwad_dfr.lef: $(VIEW_WORK)/written.lef flow/view_header.py
+	@python3 flow/view_header.py lef $< $@ "Abstract"
 
 # Timing model of one mode at one corner, each in a session of its own
 # The stem is MODE_CORNER, and the corner is the part after the last underscore.
@@ -69,8 +74,11 @@ $(VIEW_WORK)/%_written.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES
 	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(call view_mode,$*),$(call view_corner,$*))
 
 # Derate the model's clock-to-output arcs as the block is timed, which the model writer leaves out
-$(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_written.lib $(MODES:%=$(VIEW_WORK)/%_model.sdc) flow/derate_model.py
+$(VIEW_WORK)/%_derated.lib: $(VIEW_WORK)/%_written.lib $(MODES:%=$(VIEW_WORK)/%_model.sdc) flow/derate_model.py
 	@python3 flow/derate_model.py $(VIEW_WORK)/$(call view_mode,$*)_model.sdc $< $@
+
+$(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_derated.lib flow/view_header.py
+	@python3 flow/view_header.py lib $< $@ "Timing model in mode $(call view_mode,$*) at corner $(call view_corner,$*)"
 
 # $(call check_view,LIB,MODE_CORNER,WORK_DIR,LOG) checks one model with the abstract and the netlist, and times
 # it in a wrapper against the routed block's port slacks
@@ -105,3 +113,9 @@ views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef
 	else \
 	  echo "views-fails: the optimistic model was not rejected in both setup and hold (exit $$status)"; exit 1; \
 	fi
+
+# Copy the abstract and the timing models to the committed hand-off folder, which the sign-off holds to a rebuild
+handoff-views: views
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_LIBS) $(HANDOFF_DIR)/
+	@echo "handoff-views: copied the abstract and $(words $(VIEW_LIBS)) timing models to $(HANDOFF_DIR)/"

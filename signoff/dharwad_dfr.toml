@@ -7,6 +7,15 @@ synth = "build/synth/dharwad_dfr.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Committed hand-off views, held to the ones that make views rebuilds from this layout
+[[rebuilt]]
+committed = "views/dharwad_dfr.lef"
+built = "build/views/dharwad_dfr.lef"
+
+[[rebuilt]]
+committed = "views/dharwad_dfr_*.lib"
+built = "build/views/dharwad_dfr_*.lib"
+
 [[mode]]
 name = "func_a"
 sdc = ["constraints/func_a.sdc"]
