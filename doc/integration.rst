@@ -42,6 +42,11 @@ block of ``make all``. It takes about a minute.
    * - ``dharwad_dfr_<mode>.sdc``
      - the block's own constraints of each mode, with the shared files inlined
 
+The abstract and the six timing models are also committed in ``views/``, where
+``make handoff-views`` copies them, and the sign-off compares each with the one
+that ``make views`` rebuilds from the layout that it signs off. The GDS, the
+netlist and the parasitics are not committed: build them with ``make views``.
+
 Each timing model is written in a session of its own, with one corner loaded,
 from the routed database, its parasitics and the mode's constraints with
 propagated clocks. The driving cells are taken out of those constraints first,
