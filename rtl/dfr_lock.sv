@@ -17,7 +17,6 @@ module dfr_lock #(
   input  logic [5:0]  hunt_any_offset,
   input  logic        hunt_cur_found,
   input  logic [5:0]  hunt_cur_offset,
-  input  logic        boundary_hit,
   output logic        restart,
   output logic        rebase,
   output logic [12:0] rebase_position,
@@ -104,7 +103,7 @@ module dfr_lock #(
 
   assign checking       = frame_valid && !frame_restart && state != HUNT && boundary_ahead;
   assign in_previous    = boundary_index < 5'd7;
-  assign candidate_hit  = (HUNT_OFFSETS == 32) ? frame_hits[boundary_index] : boundary_hit;
+  assign candidate_hit  = frame_hits[boundary_index];
   assign miss_tolerated = miss_run < misses_allowed;
 
   always_comb begin
@@ -131,8 +130,6 @@ module dfr_lock #(
 
   assign hunting        = frame_valid && (frame_restart || state == HUNT || (failed && in_previous));
   assign current_only   = frame_restart || first_frame || failed;
-  assign found          = current_only ? hunt_cur_found : hunt_any_found;
-  assign offset         = current_only ? hunt_cur_offset : hunt_any_offset;
   assign hit_now        = hunting && found;
   assign length_now     = frame_restart ? rx_length : length;
   assign reload_plain   = 7'd64 - {1'b0, offset};
@@ -225,6 +222,94 @@ module dfr_lock #(
       boundary_ahead <= ahead_next;
       boundary_index <= index_next;
     end
+  end
+
+  // Take the hunt hit
+  if (HUNT_OFFSETS == 32) begin : g_every_offset
+
+    assign found  = current_only ? hunt_cur_found : hunt_any_found;
+    assign offset = current_only ? hunt_cur_offset : hunt_any_offset;
+
+  end else begin : g_hunt_groups
+
+    // A candidate counts when its hunt counter value c and the wraps k of the
+    // counter since the hunt began give (c mod 32) / HUNT_OFFSETS equal to
+    // k mod (32 / HUNT_OFFSETS). A new hunt counts from 0 at lane 0 of the
+    // current word of its first frame.
+    localparam logic [31:0] FIRST_LANES = 32'((64'd1 << HUNT_OFFSETS) - 64'd1) << 7;
+
+    function automatic logic [31:0] group_lanes(logic [4:0] first);
+      logic [31:0] lanes;
+      for (int lane = 0; lane < 32; lane++) begin
+        lanes[lane] = 5'(lane - first) < 5'(HUNT_OFFSETS);
+      end
+      return lanes;
+    endfunction
+
+    function automatic logic [5:0] lowest(logic [31:0] bits);
+      logic [5:0] result;
+      result = 6'd0;
+      for (int k = 31; k >= 0; k--) begin
+        if (bits[k]) begin
+          result = {1'b1, 5'(k)};
+        end
+      end
+      return result;
+    endfunction
+
+    // Hold the counter at lane 0 of the frame's word, k * HUNT_OFFSETS modulo
+    // 32 there, and the group's candidates on lanes 25 to 31 of the word before
+    logic [12:0] group_count;
+    logic [4:0]  group_step;
+    logic [6:0]  group_tail;
+
+    // Find the group's lanes in the frame's word. Lanes from a wrap on belong
+    // to the next superframe and its group.
+    logic [13:0] count_wrapped;
+    logic        wraps_inside;
+    logic [31:0] lanes_old;
+    logic [31:0] lanes_new;
+    logic [31:0] word_lanes;
+
+    assign count_wrapped = {1'b0, group_count} - wrap_limit;
+    assign wraps_inside  = !count_wrapped[13] && count_wrapped != 14'd0;
+    assign lanes_old     = group_lanes(group_step - group_count[4:0]);
+    assign lanes_new     = group_lanes(group_step + 5'(HUNT_OFFSETS) - count_wrapped[4:0]);
+
+    always_comb begin
+      for (int lane = 0; lane < 32; lane++) begin
+        if (wraps_inside && 6'(lane) + {1'b0, count_wrapped[4:0]} >= 6'd32) begin
+          word_lanes[lane] = lanes_new[lane];
+        end else begin
+          word_lanes[lane] = lanes_old[lane];
+        end
+      end
+    end
+
+    // Pick the lowest hit of the group, or of the first word of a new hunt
+    logic [5:0]  group_lowest;
+    logic [5:0]  first_lowest;
+
+    assign group_lowest = lowest(frame_hits & {word_lanes[24:0], group_tail});
+    assign first_lowest = lowest(frame_hits & FIRST_LANES);
+    assign found        = current_only ? first_lowest[5] : group_lowest[5];
+    assign offset       = {1'b0, current_only ? first_lowest[4:0] : group_lowest[4:0]} + 6'd25;
+
+    // Advance by one word. After a new hunt's first word the counter is 32,
+    // and that word has no group lane among lanes 25 to 31 because
+    // HUNT_OFFSETS is at most 16 here.
+    always_ff @(posedge flywheel_clk) begin
+      if (!reset_n || current_only) begin
+        group_count <= 13'd32;
+        group_step  <= 5'd0;
+        group_tail  <= 7'd0;
+      end else begin
+        group_count <= !count_wrapped[13] ? count_wrapped[12:0] : group_count + 13'd32;
+        group_step  <= !count_wrapped[13] ? group_step + 5'(HUNT_OFFSETS) : group_step;
+        group_tail  <= word_lanes[31:25];
+      end
+    end
+
   end
 
   always_ff @(posedge clk) begin

@@ -112,7 +112,6 @@ module dharwad_dfr #(
   logic [5:0]   hunt_any_offset;
   logic         hunt_cur_found;
   logic [5:0]   hunt_cur_offset;
-  logic         boundary_hit;
   logic [1:0]   inflight_words;
   logic         restart;
   logic         rebase;
@@ -254,14 +253,10 @@ module dharwad_dfr #(
     .scan_en            (scan_en),
     .rx_pattern         (rx_pattern),
     .rx_hit             (rx_hit),
-    .rx_length          (rx_length),
     .restart            (restart),
-    .lock_state         (lock_state),
     .word_signs         (word_signs),
     .word_valid         (word_valid),
     .word_restart       (word_restart),
-    .word_boundary      (word_boundary),
-    .word_boundary_lane (word_boundary_lane),
     .frame_valid        (frame_valid),
     .frame_restart      (frame_restart),
     .frame_hits         (frame_hits),
@@ -269,7 +264,6 @@ module dharwad_dfr #(
     .hunt_any_offset    (hunt_any_offset),
     .hunt_cur_found     (hunt_cur_found),
     .hunt_cur_offset    (hunt_cur_offset),
-    .boundary_hit       (boundary_hit),
     .inflight_words     (inflight_words)
   );
 
@@ -290,7 +284,6 @@ module dharwad_dfr #(
     .hunt_any_offset   (hunt_any_offset),
     .hunt_cur_found    (hunt_cur_found),
     .hunt_cur_offset   (hunt_cur_offset),
-    .boundary_hit      (boundary_hit),
     .restart           (restart),
     .rebase            (rebase),
     .rebase_position   (rebase_position),
