@@ -8,7 +8,8 @@ mkdir -p "$out"
 rtl="$root/tb/kit_cells.sv $root/rtl/dfr_clock_gate.sv $root/rtl/dfr_ingress.sv $root/rtl/dfr_position.sv
      $root/rtl/dfr_correlator.sv $root/rtl/dfr_lock.sv $root/rtl/dfr_extract.sv
      $root/rtl/dfr_pilot_fifo.sv $root/rtl/dfr_train_fifo.sv $root/rtl/dfr_compact.sv"
-failed=0
+passes=0
+failures=0
 
 # Build the bench once for each number of hunt offsets
 build() {
@@ -16,7 +17,8 @@ build() {
   echo "building receive_tb with $offsets hunt offsets"
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -GHUNT_OFFSETS=$offsets --top-module receive_tb -Mdir "$out/receive_$offsets" \
-    $root/tb/dfr_model_pkg.sv $rtl $root/tests/unit/receive_tb.sv > "$out/receive_$offsets.build.log" 2>&1
+    $root/tb/dfr_model_pkg.sv $rtl $root/tests/unit/receive_tb.sv > "$out/receive_$offsets.build.log" 2>&1 ||
+    { echo "FAIL build of receive_tb with $offsets hunt offsets (see $out/receive_$offsets.build.log)"; exit 1; }
 }
 
 run() {
@@ -27,9 +29,10 @@ run() {
   "$out/receive_$offsets/Vreceive_tb" "$@" > "$log" 2>&1 || true
   if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed" "$log"; then
     echo "PASS $offsets offsets $*"
+    passes=$((passes + 1))
   else
     echo "FAIL $offsets offsets $* (see $log)"
-    failed=1
+    failures=$((failures + 1))
   fi
 }
 
@@ -43,36 +46,23 @@ for seed in 1 2 3 4; do
   "$out/compact/Vcompact_tb" +seed=$seed > "$log" 2>&1 || true
   if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed" "$log"; then
     echo "PASS compact_tb +seed=$seed"
+    passes=$((passes + 1))
   else
     echo "FAIL compact_tb +seed=$seed (see $log)"
-    failed=1
+    failures=$((failures + 1))
   fi
 done
 
-build 32
-for test in basic gaps lanes misses switch stall tiny reset offsets; do
-  for seed in 1 2; do
-    run 32 +test=$test +seed=$seed
+# Run every case at each number of hunt offsets that the specification allows
+for offsets in 32 16 8; do
+  build $offsets
+  for test in basic gaps lanes misses switch stall tiny reset offsets; do
+    for seed in 1 2; do
+      run $offsets +test=$test +seed=$seed
+    done
   done
-done
-build 8
-for seed in 1 2 3; do
-  run 8 +test=offsets +seed=$seed
+  run $offsets +test=offsets +seed=3
 done
 
-# Run the listed misses at 8 offsets
-# These two cases fail at 8 offsets (verification document, Fewer hunt
-# correlators). They stay in and are reported, and one that starts to pass
-# fails the runner until the list is updated.
-for test in misses tiny; do
-  log="$out/receive_8_known_$test.log"
-  "$out/receive_8/Vreceive_tb" +test=$test +seed=1 > "$log" 2>&1 || true
-  if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed" "$log"; then
-    echo "FAIL 8 offsets +test=$test now passes: take it off the listed misses"
-    failed=1
-  else
-    echo "MISS 8 offsets +test=$test (listed miss, see $log)"
-  fi
-done
-
-exit $failed
+echo "$passes passed, $failures failed"
+[ $failures -eq 0 ]
