@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Testbench runner
 #
-# Usage: tests/run_bench.sh [--four-state] [--no-hunt | --hunt-only] [RUN ...]
+# Usage: tests/run_bench.sh [--four-state] [--hunt-offsets N] [--no-hunt | --hunt-only] [RUN ...]
 #
 # A RUN is a test name (workload) or a plusargs entry ("+test=workload +seed=2"). Without
 # one, every entry of bench.plusargs in design.json runs. --four-state runs the top-level
-# bench through the hook tools/bench_sim.sh instead of Verilator.
+# bench through the hook tools/bench_sim.sh instead of Verilator. --hunt-offsets builds the
+# top-level bench with another HUNT_OFFSETS than the design's 32.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -13,17 +14,24 @@ cd "$(dirname "$0")/.."
 four_state=0
 top_runs=1
 hunt_runs=1
+top_offsets=32
 requested=()
-for argument in "$@"; do
-    case "$argument" in
+while [[ $# -gt 0 ]]; do
+    case "$1" in
         --four-state) four_state=1 ;;
         --no-hunt) hunt_runs=0 ;;
         --hunt-only) top_runs=0 ;;
-        -h|--help) sed -n '3,8p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
-        +*) requested+=("$argument") ;;
-        *) requested+=("+test=$argument") ;;
+        --hunt-offsets) top_offsets=${2:-}; shift ;;
+        -h|--help) sed -n '3,9p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
+        +*) requested+=("$1") ;;
+        *) requested+=("+test=$1") ;;
     esac
+    shift
 done
+case "$top_offsets" in
+    8|16|32) ;;
+    *) echo "--hunt-offsets takes 8, 16 or 32"; exit 1 ;;
+esac
 
 build=build/bench
 mkdir -p "$build"
@@ -66,12 +74,28 @@ timed() {
     last_seconds=$(echo "$end - $start" | bc)
 }
 
-# Collect the sources of the top-level bench
+# Collect the sources of the top-level bench. The bench may not override a parameter of
+# the design, so another HUNT_OFFSETS takes a copy of the top with that default.
+top_file=rtl/$(field top).sv
+if [[ $top_offsets -ne 32 ]]; then
+    build=build/bench_offsets_$top_offsets
+    mkdir -p "$build"
+    sed "s/^\(  parameter int HUNT_OFFSETS = \)32\$/\1$top_offsets/" "$top_file" > "$build/top.sv"
+    if cmp -s "$top_file" "$build/top.sv"; then
+        echo "no HUNT_OFFSETS = 32 default found in $top_file"
+        exit 1
+    fi
+    echo "Top-level bench with HUNT_OFFSETS = $top_offsets, from $build/top.sv"
+fi
 sources=$build/files.f
 {
     echo tb/kit_cells.sv
     ls rtl/models/*.sv
-    field files
+    if [[ $top_offsets -ne 32 ]]; then
+        field files | sed "s|^$top_file\$|$build/top.sv|"
+    else
+        field files
+    fi
     field bench files
 } > "$sources"
 bench_top=$(field bench top)
@@ -122,7 +146,8 @@ if [[ $top_runs -eq 1 ]]; then
     printf '  %-28s       %6.1f s\n' "all runs" "$total"
 fi
 
-# Hunt at 8 and 16 correlators, which the top-level bench cannot set
+# Hunt at every correlator count, with the first training mid-superframe and just before the
+# first wrap of the hunt counter
 if [[ $hunt_runs -eq 1 ]]; then
     hunt_sources=$build/hunt_files.f
     {
@@ -132,7 +157,7 @@ if [[ $hunt_runs -eq 1 ]]; then
         echo tb/dfr_model_pkg.sv
         echo tests/hunt/dfr_hunt_tb.sv
     } > "$hunt_sources"
-    for offsets in 8 16; do
+    for offsets in 8 16 32; do
         echo "Building the hunt bench at HUNT_OFFSETS = $offsets"
         folder=$build/hunt_$offsets
         if ! verilate "$folder" --top-module dfr_hunt_tb -GHUNT_OFFSETS=$offsets -f "$hunt_sources" -o hunt; then
@@ -140,15 +165,21 @@ if [[ $hunt_runs -eq 1 ]]; then
             failures=$((failures + 1))
             continue
         fi
-        if [[ $offsets -eq 8 ]]; then
-            lengths="8008 7400"
-        else
-            lengths="8050"
-        fi
+        case $offsets in
+            8) lengths="8008 7400" ;;
+            16) lengths="8050 8008" ;;
+            32) lengths="8050" ;;
+        esac
         for length in $lengths; do
-            log=$build/hunt.offsets=$offsets,length=$length.log
-            timed "$log" "$folder/hunt" "+length=$length"
-            judge "hunt offsets=$offsets length=$length" "$log" "$last_status" "$last_seconds" "HUNT PASS"
+            for place in mid wrap; do
+                log=$build/hunt.offsets=$offsets,length=$length,$place.log
+                if [[ $place == wrap ]]; then
+                    timed "$log" "$folder/hunt" "+length=$length" +before_wrap
+                else
+                    timed "$log" "$folder/hunt" "+length=$length"
+                fi
+                judge "hunt offsets=$offsets N=$length $place" "$log" "$last_status" "$last_seconds" "HUNT PASS"
+            done
         done
     done
 fi

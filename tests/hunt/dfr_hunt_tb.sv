@@ -90,6 +90,7 @@ module dfr_hunt_tb #(
   dfr_framer framer;
   int        failures;
   int        length;
+  bit        before_wrap;
 
   // Upstream control
   bit        traffic_on;
@@ -193,7 +194,8 @@ module dfr_hunt_tb #(
     apb_penable = 1'b0;
   endtask
 
-  // One hunt from a clk_rx reset, with the training a given number of symbols into the stream
+  // One hunt from a clk_rx reset, with the training a given number of symbols into the
+  // stream: about half a superframe, or in the last 32 symbols before the hunt counter wraps
   task automatic hunt_case(int lane);
     bit [31:0] status;
     longint    limit;
@@ -209,7 +211,7 @@ module dfr_hunt_tb #(
     repeat (100) @(rx_tick);
     locks_before    = model.lock_words.size();
     first_word      = model.words;
-    distance        = lane + 32 * (length / 64);
+    distance        = before_wrap ? length - 32 + lane : lane + 32 * (length / 64);
     rephase_request = 1;
     release_request = 1;
     while (rephase_request) begin
@@ -281,12 +283,13 @@ module dfr_hunt_tb #(
     if (!$value$plusargs("last_lane=%d", last_lane)) begin
       last_lane = 31;
     end
+    before_wrap = $test$plusargs("before_wrap");
     model  = new();
     framer = new(64'(length) * 64'd31 + 64'(HUNT_OFFSETS));
     model.hunt_offsets  = HUNT_OFFSETS;
     model.check_offsets = 0;
-    $display("INFO hunt at HUNT_OFFSETS = %0d, N = %0d, lanes %0d to %0d", HUNT_OFFSETS, length,
-             first_lane, last_lane);
+    $display("INFO hunt at HUNT_OFFSETS = %0d, N = %0d, lanes %0d to %0d, training %s", HUNT_OFFSETS,
+             length, first_lane, last_lane, before_wrap ? "before the first wrap" : "mid-superframe");
 
     // Bring up every domain, then program the superframe length of mode A
     repeat (6) @(negedge pclk);
