@@ -11,3 +11,6 @@ SYNTHESIZE_WITH_STAGES = gatesyn tools/synth_stages.tcl
 
 # Equivalence of a netlist with the RTL: TOP WORK_FOLDER NETLIST STAGES RTL_FILES
 CHECK_EQUIVALENCE = tools/equivalence.sh
+
+# Equivalence of two netlists, register by register: TOP WORK_FOLDER GOLDEN CANDIDATE
+CHECK_NETLIST_EQUIVALENCE = tools/equivalence_netlists.sh
