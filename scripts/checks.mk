@@ -14,7 +14,8 @@ GATE_NAME = $(basename $(notdir $(GATE_NETLIST)))
 EQUIV_STAGE ?= stitch
 EQUIV_DIR := $(NETSIM_DIR)/equiv
 
-.PHONY: netlist-checks rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
+.PHONY: netlist-checks rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails \
+  equiv-netlists equiv-netlists-fails
 
 netlist-checks: rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
 
@@ -93,4 +94,30 @@ equiv-fails: $(EQUIV_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/synth/dharwad_dfr.v test
 	  echo "equiv-fails: the changed gate was found, as it must be"; \
 	else \
 	  echo "equiv-fails: the changed gate was not found (exit $$status)"; exit 1; \
+	fi
+
+# Netlist kept from before an RTL change, and the one synthesized now
+BEFORE_NETLIST ?= build/before/dharwad_dfr.v
+AFTER_NETLIST ?= $(NETLIST)
+NETLIST_EQUIV_DIR := $(NETSIM_DIR)/equiv_netlists
+
+# Prove the synthesized netlist equal to the kept one, register by register
+equiv-netlists: $(AFTER_NETLIST) tools/equivalence_netlists.sh
+	@if [ ! -f $(BEFORE_NETLIST) ]; then echo "equiv-netlists: $(BEFORE_NETLIST) is missing, set BEFORE_NETLIST"; exit 1; fi
+	@$(CHECK_NETLIST_EQUIVALENCE) dharwad_dfr $(NETLIST_EQUIV_DIR)/run $(BEFORE_NETLIST) $(AFTER_NETLIST)
+
+# The same proof must fail when one AND of the synthesized netlist is turned into an OR
+equiv-netlists-fails: $(AFTER_NETLIST) tests/cases/equiv_gate_swap.sed tools/equivalence_netlists.sh
+	@if [ ! -f $(BEFORE_NETLIST) ]; then echo "equiv-netlists-fails: $(BEFORE_NETLIST) is missing, set BEFORE_NETLIST"; exit 1; fi
+	@mkdir -p $(NETLIST_EQUIV_DIR)
+	@sed -f tests/cases/equiv_gate_swap.sed $(AFTER_NETLIST) > $(NETLIST_EQUIV_DIR)/gate_swap.v
+	@if cmp -s $(AFTER_NETLIST) $(NETLIST_EQUIV_DIR)/gate_swap.v; then \
+	  echo "equiv-netlists-fails: the case changed nothing"; exit 1; fi
+	@status=0; $(CHECK_NETLIST_EQUIVALENCE) dharwad_dfr $(NETLIST_EQUIV_DIR)/fails $(BEFORE_NETLIST) \
+	  $(NETLIST_EQUIV_DIR)/gate_swap.v > $(NETLIST_EQUIV_DIR)/fails.log 2>&1 || status=$$?; \
+	grep '^equivalence: \(PASS\|FAIL\)' $(NETLIST_EQUIV_DIR)/fails.log || true; \
+	if [ $$status -eq 1 ]; then \
+	  echo "equiv-netlists-fails: the changed gate was found, as it must be"; \
+	else \
+	  echo "equiv-netlists-fails: the changed gate was not found (exit $$status)"; exit 1; \
 	fi
