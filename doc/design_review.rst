@@ -31,8 +31,10 @@ come from a second reading of the plan.
      - high
      - Hunt offsets count from the lane where a hunt counter modulo N wraps, and
        the group advances at each wrap.
-     - hunt bench (``tests/hunt``): N = 8008 and 7400 at 8 offsets, N = 8050 at
-       16, every start lane
+     - hunt bench (``tests/hunt``): N = 8008 and 7400 at 8 offsets, N = 8050 and
+       8008 at 16, N = 8050 at 32, every start lane, with the first training
+       mid-superframe and before the first wrap; unit testbench ``misses`` at
+       every width
    * - DR-03
      - The training stream loses alignment: a sequence cut at lock, a half beat
        at T = 12, a FIFO-full drop that splits a sequence.

@@ -62,17 +62,23 @@ Hunt
 ~~~~
 
 A hunt counter counts symbols modulo N. It starts at 0 with the first symbol of
-the first word processed in hunt, and the hunt group g starts at 0. The lane of
-the word on which the counter is 0 is the wrap lane w. A design with H hunt
-correlators (``HUNT_OFFSETS``, 8 to 32, a divisor of 32) checks, in every word,
-the candidates that start on lanes (w + gH + j) mod 32 for j from 0 to H - 1.
-Each time the counter wraps, g advances by one, modulo 32/H, starting with the
-word after the one that holds the wrap. Before the first wrap, w is the lane on
-which the counter started, which is lane 0.
+the first word processed in hunt. Let c be the counter's value at the first
+symbol of a candidate, and k the number of times the counter has wrapped since
+the hunt began. With H hunt offsets (``HUNT_OFFSETS``, 8, 16 or 32), the
+candidate is checked in hunt when floor((c mod 32) / H) equals k mod (32/H). At
+H = 32 every candidate is checked.
 
-A training sequence keeps its lane relative to the wrap lane from one superframe
-to the next, so it is found within 32/H superframes of the first wrap, whatever
-N modulo 32 is. At H = 32 every lane of every word is checked.
+In a word without a wrap, the checked candidates are the H that start on lanes
+(w + gH + j) mod 32 for j from 0 to H - 1, where w is the lane on which the
+counter was last 0 and g is k mod (32/H). In the word that holds a wrap, the
+candidates before the wrap keep the old w and g, and those from the wrap on
+take the new ones, so up to 2H candidates of that word are checked.
+
+A training sequence has the same counter value in every superframe, so it is
+checked in one superframe out of every 32/H and found within 32/H superframes of
+the first wrap, whatever N modulo 32 is. A rule that changed w and g for a whole
+word would not give this bound. At N = 8008 and H = 8, a training that starts
+24 symbols before the wrap would then never be found.
 
 Words are processed in order. When one or more candidates that start in word k
 hit, the one on the lowest lane is taken, even where its eight symbols reach into
@@ -230,16 +236,16 @@ Size
 The plan estimated 50,000 cells at 32 hunt correlators. Synthesis gives 31,643,
 because the compaction network (11,953 cells against 20,000 planned) and the
 correlators (3,577 against 6,000) map into fewer cells than estimated, while the
-FIFOs take more (6,595 against 6,000 with extraction). No correlator count
-comes near 50,000: 8 correlators take 3,029 cells and 16 take 4,794, against
-3,577 at 32, because the grouped hunt needs a rotator. Sixteen would add about
-1,200 cells, which leaves the block near 33,000, at the price of a hunt twice as
-long and of the open cases of the grouped hunt (see the verification document,
-Fewer hunt correlators). ``HUNT_OFFSETS`` therefore stays at 32, which gives the
-shortest hunt, and the planned size is corrected to
-32,000 cells at synthesis and about 40,000 once scan, the clock trees and the
-timing repair are in (40,078 in run R-1). Nothing was added or removed to reach
-a size.
+FIFOs take more (6,595 against 6,000 with extraction). Fewer hunt offsets save
+no cells. The word that holds a wrap can have up to 2H checked candidates, so
+the correlators score every lane at every H, and below 32 the lock machine adds
+the group logic. The correlators and the lock machine take 4,435 cells at 8
+offsets and 4,464 at 16, against 4,039 at 32, and the block 32,193 and 32,123
+against 31,643. No setting comes near 50,000. ``HUNT_OFFSETS`` therefore stays
+at 32, which gives the shortest hunt and the smallest block, and the planned
+size is corrected to 32,000 cells at synthesis and about 40,000 once scan, the
+clock trees and the timing repair are in (40,078 in run R-1). Nothing was added
+or removed to reach a size.
 
 Clocks and modes
 ----------------

@@ -6,8 +6,8 @@ would and compares every output port with a reference model written from the
 specification and the interface description. It checks payload words, pilot
 entries and training beats word for word, the APB registers and counters, and
 the behaviour of each port around its reset. A second testbench in
-``tests/hunt`` covers the hunt at fewer correlators, which the top-level bench
-cannot set.
+``tests/hunt`` measures the time to lock at every allowed ``HUNT_OFFSETS``, and
+a unit testbench runs the receive datapath at each of them.
 
 Testbench
 ---------
@@ -54,6 +54,8 @@ The last part of the ``misses`` run is the one exception. Its hunt starts after 
 failed boundary on lane 26 and must take a candidate on lane 26 of its first
 word, which only 32 correlators reach. The run switches the check off there and
 relies on the design being built with 32 correlators, the documented value.
+Built with 8 or 16 hunt offsets, the design therefore fails ``misses`` in that
+part alone and passes every other run.
 
 Comparison rules
 ----------------
@@ -102,12 +104,19 @@ Running the benches
 
 Run ``tests/run_bench.sh`` from the project root. It builds the top-level bench
 with Verilator, runs every entry of ``bench.plusargs`` in ``design.json``, then
-builds and runs the hunt bench at 8 and 16 correlators. Logs go to
+builds and runs the hunt bench at 8, 16 and 32 hunt offsets. Logs go to
 ``build/bench``. You can name runs on the command line (``tests/run_bench.sh
 --no-hunt resets apb``) and repeat one with another seed (``"+test=misses
 +seed=3"``). ``--four-state`` runs the top-level bench in the four-state
-simulator through the hook in ``tools/``. A run passes when its last line is
-``BENCH PASS``.
+simulator through the hook in ``tools/``. ``--hunt-offsets 16`` builds the
+top-level bench with another ``HUNT_OFFSETS``, from a copy of the top with that
+default in ``build/bench_offsets_16``, because a bench may not override a
+parameter of the design. CI leaves that option out. A run passes when its last
+line is ``BENCH PASS``.
+
+``tests/unit/run_receive.sh`` builds the unit testbench of the receive
+datapath (``tests/unit/receive_tb.sv``) at 32, 16 and 8 hunt offsets and runs
+its nine cases at each, with two seeds and a third for ``offsets``. CI runs it.
 
 Runs
 ----
@@ -202,12 +211,14 @@ Hunt bench
 ----------
 
 ``tests/hunt/dfr_hunt_tb.sv`` instantiates the block with ``HUNT_OFFSETS`` set to
-8 or 16. For each start lane from 0 to 31 it resets the ``clk_rx`` domain,
+8, 16 or 32. For each start lane from 0 to 31 it resets the ``clk_rx`` domain,
 starts a stream whose first training sequence begins on that lane about half a
-superframe in, and polls ``STATUS`` until lock. Lock must come within
-32/``HUNT_OFFSETS`` + 3 superframes and no earlier than the model's, and the
-design must report it at most 160 cycles after the model, which is well under
-one superframe.
+superframe in, and polls ``STATUS`` until lock. With ``+before_wrap`` the first
+training begins instead in the last 32 symbols before the hunt counter first
+wraps, so that in later superframes it falls in the word that holds the wrap.
+Lock must come within 32/``HUNT_OFFSETS`` + 3 superframes and no earlier than
+the model's, and the design must report it at most 160 cycles after the model,
+which is well under one superframe.
 
 .. list-table::
    :header-rows: 1
@@ -216,15 +227,19 @@ one superframe.
    * - ``HUNT_OFFSETS``
      - N
      - covers
-     - time (s)
+     - time (s), mid-superframe and before the wrap
    * - 8
      - 8008, 7400
      - DR-02
-     - 0.6, 0.5
+     - 0.4 and 0.3, 0.2 and 0.3
    * - 16
-     - 8050
+     - 8050, 8008
      - DR-02
-     - 0.4
+     - 0.2 and 0.3, 0.3 and 0.3
+   * - 32
+     - 8050
+     - hunt at every lane
+     - 0.2 and 0.3
 
 Readings of the specification
 -----------------------------
@@ -305,13 +320,51 @@ unmutated design's in every cycle.
 Fewer hunt correlators
 ----------------------
 
-At ``HUNT_OFFSETS`` of 8, two cases of the datapath unit bench fail. The RTL
-applies a new hunt group from the word after the wrap, while the unit bench's
-model applies it per candidate position, so they part in the word where the
-hunt counter wraps, which holds the first training after a failed boundary
-check. The grouped hunt also needs N of 256 or more, because its boundary
-correlator is steered by the position stage, which is rebased only after a hit.
-The design is built with 32 correlators, where neither case arises.
+The design is built with 32 hunt offsets, and the RTL also runs at 8 and 16.
+There the correlators still score every lane, and the lock machine keeps a hunt
+counter for each frame and takes the lowest hit among the candidates of the
+current group (specification, Hunt). The boundary checks read the same hits at
+the lock machine's predicted index at every width.
+
+Two cases of the unit testbench used to fail at 8 and 16. In ``misses``, the
+first training after a failed boundary check starts in the word that holds a
+wrap of the hunt counter, before the wrap. The earlier grouped RTL gave that
+whole word the new group and wrap lane, so it took the training one superframe
+before the model does. The same rule never found a training that starts 24
+symbols before the wrap at N = 8008 and 8 offsets. The hunt bench covers that
+case with ``+before_wrap``, and the earlier RTL failed it at 8 and 16. In ``tiny``,
+with superframes shorter than about 256 symbols, that RTL steered its single
+boundary correlator and the restart of its hunt counter from the position stage.
+The position stage is rebased only a few words after a hit, so the first verify
+check scored the wrong candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``HUNT_OFFSETS``
+     - unit testbench, 19 runs
+     - hunt bench
+     - top-level testbench, 11 runs
+   * - 32
+     - pass
+     - pass
+     - pass
+   * - 16
+     - pass
+     - pass
+     - all but ``misses``, which fails in its last part as described above
+   * - 8
+     - pass
+     - pass
+     - all but ``misses``, as at 16
+
+Synthesis at 8 and 16 offsets gives the path from the lock machine's group
+registers through the lowest hit to the flywheel position -43 ps and -34 ps of
+slack before repair at the slow corner, against +6 ps for the same unit at 32.
+The block's worst path before repair is about -170 ps at every width, in the
+pilot FIFO, and is closed by the layout's repair at 32. No layout has been made
+at 8 or 16.
 
 Netlist checks
 --------------
@@ -333,6 +386,11 @@ end of its reset: ``fec_valid``, ``est_pilot_valid``, ``est_pilot_pair``,
 the scan chains are stitched, ``scan_out`` shows data registers that no reset
 clears, so it is left unchecked on such a netlist, and the script says so.
 
+``make equiv-netlists`` proves the synthesized netlist equal to one kept from
+before an RTL change (``BEFORE_NETLIST``, ``build/before/dharwad_dfr.v`` by
+default), register by register. It needs that earlier netlist, so it is not
+part of CI.
+
 ``make equiv`` proves the stitched netlist of the CI flow equal to the RTL, with
 ``scan_en`` held low and ``scan_out`` taken off both designs. Glitches on clocks
 and resets and the clock-domain crossings are left to the other checks. The
@@ -341,7 +399,7 @@ gives the reference unknown bits, so the job treats unknowns of the RTL as free.
 
 Each check has a ``-fails`` target that runs it on a broken input and must see
 it fail: the clk_b gate of the switch held open, the clk_rx reset synchronizer
-tied off, and one AND gate turned into an OR.
+tied off, and one AND gate turned into an OR (for both equivalence checks).
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +415,19 @@ tied off, and one AND gate turned into an OR.
        training beats and 8 register reads checked
    * - equivalence, stitched netlist
      - proved equal in about 25 s
+   * - equivalence, synthesized netlist at 32 hunt offsets after the hunt fix
+       against the one before it
+     - proved equal in 2 s; the two netlists are identical, byte for byte, and
+       the netlist with one AND turned into an OR fails
 
 Not covered
 -----------
 
 The bench does not see ``clk_rx``, so the shortest clock phase of the switch is
 left to a netlist simulation of the switch. A rate switch during a flush and a
-counter event in the cycle of a read are not set up on purpose. A hunt that
-starts after a failed boundary is tested only at 32 correlators, because the
-hunt bench starts every hunt from a reset. The 11-edge
-latency of every written word is checked by the assertion in the compaction
-unit, not by the bench. Scan shift is covered by its own simulation.
+counter event in the cycle of a read are not set up on purpose. The hunt bench
+starts every hunt from a reset. A hunt that starts after a failed boundary is
+tested by the ``misses`` runs, at every width in the unit testbench and at 32 in
+the top-level testbench. The 11-edge latency of every written word is checked by
+the assertion in the compaction unit, not by the bench. Scan shift is covered by
+its own simulation.
