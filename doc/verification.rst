@@ -259,6 +259,12 @@ Where the documents leave a choice, the bench takes these readings.
   the fourth edge and the access completes at the fifth.
 - A framing change and a rate switch are made with the upstream quiet around
   them, so that the first word of the new setting is known.
+- The ``tiny`` unit case (N = 64, 96, 100 and 127) and the ``framing_ends`` run
+  (N = 64 and 96) program superframes shorter than the interface's range of
+  128 to 8,192. The interface promises framing only inside that range, because
+  the bound of 11 edges from input to SRAM write needs N of at least 128
+  (specification, Latency bound). The runs check the shorter superframes word for
+  word all the same, and the latency assertion held in them.
 
 Coverage and mutants
 --------------------
@@ -359,7 +365,7 @@ check scored the wrong candidate.
      - pass
      - all but ``misses``, as at 16
 
-Synthesis at 8 and 16 offsets gives the path from the lock machine's group
+The table comes from run H-1 (commit 9f9a105). Synthesis at 8 and 16 offsets gives the path from the lock machine's group
 registers through the lowest hit to the flywheel position -43 ps and -34 ps of
 slack before repair at the slow corner, against +6 ps for the same unit at 32.
 The block's worst path before repair is about -170 ps at every width, in the
