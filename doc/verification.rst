@@ -454,3 +454,37 @@ tested by the ``misses`` runs, at every width in the unit testbench and at 32 in
 the top-level testbench. The 11-edge latency of every written word is checked by
 the assertion in the compaction unit, not by the bench. Scan shift is covered by
 its own simulation.
+
+Open items
+----------
+
+Nothing stands in ``signoff/pending``. These weaknesses remain, each with its
+reason, and none of them is a sign-off item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - reason
+   * - mutants 30 and 108 survive
+     - Neither changes any port (Coverage and mutants). The design and the draw
+       of mutants are left as they are.
+   * - ``misses`` fails at 8 and 16 hunt offsets in the top-level testbench
+     - Its last part needs a candidate that only 32 offsets check, and the
+       block is built with 32 (Reference model, run H-1).
+   * - SRAM paths, power and IR drop are estimates
+     - The SRAM has only a typical view. Its paths are timed with a 10%
+       derate, and its power is what its Liberty states.
+   * - the DRC check samples 36 of the die's 154 windows
+     - This is the sign-off command's default, and another seed draws other
+       windows.
+   * - scan capture is not timed
+     - Only shift is a sign-off mode. A capture cycle with ``scan_en`` at 0
+       belongs to no mode.
+   * - hold at the west, APB and scan inputs is 7 to 14 ps at the fast corner
+     - The inputs carry a minimum input delay of 0. The chip team's own input
+       timing adds to it.
+   * - the timing models are up to 18.7 ps pessimistic at their outputs
+     - A model cannot carry the clock reconvergence credit of the block's
+       output paths (integration notes, Views).
