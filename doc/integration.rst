@@ -75,7 +75,8 @@ more than 1 ps. ``make views`` also runs ``make views-fails``, which must see
 the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
 whose ``est_train_valid`` arcs were made 20 ps slower.
 
-In run V-1, ``make views`` on the routed layout of commit b6275f9, no model
+In run V-1, ``make views`` on the routed layout of commit b6275f9, and again in
+run S-5 on the same layout rebuilt from commit 18e4c32, no model
 showed more slack than the block in any group. Inputs agree within 0.01 ps.
 Outputs show less slack in the models than in the block, by the amounts below.
 
@@ -237,7 +238,7 @@ by a glitch-free switch from ``clk_a`` or ``clk_b``, so the ports on
      - 191.6 to 232.1 (shift)
      - 120.0 to 148.1 (shift)
 
-The insertion is the models' shortest and longest clock tree path at zero input
+The insertion is the models' shortest and longest clock tree path (run S-5) at zero input
 slew, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
 closes its gate on its own clock and the new side opens its gate on its own.
 ``clk_fec`` comes from the FEC clock neighbour at 49/50 of the selected rate.
