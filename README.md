@@ -21,41 +21,59 @@ the estimator outputs `est_` on the north edge, and the clocks, scan and APB
 pins on the south edge. The routed layout is in `doc/layout_routed.png`. Both
 pictures are written by `make doc-picture`.
 
-**Status: signed off.** `signoff run signoff/dharwad_dfr.toml` gave SIGNOFF
-PASS on commit 21a3a6d (run S-3: 28 checks passed, none open) on the routed
-layout of run R-1, and the project's own checks passed on the same build. The
-commits after it change documents and run records only. The limits now state
-the east output budget as the requirement does (half the nominal `clk_fec`
-period), and the die of the frozen floorplan joins them as a goal; no row stands
-in `signoff/pending`.
+**Release 1.0: signed off.** `signoff run signoff/dharwad_dfr.toml --release`
+gave SIGNOFF PASS with nothing open on commit 18e4c32 (run S-6), on the layout
+that `make signoff` had just rebuilt from a clean checkout of the same commit
+and passed with every own check (run S-5). The commits after 18e4c32 change
+documents and run records only. Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them (see the run table in `runs/`). Timing under
-"flow" is the layout flow's own on its extracted wires. Sign-off figures come
-from the `signoff` command.
+Figures name the run that made them (see the run table in `runs/`). Sign-off
+figures come from the `signoff` command, the others from the project's own
+checks in the same `make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at 941.18 ps | +45.7 / +246.6 ps | S-3 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +160.7 / +361.6 ps | S-3 |
-| setup, shift at SS | >= 0 at 10 ns | +4,539 ps | S-3 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +24.1 / +7.5 ps | S-3 |
-| clock insertion, port to register, switch included | <= 350 ps | 248.7 ps clk_rx, 255.1 ps in shift | R-1 |
-| skew within each domain, every mode | <= 80 ps | 25.9 ps clk_rx, 31.0 ps in shift over all registers | R-1 |
-| static IR drop per rail | <= 2% | 1.28% (9.0 mV) | S-3 |
-| starting utilization | 48% | 48.1% at the floorplan, 58.85% routed | R-1 |
-| outline | about 1.3:1 | core 135.00 x 103.68 um (1.30:1) | R-1 |
-| SLVT cells | <= 35% | 2.3% of the routed netlist | R-1 |
-| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-3 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-3 |
-| rate switch, synthesized and routed netlists | no clk_rx phase under half a clk_a period, output back within 8 superframes | shortest phase 470.588 ps, output back within the bound after both switches | N-1 |
-| cells | planned 50,000, corrected to 32,000 | 31,635 synthesized, 40,078 routed | S-3 |
-| scan | 16 chains | 16 chains of 540 or 541 flops, all shift | R-1 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-3 |
+| setup, func_a at SS / FF | >= 0 at 941.18 ps | +45.7 / +246.6 ps | S-5, S-6 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +160.7 / +361.6 ps | S-5, S-6 |
+| setup, shift at SS | >= 0 at 10 ns | +4,539 ps | S-5, S-6 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +24.1 / +7.5 ps | S-5, S-6 |
+| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-5, S-6 |
+| clock insertion, port to register, switch included | <= 350 ps | 248.7 ps clk_rx, 228.6 ps clk_b, 221.4 ps clk_a, 193.2 ps clk_fec, 149.7 ps pclk, 255.1 ps scan_clk | S-5 |
+| skew within each domain, every mode | <= 80 ps | 25.9 ps clk_rx, 11.4 ps clk_b, 11.3 ps clk_fec, 9.3 ps pclk, 0.1 ps clk_a, 31.0 ps scan_clk over all registers | S-5 |
+| static IR drop per rail | <= 2% | 1.28% (9.0 mV) | S-5, S-6 |
+| starting utilization | 48% | 48.1% at the floorplan, 58.85% routed | S-5 |
+| outline | about 1.3:1; die at most 14,517.1 um2 | core 135.00 x 103.68 um (1.30:1), die 14,517.0 um2 | S-5, S-6 |
+| SLVT cells | <= 35% | 2.3% of the routed netlist | S-5 |
+| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-5, S-6 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-5, S-6 |
+| rate switch, synthesized and routed netlists | no clk_rx phase under half a clk_a period, output back within 8 superframes | shortest phase 470.588 ps; clk_rx from the new PLL after 6.9 ns, first FEC word after 718 ns (A to B) and 1,064 ns (B to A) | S-5 |
+| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.7 ps less | S-5 |
+| cells | planned 50,000, corrected to 32,000 | 31,635 synthesized, 40,078 routed | S-5, S-6 |
+| scan | 16 chains | 16 chains of 540 or 541 flops, all shift | S-5 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-5, S-6 |
+| function | bench and coverage | 11 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught | S-5, S-6 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
-slack is an estimate.
+slack, the power (95.5 mW, 70.7 mW of it in the SRAMs) and the IR drop are
+estimates.
+
+## Open items
+
+No sign-off item is open. These weaknesses are listed with their reasons in the
+verification plan (Open items):
+
+- Mutants 30 and 108 survive the mutant check. Neither changes any port.
+- At 8 and 16 hunt offsets the top-level `misses` run fails in its last part,
+  which needs a candidate that only 32 offsets check. The block is built with
+  32, and the unit and hunt testbenches pass at every width (run H-1).
+- The DRC check samples 36 of the die's 154 windows, its default.
+- Scan capture is not timed, since only shift is a sign-off mode.
+- Hold at the west, APB and scan inputs is 6.8 to 12.5 ps at FF with a minimum
+  input delay of 0.
+- The timing models are up to 18.7 ps pessimistic at their outputs, because a
+  model cannot carry the block's clock reconvergence credit.
 
 ## RTL freeze and outline
 
@@ -63,7 +81,10 @@ The RTL is frozen at commit 39cd3df. The frozen floorplan has a die of
 137.160 x 105.840 um (14,517.0 um2) and a core of 135.000 x 103.680 um
 (13,996.8 um2), sized so that the synthesized cells (4,860.9 um2) and the eight
 SRAMs (1,872.6 um2) fill 48% of the core. The run records derive it (RTL
-freeze, Outline of the frozen floorplan).
+freeze, Outline of the frozen floorplan). One change came after the freeze: the
+hunt at 8 and 16 offsets was fixed (run H-1). The netlist of the built design,
+at 32 offsets, stayed the same byte for byte, and the equivalence check proved
+it equal to the one before the change.
 
 ## Building and testing
 
@@ -79,14 +100,18 @@ design. `make all` builds the routed layout, the GDS and the clock and scan
 reports. `make views` writes the hand-off views to `build/views`: GDS, LEF,
 netlist, SPEF, the SDC of each mode and a timing model for each mode at the
 slow and fast corners, and checks that no model shows more slack than the block
-at any port. The integration notes tell the chip team how to use
-them, and how to switch modes. `make signoff` rebuilds everything from a clean checkout and runs the
-whole sign-off. Build results go to `build/`, which you should make a link to a
-folder outside the checkout.
+at any port. `make handoff-views` copies the abstract and the six timing models
+to `views/`, where they are committed, and the sign-off holds them to the ones
+rebuilt from the layout. The integration notes tell the chip team how to use
+the views, and how to switch modes. `make signoff` rebuilds everything from a
+clean checkout, with the views and the project's own checks, and runs the whole
+sign-off. `make doc-picture` writes the pictures in `doc/`. Build results go to
+`build/`, which you should make a link to a folder outside the checkout.
 
 Required tools: the `signoff` command (version 1.6d), the synthesis, layout,
 simulation and equivalence tools named in the tool notes in `tools/`, OpenROAD,
-Verilator, KLayout and the ASAP7 kit with the OpenROAD flow platform in
+Verilator, KLayout, ImageMagick with a DejaVu font (for the pictures) and the
+ASAP7 kit with the OpenROAD flow platform in
 `$FLOW_HOME`. Only a SIGNOFF PASS of `signoff run signoff/dharwad_dfr.toml`
 counts as signed off.
 
@@ -101,5 +126,6 @@ counts as signed off.
 | `flow/` | layout stages: floorplan, power grid, scan, placement, clock trees, routing, GDS |
 | `tools/` | tool command lines, synthesis script, tool versions |
 | `scripts/` | the project's own checks (floorplan, clocks, scan, SLVT share) |
+| `views/` | hand-off abstract and timing models, generated by `make views` and `make handoff-views` |
 | `signoff/` | sign-off configuration, the locked limits, open items |
 | `runs/` | run table and run records |
