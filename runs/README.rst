@@ -101,6 +101,16 @@ without the SRAMs.
      - 0
      - 40,078
      - 6,290
+   * - S-6
+     - 18e4c32
+     - release sign-off, PASS
+     - +45.7
+     - 0
+     - +7.5
+     - 0.2% of the die over 100%
+     - 0
+     - 40,078
+     - 6,290
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -137,7 +147,7 @@ placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
 constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
-under the corrected limits), S-5 (the same on the final commit), H-1 (hunt at 8,
+under the corrected limits), S-5 (the same on the final commit), S-6 (release 1.0), H-1 (hunt at 8,
 16 and 32 offsets), N-1 (netlist checks) and V-1 (timing models against
 the routed block). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
