@@ -134,6 +134,8 @@ module dharwad_dfr_tb;
   longint        fec_reset_word;
   bit            fec_ready_seen;
   longint        fec_cycles;
+  bit            fec_valid_last;
+  int            fec_valid_falls;
   longint        fec_word_cycles[$];
   event          fec_tick;
 
@@ -355,11 +357,19 @@ module dharwad_dfr_tb;
       fec_reset_window   = model.window;
       fec_reset_word     = model.words;
       underflow_base     = board.contiguous_gaps;
+      fec_valid_falls    = 0;
     end else if (fec_release_request) begin
       fec_release_request = 0;
       fec_ready_seen      = 1;
     end
     #1;
+
+    // Count the ends of fec_valid bursts, since an underflow always ends one
+    if (fec_valid_last && fec_valid !== 1'b1) begin
+      fec_valid_falls++;
+    end
+    fec_valid_last = (fec_valid === 1'b1);
+
     if (rst_fec_n !== 1'b1) begin
       if (fec_valid !== 1'b0 && checks_armed) begin
         fail("fec_valid is not low while rst_fec_n is asserted");
@@ -483,6 +493,9 @@ module dharwad_dfr_tb;
     @(negedge pclk);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+
+    // Change the write data between accesses, where APB leaves it free
+    apb_pwdata = apb_random.next();
   endtask
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] value);
@@ -697,6 +710,12 @@ module dharwad_dfr_tb;
     apb_read(ADDR_UNDERFLOWS, value);
     if (exact_underflows ? value != underflows : value < underflows) begin
       fail($sformatf("UNDERFLOWS reads %0d, and the output showed %0d", value, underflows));
+    end
+
+    // Expect at most one underflow for each burst of fec_valid that ended (specification,
+    // Elastic buffer), so that a counter that skips ahead is seen
+    if (value > fec_valid_falls) begin
+      fail($sformatf("UNDERFLOWS reads %0d after only %0d ends of fec_valid", value, fec_valid_falls));
     end
     $display("INFO %0t ps: counters lock %0d loss %0d miss %0d pilot drops %0d training drops %0d overflows %0d underflows %0d",
              $realtime, model.lock_count, model.loss_count, model.miss_count, pilot_drops,
@@ -1299,6 +1318,8 @@ module dharwad_dfr_tb;
     fec_resets          = 0;
     fec_ready_seen      = 0;
     fec_cycles          = 0;
+    fec_valid_last      = 0;
+    fec_valid_falls     = 0;
     pclk_ready_seen     = 0;
     overflow_base       = 0;
     underflow_base      = 0;
