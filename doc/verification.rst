@@ -323,6 +323,52 @@ invariant over both FIFO pointers. Both mutants were therefore simulated in all
 eleven runs with every port of the testbench dumped, and each trace matched the
 unmutated design's in every cycle.
 
+A second draw of mutants (``--seed 2``) left, among others, its mutants 3, 7, 14
+and 15 alive. Mutants 3 and 14 are now caught by sharper checks in existing runs.
+Mutant 3 inverts the access-phase term of the register write enable, so a write
+also loads the registered write data in the cycles around its access. The APB
+master of the testbench now drives new write data while ``apb_psel`` is low,
+where APB leaves it free, and a register written by the mutant reads back wrong
+in ``apb`` and in most other runs. Mutant 14 holds bit 5 of the ``UNDERFLOWS``
+Gray code at 0 in the counter's step logic, so the count jumps from 63 to 65,472.
+The counter check of every run required ``UNDERFLOWS`` to be at least the gaps
+seen inside an output window. It now also requires it to be at most the number
+of ``fec_valid`` bursts that ended since ``rst_fec_n``, because a read that finds
+the buffer empty always ends a burst (specification, Elastic buffer). In
+``framing_ends`` the design counts 2,130 underflows in 2,132 bursts, and the
+mutant reads 65,490.
+
+Mutants 7 and 15 of that draw change no port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - why no port changes
+   * - 7
+     - the read enable of SRAM macro 1 in ``dfr_elastic`` held at 1, so the
+       macro reads at every ``clk_fec`` edge
+     - The SRAM outputs feed only the output register, which loads at the edge
+       after one at which ``read_now`` was high. The design made a read at that
+       earlier edge too, at the same address, so the register loads the same
+       data. The extra reads change the macro outputs only between loads.
+   * - 15
+     - the functional select of the B root multiplexer in the clock switch held
+       at 1, so the root is ``scan_clk`` and ``test_mode``, or ``clk_b``
+     - The root differs only while ``test_mode`` and ``clk_b`` are both high.
+       In operation ``test_mode`` is 0, and in shift ``clk_b`` is held low
+       (integration notes, Scan). ``test_mode`` is static, so a difference
+       needs PLL B to run in test mode, which no mode allows.
+
+Both were simulated in all eleven runs with every signal of the testbench top
+dumped, the ports among them, and each trace matched the unmutated design's in
+every cycle. For mutant 15 this covers operation only, since no run enters test
+mode. A separate simulation of shift with random data, APB and scan inputs also
+matched, with ``clk_b`` low and with it running. The outputs differed only when
+``test_mode`` rose in mode B while PLL B kept running.
+
 Fewer hunt correlators
 ----------------------
 
