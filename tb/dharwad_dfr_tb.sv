@@ -108,6 +108,7 @@ module dharwad_dfr_tb;
   bit            stop_request;
   int            stop_position;
   int            gap_left;
+  int            training_gap;
   bit            rephase_request;
   int            rephase_distance;
   bit            rx_assert_request;
@@ -193,6 +194,7 @@ module dharwad_dfr_tb;
     bit         taken;
     bit [511:0] word;
     bit         ready;
+    int         started;
 
     // Reset requests
     if (rx_assert_request) begin
@@ -225,11 +227,17 @@ module dharwad_dfr_tb;
       end else if (!taken && rst_rx_n === 1'b1) begin
         framer.rephase(0);
       end
+      started  = framer.started;
       word     = framer.next_word();
       rx_data  = word;
       rx_valid = 1'b1;
       if (taken) begin
         model.push_word(word);
+      end
+
+      // Pause after a word that starts a training sequence
+      if (framer.started != started) begin
+        gap_left = training_gap;
       end
     end else begin
       if (traffic_on && gap_left > 0) begin
@@ -880,6 +888,14 @@ module dharwad_dfr_tb;
           lanes.num() != 32) begin
         fail($sformatf("training of T = %0d was not delivered at every start lane", trainings[i]));
       end
+
+      // Hold rx_valid low for four cycles after every word that starts a sequence, at every
+      // start lane. The symbol stream, and so the output, must not change (interface, Symbols).
+      if (i == 1) begin
+        training_gap = 4;
+        wait_trainings(40);
+        training_gap = 0;
+      end
     end
     finish_run();
   endtask
@@ -1280,6 +1296,7 @@ module dharwad_dfr_tb;
     stop_request        = 0;
     stop_position       = -1;
     gap_left            = 0;
+    training_gap        = 0;
     rephase_request     = 0;
     rephase_distance    = 0;
     rx_assert_request   = 0;
