@@ -151,7 +151,9 @@ simulator, without the build. All eleven runs take 2.2 s together in Verilator.
      - T = 8 and 12 at N = 95 and T = 32 at N = 319, each with its own
        ``PATTERN``. N is 31 modulo 32, so the training walks through every start
        lane, twice, and each lane must be delivered. Every sequence scores
-       exactly ``HIT`` = 24, with eight random sign bits wrong.
+       exactly ``HIT`` = 24, with eight random sign bits wrong. At T = 12, 40
+       more sequences follow with ``rx_valid`` low for four cycles after every
+       word that holds a first symbol.
      - DR-03
      - 0.2, 0.7
    * - ``backpressure``
@@ -323,6 +325,35 @@ invariant over both FIFO pointers. Both mutants were therefore simulated in all
 eleven runs with every port of the testbench dumped, and each trace matched the
 unmutated design's in every cycle.
 
+A second draw of mutants (``--seed 2``) left three survivors in the extraction
+and the training FIFO. Two of them are now caught by the ``training`` run, whose
+gaps after the first word of a sequence must not change the output:
+
+* Mutant 107 clears the wait for the decision on a boundary on lanes 25 to 31
+  in every cycle in which no word reaches the last stage. A gap right behind
+  that word loses the decision, and every later sequence takes the decision of
+  the one before it. The run then delivers no T = 32 sequence at all, and
+  ``TRAIN_DROPS`` reads 0 against 105 sequences that never arrived.
+* Mutant 92 gives a younger sequence the complete flag of the older one when
+  the older one leaves the FIFO. A sequence on lane 24 right behind one on lane
+  25, with a gap before its second word, is then committed before that word is
+  written, and its second beat carries stale symbols.
+
+``signoff run --only bench,mutants --seed 2`` then catches 17 of 20 mutants in
+control logic, against 15 of 19 before, and still 25 of 30 over all modules,
+none of whose survivors lies in the extraction or the training FIFO.
+
+Mutant 91 still survives. It lets the word that carries a new setting start a
+training sequence when that word holds a boundary of the old setting and the
+lock machine is still in lock. Only a framing write during traffic that lands
+on exactly that word shows it. The bench changes framings with the upstream
+quiet, and it cannot place a write during traffic on a given word, because the
+latency of the register crossing is not specified, so the model cannot follow
+such a write. With 40 writes during traffic at N = 95 and T = 32, the mutant
+offered training beats that the unmutated design did not. At N = 128 and T = 8,
+with the boundary on lane 20 or 28, its sequence was released every time. A
+check for it needs a rule that holds whichever word takes the write.
+
 Fewer hunt correlators
 ----------------------
 
@@ -470,6 +501,10 @@ reason, and none of them is a sign-off item.
    * - mutants 30 and 108 survive
      - Neither changes any port (Coverage and mutants). The design and the draw
        of mutants are left as they are.
+   * - mutant 91 of a second draw (``--seed 2``) survives
+     - It shows only after a framing write during traffic that lands on a word
+       with an old boundary, which the bench cannot place (Coverage and
+       mutants).
    * - ``misses`` fails at 8 and 16 hunt offsets in the top-level testbench
      - Its last part needs a candidate that only 32 offsets check, and the
        block is built with 32 (Reference model, run H-1).
