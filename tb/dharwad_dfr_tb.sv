@@ -530,6 +530,12 @@ module dharwad_dfr_tb;
   // Traffic
   task automatic start_traffic(int distance);
     framer.set_framing(model.framing[model.mode]);
+
+    // Allow the next window no words lost to a flush. Every caller starts traffic after a
+    // quiet spell longer than a flush, and only an unfinished flush loses words
+    // (specification, Output window).
+    model.flush_word = model.words - FLUSH_WORDS - 1;
+
     rephase_distance = distance;
     rephase_request  = 1;
     traffic_on       = 1;
