@@ -82,7 +82,9 @@ run.
    * - ``fec_data``, new window
      - A window may start after its word 0 only when those words were completed
        within 32 input words of the event that started the last flush, because
-       writing resumes only when the flush has completed.
+       writing resumes only when the flush has completed. Traffic that starts
+       after a quiet spell has no flush left to finish, so the next window must
+       start at word 0.
    * - ``est_pilot_*``
      - Entries arrive in the model's order. An entry may be missing whole, and
        the missing entries must equal ``PILOT_DROPS``.
@@ -322,6 +324,54 @@ out, which frees the pointer from the toggle, and mutant 108 rests on an
 invariant over both FIFO pointers. Both mutants were therefore simulated in all
 eleven runs with every port of the testbench dumped, and each trace matched the
 unmutated design's in every cycle.
+
+A second draw of mutants (``--seed 2``) caught 25 of 30 over all modules and 15
+of 19 in control logic. Mutant 93 of that draw sets the packer's active flag
+instead of clearing it when a new setting restarts the window. The first word of
+the new traffic then stops the packer once more and starts a flush of the empty
+buffer. The scoreboard used to excuse this as a loss to the flush of the setting
+change. Every run starts traffic after a quiet spell longer than a flush, so the
+bench now requires the next window to start at its word 0. The ``training`` run
+(N = 95) and the ``framing_ends`` run (N = 64 and 96) then fail, because the
+extra flush is still running when the first window writes. At N = 128 and above
+the window opens after the extra flush has completed, and a run at N = 128 gave
+the same ports as the design, so this kill rests on superframes below the
+interface's range.
+
+Mutants 23 and 94 of that draw change no port either:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - why no port changes
+   * - 23
+     - in ``dfr_compact``, the count of payload symbols before a boundary
+       compares lane 15 with the boundary lane as if it were lane 13, so lane
+       15 counts as before a boundary on lane 14 or 15
+     - A boundary on lane 14 or 15 starts a training sequence of at least 8
+       symbols (T is 8 to 32), which covers lane 15. Lane 15 is then never
+       payload and adds nothing to the count, and every other boundary lane
+       gives the same comparison.
+   * - 94
+     - in ``dfr_position``, the rebase after a hunt hit leaves the target
+       unreduced when it lies between N and 2N, so the first rebased word sits
+       one superframe ahead
+     - That word sees a wrap and a pilot phase reload that are not there. The
+       position agrees with the design's from the third rebased word on at the
+       latest, and the pilot phase, which a rebase never sets, from the next wrap,
+       which comes no later than the check at x + 2N. Output starts at x + 3N
+       (specification, Output window), and whatever is extracted before it in
+       verify is released, never offered.
+
+Both were simulated in all eleven runs and in runs at N = 128, 129, 1000, 1001
+and 8050 with ten starting offsets each, with every port of the testbench
+dumped. The mutated conditions occurred there (boundaries on lane 14 or 15 in
+the ``training`` run and at N = 129, 1000, 1001 and 8050, and rebase targets
+between N and 2N in ``training``, ``framing_ends`` and at N = 128 and 129), and
+each trace matched the unmutated design's in every cycle.
 
 Fewer hunt correlators
 ----------------------
