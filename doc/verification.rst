@@ -82,7 +82,9 @@ run.
    * - ``fec_data``, new window
      - A window may start after its word 0 only when those words were completed
        within 32 input words of the event that started the last flush, because
-       writing resumes only when the flush has completed.
+       writing resumes only when the flush has completed. Traffic that starts
+       after a quiet spell has no flush left to finish, so the next window must
+       start at word 0.
    * - ``est_pilot_*``
      - Entries arrive in the model's order. An entry may be missing whole, and
        the missing entries must equal ``PILOT_DROPS``.
@@ -325,8 +327,11 @@ invariant over both FIFO pointers. Both mutants were therefore simulated in all
 eleven runs with every port of the testbench dumped, and each trace matched the
 unmutated design's in every cycle.
 
-A second draw of mutants (``--seed 2``) left, among others, its mutants 3, 7, 14
-and 15 alive. Mutants 3 and 14 are now caught by sharper checks in existing runs.
+A second draw of mutants (``--seed 2``) caught 25 of 30 over all modules,
+under the bar of 85%, and 15 of 19 in control logic. The bench was then
+sharpened, and the survivors of that draw stand as follows.
+
+Mutants 3 and 14 are now caught by sharper checks in existing runs.
 Mutant 3 inverts the access-phase term of the register write enable, so a write
 also loads the registered write data in the cycles around its access. The APB
 master of the testbench now drives new write data while ``apb_psel`` is low,
@@ -340,7 +345,32 @@ the buffer empty always ends a burst (specification, Elastic buffer). In
 ``framing_ends`` the design counts 2,130 underflows in 2,132 bursts, and the
 mutant reads 65,490.
 
-Mutants 7 and 15 of that draw change no port:
+Mutant 93 sets the packer's active flag instead of clearing it when a new setting restarts the window. The first word of
+the new traffic then stops the packer once more and starts a flush of the empty
+buffer. The scoreboard used to excuse this as a loss to the flush of the setting
+change. Every run starts traffic after a quiet spell longer than a flush, so the
+bench now requires the next window to start at its word 0. The ``training`` run
+(N = 95) and the ``framing_ends`` run (N = 64 and 96) then fail, because the
+extra flush is still running when the first window writes. At N = 128 and above
+the window opens after the extra flush has completed, and a run at N = 128 gave
+the same ports as the design, so this kill rests on superframes below the
+interface's range.
+
+Mutants 107 and 92, in the extraction and the training FIFO, are now caught by
+the ``training`` run, whose gaps after the first word of a sequence must not
+change the output:
+
+* Mutant 107 clears the wait for the decision on a boundary on lanes 25 to 31
+  in every cycle in which no word reaches the last stage. A gap right behind
+  that word loses the decision, and every later sequence takes the decision of
+  the one before it. The run then delivers no T = 32 sequence at all, and
+  ``TRAIN_DROPS`` reads 0 against 105 sequences that never arrived.
+* Mutant 92 gives a younger sequence the complete flag of the older one when
+  the older one leaves the FIFO. A sequence on lane 24 right behind one on lane
+  25, with a gap before its second word, is then committed before that word is
+  written, and its second beat carries stale symbols.
+
+Mutants 7, 15, 23 and 94 of that draw change no port:
 
 .. list-table::
    :header-rows: 1
@@ -363,27 +393,38 @@ Mutants 7 and 15 of that draw change no port:
        In operation ``test_mode`` is 0, and in shift ``clk_b`` is held low
        (integration notes, Scan). ``test_mode`` is static, so a difference
        needs PLL B to run in test mode, which no mode allows.
+   * - 23
+     - in ``dfr_compact``, the count of payload symbols before a boundary
+       compares lane 15 with the boundary lane as if it were lane 13, so lane
+       15 counts as before a boundary on lane 14 or 15
+     - A boundary on lane 14 or 15 starts a training sequence of at least 8
+       symbols (T is 8 to 32), which covers lane 15. Lane 15 is then never
+       payload and adds nothing to the count, and every other boundary lane
+       gives the same comparison.
+   * - 94
+     - in ``dfr_position``, the rebase after a hunt hit leaves the target
+       unreduced when it lies between N and 2N, so the first rebased word sits
+       one superframe ahead
+     - That word sees a wrap and a pilot phase reload that are not there. The
+       position agrees with the design's from the third rebased word on at the
+       latest, and the pilot phase, which a rebase never sets, from the next wrap,
+       which comes no later than the check at x + 2N. Output starts at x + 3N
+       (specification, Output window), and whatever is extracted before it in
+       verify is released, never offered.
 
-Both were simulated in all eleven runs with every signal of the testbench top
+Mutants 7 and 15 were simulated in all eleven runs with every signal of the testbench top
 dumped, the ports among them, and each trace matched the unmutated design's in
 every cycle. For mutant 15 this covers operation only, since no run enters test
 mode. A separate simulation of shift with random data, APB and scan inputs also
 matched, with ``clk_b`` low and with it running. The outputs differed only when
 ``test_mode`` rose in mode B while PLL B kept running.
 
-The same draw left three survivors in the extraction and the training FIFO.
-Two of them are now caught by the ``training`` run, whose
-gaps after the first word of a sequence must not change the output:
-
-* Mutant 107 clears the wait for the decision on a boundary on lanes 25 to 31
-  in every cycle in which no word reaches the last stage. A gap right behind
-  that word loses the decision, and every later sequence takes the decision of
-  the one before it. The run then delivers no T = 32 sequence at all, and
-  ``TRAIN_DROPS`` reads 0 against 105 sequences that never arrived.
-* Mutant 92 gives a younger sequence the complete flag of the older one when
-  the older one leaves the FIFO. A sequence on lane 24 right behind one on lane
-  25, with a gap before its second word, is then committed before that word is
-  written, and its second beat carries stale symbols.
+Mutants 23 and 94 were simulated in all eleven runs and in runs at N = 128, 129, 1000, 1001
+and 8050 with ten starting offsets each, with every port of the testbench
+dumped. The mutated conditions occurred there (boundaries on lane 14 or 15 in
+the ``training`` run and at N = 129, 1000, 1001 and 8050, and rebase targets
+between N and 2N in ``training``, ``framing_ends`` and at N = 128 and 129), and
+each trace matched the unmutated design's in every cycle.
 
 Mutant 91 still survives. It lets the word that carries a new setting start a
 training sequence when that word holds a boundary of the old setting and the
