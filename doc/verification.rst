@@ -263,8 +263,8 @@ Where the documents leave a choice, the bench takes these readings.
   the fourth edge and the access completes at the fifth.
 - A framing change and a rate switch are made with the upstream quiet around
   them, so that the first word of the new setting is known.
-- The ``tiny`` unit case (N = 64, 96, 100 and 127) and the ``framing_ends`` run
-  (N = 64 and 96) program superframes shorter than the interface's range of
+- The ``tiny`` unit case (N = 64, 96, 100 and 127), the ``framing_ends`` run
+  (N = 64 and 96) and part of the ``training`` run (N = 95) program superframes shorter than the interface's range of
   128 to 8,192. The interface promises framing only inside that range, because
   the bound of 11 edges from input to SRAM write needs N of at least 128
   (specification, Latency bound). The runs check the shorter superframes word for
@@ -587,7 +587,13 @@ reason, and none of them is a sign-off item.
    * - mutant 91 of a second draw (``--seed 2``) survives
      - It shows only after a framing write during traffic that lands on a word
        with an old boundary, which the bench cannot place (Coverage and
-       mutants).
+       mutants). It can change a port, so it is a gap in the bench.
+   * - mutants 7, 15, 23 and 94 of the second draw survive
+     - None changes any port under the documented operating conditions
+       (Coverage and mutants).
+   * - the kill of mutant 93 of the second draw needs N below 128
+     - At N of 128 and more the extra flush ends before the first window
+       writes, and no port changes (Coverage and mutants).
    * - ``misses`` fails at 8 and 16 hunt offsets in the top-level testbench
      - Its last part needs a candidate that only 32 offsets check, and the
        block is built with 32 (Reference model, run H-1).
