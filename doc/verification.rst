@@ -437,6 +437,11 @@ offered training beats that the unmutated design did not. At N = 128 and T = 8,
 with the boundary on lane 20 or 28, its sequence was released every time. A
 check for it needs a rule that holds whichever word takes the write.
 
+With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
+in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
+draw, whose survivors are still mutants 30 and 108. Coverage stayed at 99.7% of
+lines and 97.7% of branches.
+
 Fewer hunt correlators
 ----------------------
 

@@ -131,6 +131,16 @@ without the SRAMs.
      - 
      - 
      - 
+   * - M-1
+     - 18e4c32, 415e2ec
+     - second draw of mutants and DRC windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
    * - H-1
      - 9f9a105
      - RTL benches at 8, 16 and 32 hunt offsets
@@ -148,7 +158,7 @@ constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
 under the corrected limits), S-5 (the same on the final commit), S-6 (release 1.0), H-1 (hunt at 8,
-16 and 32 offsets), N-1 (netlist checks) and V-1 (timing models against
+16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks) and V-1 (timing models against
 the routed block). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
 ``signoff.csv`` holds the main figures of S-3, written by the sign-off command's
