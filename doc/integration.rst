@@ -76,7 +76,7 @@ the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
 whose ``est_train_valid`` arcs were made 20 ps slower.
 
 In run V-1, ``make views`` on the routed layout of commit b6275f9, and again in
-run S-5 on the same layout rebuilt from commit 18e4c32, no model
+runs S-5 and S-7 on the same layout rebuilt from commits 18e4c32 and 415e2ec, no model
 showed more slack than the block in any group. Inputs agree within 0.01 ps.
 Outputs show less slack in the models than in the block, by the amounts below.
 
@@ -238,7 +238,7 @@ by a glitch-free switch from ``clk_a`` or ``clk_b``, so the ports on
      - 191.6 to 232.1 (shift)
      - 120.0 to 148.1 (shift)
 
-The insertion is the models' shortest and longest clock tree path (run S-5) at zero input
+The insertion is the models' shortest and longest clock tree path (runs S-5 and S-7) at zero input
 slew, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
 closes its gate on its own clock and the new side opens its gate on its own.
 ``clk_fec`` comes from the FEC clock neighbour at 49/50 of the selected rate.
@@ -448,7 +448,7 @@ Rate switch sequence
 ``rate_sel`` selects mode A at 0 and mode B at 1. You may change it at any
 time, from any clock, and no reset is needed for a switch. Follow these steps
 for a switch from mode A to mode B, and swap A and B for the way back. The
-times are those of the routed netlist in the simulation of run S-5 (``make
+times are those of the routed netlist in the simulation of runs S-5 and S-7 (``make
 rate-switch GATE_NETLIST=build/flow/final.v``), counted from the change of
 ``rate_sel``. In that run the upstream data stops 40 ``clk_rx`` cycles before
 the change and resumes 100 cycles after it, with the default framing.

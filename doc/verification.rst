@@ -612,7 +612,7 @@ reason, and none of them is a sign-off item.
      - Only shift is a sign-off mode. A capture cycle with ``scan_en`` at 0
        belongs to no mode.
    * - hold at the west, APB and scan inputs is 6.8 to 12.5 ps at the fast
-       corner (``rx_data`` in shift the least, run S-5)
+       corner (``rx_data`` in shift the least, runs S-5 and S-7)
      - The inputs carry a minimum input delay of 0, so the chip team's own
        input hold time adds to this.
    * - the timing models are up to 18.7 ps pessimistic at their outputs

@@ -103,7 +103,27 @@ without the SRAMs.
      - 6,290
    * - S-6
      - 18e4c32
-     - release sign-off, PASS
+     - first release sign-off, PASS, superseded by S-8
+     - +45.7
+     - 0
+     - +7.5
+     - 0.2% of the die over 100%
+     - 0
+     - 40,078
+     - 6,290
+   * - S-7
+     - 415e2ec
+     - make signoff, clean, PASS
+     - +45.7
+     - 0
+     - +7.5
+     - 0.2% of the die over 100%
+     - 0
+     - 40,078
+     - 6,290
+   * - S-8
+     - 415e2ec
+     - release 1.0 sign-off, PASS
      - +45.7
      - 0
      - +7.5
@@ -157,9 +177,10 @@ placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
 constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
-under the corrected limits), S-5 (the same on the final commit), S-6 (release 1.0), H-1 (hunt at 8,
+under the corrected limits), S-5 (the same after the hunt fix), S-6 (first release sign-off), S-7 (``make signoff`` on the commit of release
+1.0), S-8 (release 1.0), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks) and V-1 (timing models against
 the routed block). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
 ``signoff.csv`` holds the main figures of S-3, written by the sign-off command's
-``--record``. S-4 and S-5 gave the same figures, so it was left as it was.
+``--record``. S-4 to S-8 gave the same figures, so it was left as it was.

@@ -1,5 +1,5 @@
-S-5: make signoff from a clean checkout, final
-==============================================
+S-5: make signoff from a clean checkout, after the hunt fix
+===========================================================
 
 ``make signoff`` ran as one command on a fresh clone of commit 18e4c32, with
 ``build/`` linked to an empty folder. Against run S-4 this commit adds the hunt

@@ -22,9 +22,9 @@ pins on the south edge. The routed layout is in `doc/layout_routed.png`. Both
 pictures are written by `make doc-picture`.
 
 **Release 1.0: signed off.** `signoff run signoff/dharwad_dfr.toml --release`
-gave SIGNOFF PASS with nothing open on commit 18e4c32 (run S-6), on the layout
+gave SIGNOFF PASS with nothing open on commit 415e2ec (run S-8), on the layout
 that `make signoff` had just rebuilt from a clean checkout of the same commit
-and passed with every own check (run S-5). The commits after 18e4c32 change
+and passed with every own check (run S-7). The commits after 415e2ec change
 documents and run records only. Nothing stands in `signoff/pending`.
 
 ## Targets and results
@@ -35,25 +35,25 @@ checks in the same `make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at 941.18 ps | +45.7 / +246.6 ps | S-5, S-6 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +160.7 / +361.6 ps | S-5, S-6 |
-| setup, shift at SS | >= 0 at 10 ns | +4,539 ps | S-5, S-6 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +24.1 / +7.5 ps | S-5, S-6 |
-| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-5, S-6 |
-| clock insertion, port to register, switch included | <= 350 ps | 248.7 ps clk_rx, 228.6 ps clk_b, 221.4 ps clk_a, 193.2 ps clk_fec, 149.7 ps pclk, 255.1 ps scan_clk | S-5 |
-| skew within each domain, every mode | <= 80 ps | 25.9 ps clk_rx, 11.4 ps clk_b, 11.3 ps clk_fec, 9.3 ps pclk, 0.1 ps clk_a, 31.0 ps scan_clk over all registers | S-5 |
-| static IR drop per rail | <= 2% | 1.28% (9.0 mV) | S-5, S-6 |
-| starting utilization | 48% | 48.1% at the floorplan, 58.85% routed | S-5 |
-| outline | about 1.3:1; die at most 14,517.1 um2 | core 135.00 x 103.68 um (1.30:1), die 14,517.0 um2 | S-5, S-6 |
-| SLVT cells | <= 35% | 2.3% of the routed netlist | S-5 |
-| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-5, S-6 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-5, S-6 |
-| rate switch, synthesized and routed netlists | no clk_rx phase under half a clk_a period, output back within 8 superframes | shortest phase 470.588 ps; clk_rx from the new PLL after 6.9 ns, first FEC word after 718 ns (A to B) and 1,064 ns (B to A) | S-5 |
-| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.7 ps less | S-5 |
-| cells | planned 50,000, corrected to 32,000 | 31,635 synthesized, 40,078 routed | S-5, S-6 |
-| scan | 16 chains | 16 chains of 540 or 541 flops, all shift | S-5 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-5, S-6 |
-| function | bench and coverage | 11 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught | S-5, S-6 |
+| setup, func_a at SS / FF | >= 0 at 941.18 ps | +45.7 / +246.6 ps | S-7, S-8 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +160.7 / +361.6 ps | S-7, S-8 |
+| setup, shift at SS | >= 0 at 10 ns | +4,539 ps | S-7, S-8 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +24.1 / +7.5 ps | S-7, S-8 |
+| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-7, S-8 |
+| clock insertion, port to register, switch included | <= 350 ps | 248.7 ps clk_rx, 228.6 ps clk_b, 221.4 ps clk_a, 193.2 ps clk_fec, 149.7 ps pclk, 255.1 ps scan_clk | S-7 |
+| skew within each domain, every mode | <= 80 ps | 25.9 ps clk_rx, 11.4 ps clk_b, 11.3 ps clk_fec, 9.3 ps pclk, 0.1 ps clk_a, 31.0 ps scan_clk over all registers | S-7 |
+| static IR drop per rail | <= 2% | 1.28% (9.0 mV) | S-7, S-8 |
+| starting utilization | 48% | 48.1% at the floorplan, 58.85% routed | S-7 |
+| outline | about 1.3:1; die at most 14,517.1 um2 | core 135.00 x 103.68 um (1.30:1), die 14,517.0 um2 | S-7, S-8 |
+| SLVT cells | <= 35% | 2.3% of the routed netlist | S-7 |
+| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-7, S-8 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-7, S-8 |
+| rate switch, synthesized and routed netlists | no clk_rx phase under half a clk_a period, output back within 8 superframes | shortest phase 470.588 ps; clk_rx from the new PLL after 6.9 ns, first FEC word after 718 ns (A to B) and 1,064 ns (B to A) | S-7 |
+| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.7 ps less | S-7 |
+| cells | planned 50,000, corrected to 32,000 | 31,635 synthesized, 40,078 routed | S-7, S-8 |
+| scan | 16 chains | 16 chains of 540 or 541 flops, all shift | S-7 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-7, S-8 |
+| function | bench and coverage | 11 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught | S-7, S-8 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power (95.5 mW, 70.7 mW of it in the SRAMs) and the IR drop are
@@ -65,10 +65,16 @@ No sign-off item is open. These weaknesses are listed with their reasons in the
 verification plan (Open items):
 
 - Mutants 30 and 108 survive the mutant check. Neither changes any port.
+- A second draw of mutants (`--seed 2`, run M-1) catches 27 of 30 over all
+  modules and 18 of 20 in control logic. Of its survivors, 7, 15, 23 and 94
+  change no port, and 91 can: it needs a framing write during traffic on one
+  particular word, which the bench cannot place. The kill of its mutant 93
+  rests on superframes shorter than the interface's range.
 - At 8 and 16 hunt offsets the top-level `misses` run fails in its last part,
   which needs a candidate that only 32 offsets check. The block is built with
   32, and the unit and hunt testbenches pass at every width (run H-1).
-- The DRC check samples 36 of the die's 154 windows, its default.
+- The DRC check samples 36 of the die's 154 windows, its default. Two more
+  draws of 36 (run M-1) passed too.
 - Scan capture is not timed, since only shift is a sign-off mode.
 - Hold at the west, APB and scan inputs is 6.8 to 12.5 ps at FF with a minimum
   input delay of 0.
