@@ -132,3 +132,69 @@ come from a second reading of the plan.
        released on a rate switch or framing change that comes first.
      - bench run ``test=rate_switch`` (first switch inside a training
        sequence) and the ``switch`` case of the datapath unit bench
+
+Release 1.1: lock register writes in traffic
+--------------------------------------------
+
+The change that keeps the lock through a ``HIT`` or ``MISSES`` write (interface,
+Registers) was reviewed before its patch was written, by a reviewer who had no
+part in it and got only the interface and the change. The rows give what the
+review found and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-01
+     - A write to ``A_LOCK`` whose load edge falls on the edge at which the mode
+       changes to B sets the change flag from mode A, but the correlator then
+       copies ``HIT`` through the register mux, which already shows mode B. A
+       verify one hit short can enter lock on B's threshold and then lose it at
+       the restart. At one edge earlier, the lock machine copies B's ``MISSES``
+       and B's length limits for A's last frames.
+     - medium
+     - Neither copy is made in the cycle of a restart, so no frame is checked
+       with the other mode's values. At load edge M - 1 the old mode's last
+       frames keep their old ``MISSES`` with the new ``HIT``, as the interface
+       states for a rate switch.
+     - unit bench of the receive path (load edge swept around the mode change)
+   * - L-02
+     - At N = 128 a check can fall one edge after the load edge, so the first
+       check after the write is made with the old values, against the text.
+     - medium
+     - The text says that at most one check after the load edge uses the old
+       values.
+     - unit bench of the receive path (load edge 0 to 2 edges before a check)
+   * - L-03
+     - In hunt, a candidate whose hits are registered at the second edge after
+       the load edge already uses the new ``HIT``, one edge earlier than the text
+       said.
+     - low
+     - The text counts from the edge at which the result is taken.
+     - unit bench of the receive path (hunt case)
+   * - L-04
+     - Two single-strobe writes pair a new ``HIT`` with the ``MISSES`` of an older
+       write, so "both values of the same write" is false.
+     - low
+     - The text says that both values are those held at one load edge.
+     - bench run ``test=lock_tuning``
+   * - L-05
+     - "Misses already counted" reads as ``MISS_COUNT``, while the rule uses the
+       consecutive misses since the last hit, which cannot be read.
+     - low
+     - The text names the consecutive count and says that it is not
+       ``MISS_COUNT``.
+     - bench run ``test=lock_tuning``
+   * - L-06
+     - Cases without an outcome: ``presetn`` in traffic after only ``LOCK`` was
+       tuned, a load edge at the mode change itself, and whether the new flags
+       are reset.
+     - low
+     - Rows added to "Where requests meet". Both new flags are cleared by
+       ``rst_rx_n``.
+     - bench run ``test=lock_tuning``

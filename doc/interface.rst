@@ -209,8 +209,8 @@ domain uses the registers of the mode that ``rate_sel`` selects.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4446_5201
-     - block identity and version
+     - 0x4446_5202
+     - block identity and version (version 2: release 1.1)
    * - 0x004
      - ``BUFFER``
      - RW
@@ -310,10 +310,50 @@ difference of two reads instead. ``STATUS`` crosses through synchronizers and ca
 lag by the same amount.
 
 A write to a read-write register reaches the clk_rx and clk_fec domains through a
-toggle handshake, at most about 4 pclk cycles after the write ends. When the
-registers of the mode in use change, the lock machine returns to hunt and the
-buffer is flushed. A write that leaves the values as they were, or a write to the
-other mode's registers, has no effect on traffic.
+toggle handshake, at most about 4 pclk cycles after the write ends. The clk_rx
+domain takes both modes' registers at one rising edge of ``clk_rx``, called the
+load edge below, and compares those of the mode in use with what it held before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - what changed at the load edge
+     - effect on traffic
+   * - a field of ``LENGTH``, ``SPACING`` or ``PATTERN`` of the mode in use, with
+       or without ``LOCK``
+     - The lock machine returns to hunt and the buffer is flushed, as at a rate
+       switch. Every frame of the new setting is scored and checked with the
+       ``HIT`` and ``MISSES`` held at the load edge.
+   * - ``HIT`` or ``MISSES`` of the mode in use, and nothing else of that mode
+     - The lock state, the position and flywheel, the miss count and the buffer
+       are kept. ``fec_valid``, the output words, the estimator outputs and
+       ``LOSS_COUNT`` are not disturbed by the write itself. The new values
+       take effect together, as given below.
+   * - nothing of the mode in use
+     - none
+
+A change of ``HIT`` or ``MISSES`` alone takes effect at the third rising clk_rx
+edge after the load edge. A candidate or training check whose result the lock
+machine takes at that edge or later uses both new values (its hits are
+registered one edge earlier, against the new ``HIT``). A check taken at the first
+or second edge after the load edge uses both old values. Both values in use are
+always those held at one load edge, so a check never pairs the ``HIT`` of one
+write with the ``MISSES`` of another, with the one exception of a rate switch
+given under "Where requests meet". Training checks in verify and lock lie at
+least four words apart, so at most one check after the load edge uses the old
+values, and every later check uses the new ones.
+
+A miss in lock is tolerated while the consecutive misses since the last hit are
+fewer than ``MISSES``, so the lock ends at the (``MISSES`` + 1)-th consecutive
+miss. That count cannot be read, and it is not ``MISS_COUNT``, which counts every
+miss in lock. When ``MISSES`` is lowered to the consecutive misses already
+counted or below, the next check that misses ends the lock, and ``MISS_COUNT``
+and ``LOSS_COUNT`` count it as any other loss. A check that hits clears the
+count as usual.
+
+Release 1.0 (ID 0x4446_5201) returned to hunt and flushed the buffer on any
+change of the mode in use, ``LOCK`` included.
 
 Where requests meet
 -------------------
@@ -353,7 +393,62 @@ Where requests meet
      - No second flush starts. The first completes, and writing resumes with the
        first full word after the next lock.
    * - Framing write during traffic
-     - As a rate switch, if it changes the registers of the mode in use.
+     - As a rate switch, if it changes ``LENGTH``, ``SPACING`` or ``PATTERN`` of
+       the mode in use.
+   * - ``LOCK`` write in hunt
+     - The machine stays in hunt. Candidates whose result is taken from the third
+       clk_rx edge after the load edge on are compared with the new ``HIT``.
+   * - ``LOCK`` write in verify
+     - The machine stays in verify with its predicted position. A verify check
+       taken from the third edge after the load edge needs a hit at the new
+       ``HIT``. ``MISSES`` does not apply in verify.
+   * - ``LOCK`` write in lock
+     - The lock, position, flywheel, miss count and buffer are kept, and the
+       output continues without a gap. Checks from the third edge after the load
+       edge use the new ``HIT`` and ``MISSES``.
+   * - ``LOCK`` value reaching the clk_rx domain in the cycle of a training check
+     - The check uses the old ``HIT`` and ``MISSES`` if its result is taken at the
+       load edge or at the first or second clk_rx edge after it, and the new ones
+       from the third. Both are those held at one load edge.
+   * - ``LOCK`` write with one byte strobe (only ``HIT`` or only ``MISSES``)
+     - The other field keeps its value, and the checks from the third edge after
+       the load edge use the pair held at that load edge.
+   * - ``MISSES`` lowered to or below the consecutive misses since the last hit
+     - The next check that misses ends the lock. A hit first clears the count.
+   * - ``LOCK`` and a framing register of the mode in use changed at the same
+       load edge (for example the first load after ``presetn``)
+     - As a framing write. The frames of the new setting use the new ``LOCK``
+       values from its first check.
+   * - ``LOCK`` and framing writes to the mode in use, one after the other
+     - Each takes effect in the order in which the writes ended. A framing change
+       restarts the lock machine, and a ``LOCK`` change that follows acts as a
+       ``LOCK`` write in hunt or verify. Two writes always reach the domain at
+       separate load edges.
+   * - ``LOCK`` write during a rate switch
+     - Let the mode change reach the clk_rx domain at edge M. The new mode
+       always starts from hunt and uses its own registers. A write to the mode
+       being entered is used by that mode from its first frame, or from the third
+       clk_rx edge after the load edge if that is later. A write to the mode being
+       left whose load edge is M - 2 or earlier acts as a ``LOCK`` write of the
+       mode in use, and one whose load edge is M or later has no effect. At load
+       edge M - 1 the old mode's last frames, which hold at most one training
+       check, are checked with the new ``HIT`` and the old ``MISSES``. No frame is
+       ever checked with the other mode's values.
+   * - ``presetn`` during traffic after ``LOCK`` was tuned
+     - The registers return to their reset values and reach the clk_rx domain as
+       after a write. If only ``LOCK`` of the mode in use differs from its reset
+       value, the lock is kept and the checks return to ``HIT`` 30 and ``MISSES``
+       3. If a framing register differs, the lock machine returns to hunt.
+       Release 1.0 returned to hunt in both cases.
+   * - ``LOCK`` write in the first pclk cycle after ``presetn`` is released
+     - The clk_rx domain first takes the reset values, as after a write, and
+       returns to hunt if that changes a framing register of the mode in use.
+       The write completes at the fifth rising pclk edge after ``presetn`` rises
+       and reaches the domain at a later load edge as a ``LOCK`` write.
+   * - ``LOCK`` write while ``rst_rx_n`` is asserted
+     - The domain loads the registers in every cycle of its reset and leaves
+       reset with the written values. The change flags are cleared by the reset,
+       so no restart and no pending change is left behind.
 
 Resets
 ------

@@ -99,10 +99,21 @@ as predicted (the flywheel). When the miss count exceeds ``MISSES``, the
 machine returns to hunt. ``MISS_COUNT`` counts that last miss too.
 
 Hunt restarts with the word after the one that holds the failed boundary. A
-rate switch, or a change of the registers of the mode in use, takes effect with
-the word that is in the input register in the cycle in which the clk_rx domain
-sees the change. Older words finish in the old setting. The machine returns to
-hunt, and hunt restarts with the first word of the new setting.
+rate switch, or a change of ``LENGTH``, ``SPACING`` or ``PATTERN`` of the mode in
+use, takes effect with the word that is in the input register in the cycle in
+which the clk_rx domain sees the change. Older words finish in the old setting.
+The machine returns to hunt, and hunt restarts with the first word of the new
+setting.
+
+A change of ``HIT`` or ``MISSES`` alone keeps the state, the position, the miss
+count and the buffer. The correlator takes the new ``HIT`` one clk_rx cycle after
+the load edge, and the lock machine takes the new ``MISSES`` one cycle later,
+when the first frame scored with the new ``HIT`` reaches it. Every check therefore
+uses the values of one write, and the first check after the write has reached the
+domain uses the new ones. A miss is tolerated while the count of misses since the
+last hit is below ``MISSES``, so a lowered ``MISSES`` ends the lock at the next
+miss. The interface gives the cases where such a write meets a check, a framing
+change, a rate switch or a reset.
 
 Output window
 ~~~~~~~~~~~~~
