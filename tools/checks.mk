@@ -14,3 +14,6 @@ CHECK_EQUIVALENCE = tools/equivalence.sh
 
 # Equivalence of two netlists, register by register: TOP WORK_FOLDER GOLDEN CANDIDATE
 CHECK_NETLIST_EQUIVALENCE = tools/equivalence_netlists.sh
+
+# Points where two netlists differ, for the ECO: TOP WORK_FOLDER OLD NEW LIST
+FIND_ECO_POINTS = tools/eco_points.sh
