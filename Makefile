@@ -299,7 +299,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: ci ci-function ci-benches ci-early vt-share vt-share-fails signoff
 
-ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
+ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails ci-eco
 	@echo "ci: every check passed"
 
 ci-function:
@@ -309,6 +309,10 @@ ci-benches:
 	tests/run_bench.sh --hunt-only
 	tests/unit/run_clock_buffer_registers.sh
 	sh tests/unit/run_receive.sh build/unit_receive
+
+# Release 1.1: its configuration's function checks on the patched RTL and bench
+ci-eco: $(ECO_DIR)/source.done
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
 
 ci-early: $(FLOW_DIR)/stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early
@@ -320,16 +324,21 @@ vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
 
-# Whole sign-off from a clean build: the layout and its own checks, the hand-off views that the
-# sign-off holds the committed ones to, the netlist checks, then the sign-off command
+# Whole sign-off from a clean build: release 1.0 with its own checks and views, then the ECO of
+# release 1.1 on that layout with its checks and the views that the sign-off holds the committed ones to,
+# then the sign-off command on both configurations
 signoff:
-	rm -rf build/synth build/flow build/views build/signoff
+	rm -rf build/synth build/flow build/views build/eco build/signoff
 	$(MAKE) all
 	$(MAKE) views
 	$(MAKE) equiv rate-switch reset-x vt-share
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
+	$(MAKE) eco
+	$(MAKE) eco-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco.mk

@@ -10,6 +10,8 @@ fi
 netlist=$1
 work=$2
 here=$(cd "$(dirname "$0")/.." && pwd)
+# BENCH_DIR names the bench and model of a patched release
+bench=$(realpath "${BENCH_DIR:-$here/tb}")
 
 # Collect the cell models, the SRAM model and the netlist
 "$here/scripts/netlist_files.sh" "$netlist" "$work"
@@ -17,8 +19,8 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 # Add the bench, the clk_rx phase monitor and the switch timeline
 {
     cat "$work/netlist.f"
-    echo "$here/tb/dfr_model_pkg.sv"
-    echo "$here/tb/dharwad_dfr_tb.sv"
+    echo "$bench/dfr_model_pkg.sv"
+    echo "$bench/dharwad_dfr_tb.sv"
     echo "$here/tests/netlist/clock_phase_monitor.sv"
     echo "$here/tests/netlist/clock_phase_bind.sv"
     echo "$here/tests/netlist/switch_timeline.sv"

@@ -10,6 +10,8 @@ fi
 netlist=$1
 work=$2
 here=$(cd "$(dirname "$0")/.." && pwd)
+# BENCH_DIR names the bench and model of a patched release
+bench=$(realpath "${BENCH_DIR:-$here/tb}")
 
 # Collect the cell models, the SRAM model and the netlist
 "$here/scripts/netlist_files.sh" "$netlist" "$work"
@@ -17,7 +19,7 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 # Add the reset bench
 {
     cat "$work/netlist.f"
-    echo "$here/tb/dfr_model_pkg.sv"
+    echo "$bench/dfr_model_pkg.sv"
     echo "$here/tests/netlist/reset_x_tb.sv"
 } > "$work/files.f"
 

@@ -7,14 +7,7 @@ synth = "build/synth/dharwad_dfr.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Committed hand-off views, held to the ones that make views rebuilds from this layout
-[[rebuilt]]
-committed = "views/dharwad_dfr.lef"
-built = "build/views/dharwad_dfr.lef"
-
-[[rebuilt]]
-committed = "views/dharwad_dfr_*.lib"
-built = "build/views/dharwad_dfr_*.lib"
+# The committed hand-off views are those of release 1.1, which its own configuration holds to a rebuild.
 
 [[mode]]
 name = "func_a"

@@ -1,0 +1,170 @@
+# Release 1.1: the patched RTL and bench, and the functional ECO on the routed 1.0 block
+
+ECO_DIR := build/eco
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_REPORTS := $(ECO_LAYOUT)/reports
+ECO_LOGS := $(ECO_LAYOUT)/logs
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := eco/design.json
+ECO_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+ECO_NETLIST := $(ECO_DIR)/synth/dharwad_dfr.v
+ECO_FINAL := $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef
+ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
+PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
+
+.PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
+  eco-vt-share eco-check-chains eco-views eco-picture eco-bench
+
+eco: eco-layout eco-checks
+
+eco-layout: $(ECO_LAYOUT)/final.gds
+
+eco-checks: eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report eco-vt-share eco-check-chains
+
+# Copy the released RTL, bench and unit benches, and apply the patches
+$(ECO_DIR)/source.stamp: $(PATCHED_SOURCES) $(ECO_PATCHES) FORCE
+	$(call content_stamp,)
+
+$(ECO_DIR)/source.done: $(ECO_DIR)/source.stamp
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	@mkdir -p $(ECO_DIR)/tests
+	@cp -r rtl tb $(ECO_DIR)/
+	@cp -r tests/unit $(ECO_DIR)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_DIR) --no-backup-if-mismatch -r - < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: applied $$patch"; \
+	done
+	@touch $@
+
+eco-source: $(ECO_DIR)/source.done
+
+$(ECO_RTL_FILES): $(ECO_DIR)/source.done
+
+# Synthesize the patched RTL as the released RTL was
+$(ECO_DIR)/synth.stamp: $(ECO_DIR)/source.done $(SYNTH_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
+	$(call content_stamp,$(SYNTHESIS_VERSION))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth.stamp scripts/cell_counts.py
+	@mkdir -p $(@D)
+	@echo "synthesis of the patched RTL"
+	@$(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@if grep -E $(SYNTHESIS_LOG_FAULTS) $(@D)/synth.log; then echo "synthesis: the constraints did not apply"; exit 1; fi
+	@python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt > /dev/null
+
+# Find the points where the patched netlist differs from the released one
+$(ECO_DIR)/points.txt: $(NETLIST) $(ECO_NETLIST) tools/eco_points.sh
+	@$(FIND_ECO_POINTS) dharwad_dfr $(ECO_DIR)/points_check $(NETLIST) $(ECO_NETLIST) $@
+
+# Write the patch: the changed cones from the new netlist, on the nets of the routed block
+ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)
+
+$(ECO_DIR)/patch.tsv: $(ECO_DIR)/points.txt $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v scripts/eco_diff.py
+	@python3 scripts/eco_diff.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FLOW_DIR)/final.v \
+	  --lef $(ECO_LEFS) --points $< --patch $@ --report $(ECO_DIR)/patch_report.txt
+
+# $(call eco_stage,NAME,SCRIPT,PREVIOUS_ODB) runs one ECO stage on the layout and keeps its log
+define eco_stage
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "ECO stage $(1)"
+	@PREVIOUS_ODB=$(3) STAGE_ODB=$(ECO_LAYOUT)/$(1).odb STAGE_DEF=$(ECO_LAYOUT)/$(1).def MODE=$(1) \
+	  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=$(ECO_DIR)/patch.tsv \
+	  SCAN_CHAINS=$(REPORT_DIR)/scan_chains.tsv SCAN_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.tsv \
+	  FINAL_NETLIST=$(ECO_LAYOUT)/final.v FINAL_SPEF=$(ECO_LAYOUT)/final.spef \
+	  $(LAYOUT) $(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
+	@if grep -E $(LAYOUT_LOG_FAULTS) $(ECO_LOGS)/$(1).log; then echo "$(1): the constraints name missing objects"; exit 1; fi
+	@grep -E '^($(1)|eco:|extracted worst)' $(ECO_LOGS)/$(1).log || true
+endef
+
+# Patch the routed block: new cells placed around the locked old ones, dead logic removed, changed nets
+# routed globally
+$(ECO_LAYOUT)/patch.stamp: $(FLOW_DIR)/final.odb $(REPORT_DIR)/scan_chains.tsv $(ECO_DIR)/patch.tsv $(LAYOUT_SDC) \
+  $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/eco_patch.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv &: $(ECO_LAYOUT)/patch.stamp
+	$(call eco_stage,eco_patch,flow/eco_patch.tcl,$(FLOW_DIR)/final.odb)
+	@cat $(ECO_REPORTS)/eco_patch.txt | grep -v '^removed'
+
+# Route the changed nets in detail, and pad hold on the extracted wires if needed
+$(ECO_LAYOUT)/route.stamp: $(ECO_LAYOUT)/eco_patch.odb $(FLOW_SETTINGS) flow/eco_route.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/route.stamp
+	$(call eco_stage,eco_route,flow/eco_route.tcl,$(ECO_LAYOUT)/eco_patch.odb)
+	@cat $(ECO_REPORTS)/eco_route.txt
+
+# Fill, and write the final database, netlist and parasitics as the released flow does
+$(ECO_LAYOUT)/final.stamp: $(ECO_LAYOUT)/eco_route.odb $(FLOW_SETTINGS) flow/finish.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO_FINAL) &: $(ECO_LAYOUT)/final.stamp
+	$(call eco_stage,final,flow/finish.tcl,$(ECO_LAYOUT)/eco_route.odb)
+	@cat $(ECO_REPORTS)/final.txt | grep -E '^(cells|worst_ps)'
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/stream_gds.py
+	@echo "streaming $@"
+	@$(STREAM) -r flow/stream_gds.py -rd design=$< -rd output=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd black_boxes=fakeregfile_64x64 \
+	  > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep '^stream_gds:' $(ECO_LOGS)/gds.log
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+ECO_EQUIV := $(ECO_DIR)/equiv
+
+$(ECO_EQUIV)/synth/dharwad_dfr.v: $(ECO_NETLIST) tools/synth_stages.tcl
+	@echo "synthesis of the patched RTL with stages for the equivalence check"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@FLOW_THREADS=$(CHECK_THREADS) $(SYNTHESIZE_WITH_STAGES) $(@D)/stages $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@if ! cmp -s $@ $(ECO_NETLIST); then echo "eco-equiv: the synthesis with stages differs from $(ECO_NETLIST)"; exit 1; fi
+
+$(ECO_EQUIV)/final.v: $(ECO_LAYOUT)/final.odb scripts/layout_netlist.tcl
+	@mkdir -p $(@D)
+	@DATABASE=$< NETLIST_OUT=$@ $(LAYOUT) scripts/layout_netlist.tcl > $(ECO_EQUIV)/layout_netlist.log 2>&1 \
+	  || { tail -n 20 $(ECO_EQUIV)/layout_netlist.log; exit 1; }
+	@grep '^layout_netlist:' $(ECO_EQUIV)/layout_netlist.log
+
+eco-equiv: $(ECO_EQUIV)/final.v $(ECO_EQUIV)/synth/dharwad_dfr.v tools/equivalence.sh
+	@$(CHECK_EQUIVALENCE) dharwad_dfr $(ECO_EQUIV)/run $(ECO_EQUIV)/final.v $(ECO_EQUIV)/synth/stages $(ECO_RTL_FILES)
+
+# Netlist simulations of the ECO with the patched bench: the rate switch on both netlists, and reset
+eco-rate-switch: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v $(RATE_SWITCH_SOURCES)
+	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_NETLIST) $(ECO_DIR)/netsim/rate_switch_synth
+	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/rate_switch_final
+
+eco-reset-x: $(ECO_LAYOUT)/final.v $(RESET_X_SOURCES)
+	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/reset_x.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/reset_x_final
+
+# Every chain, with the new flops in them, shifted through in the ECO's netlist
+eco-scan-shift: $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.tsv scripts/scan_shift.sh tests/scan/scan_shift_tb.sv tests/scan/scan_cells.sv
+	@SIMULATE="$(SIMULATE_NETLIST)" scripts/scan_shift.sh $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.tsv $(ECO_DIR)/scan_shift
+
+eco-clock-report: $(ECO_FINAL) scripts/clock_report.tcl
+	@mkdir -p $(ECO_REPORTS)/clock
+	@DATABASE=$(ECO_LAYOUT)/final.odb PARASITICS=$(ECO_LAYOUT)/final.spef REPORT_DIR=$(ECO_REPORTS)/clock \
+	  LAYOUT_TOOL="$(LAYOUT)" tclsh scripts/clock_report.tcl | tee $(ECO_REPORTS)/clock_report.txt
+
+eco-vt-share: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v
+	python3 scripts/vt_share.py $(ECO_NETLIST)
+	python3 scripts/vt_share.py $(ECO_LAYOUT)/final.v
+
+# Chains of the ECO: every flop on one, no chain ending on a first stage, lockups between domains
+eco-check-chains: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv
+	@python3 scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --chains $(ECO_REPORTS)/scan_chains.tsv \
+	  --chains-only --settings $(FLOW_SETTINGS)
+
+# Hand-off views of the ECO block, written by the same rules from its layout
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+eco-views: $(ECO_FINAL) $(ECO_LAYOUT)/final.gds
+	$(MAKE) views FLOW_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) $(addprefix -o ,$(ECO_FINAL) $(ECO_LAYOUT)/final.gds)
+
+# Copy the ECO block's abstract and timing models to the committed hand-off folder
+eco-handoff-views: eco-views
+	$(MAKE) handoff-views FLOW_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) $(addprefix -o ,$(ECO_FINAL) $(ECO_LAYOUT)/final.gds)
+
+# The patched bench and unit benches on the patched RTL
+eco-bench: $(ECO_DIR)/source.done
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
