@@ -13,13 +13,13 @@ ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
 .PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
-  eco-vt-share eco-check-chains eco-views eco-picture eco-bench
+  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-bench
 
 eco: eco-layout eco-checks
 
 eco-layout: $(ECO_LAYOUT)/final.gds
 
-eco-checks: eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report eco-vt-share eco-check-chains
+eco-checks: eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report eco-vt-share eco-check-floorplan
 
 # Copy the released RTL, bench and unit benches, and apply the patches
 $(ECO_DIR)/source.stamp: $(PATCHED_SOURCES) $(ECO_PATCHES) FORCE
@@ -70,6 +70,7 @@ define eco_stage
 	@PREVIOUS_ODB=$(3) STAGE_ODB=$(ECO_LAYOUT)/$(1).odb STAGE_DEF=$(ECO_LAYOUT)/$(1).def MODE=$(1) \
 	  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=$(ECO_DIR)/patch.tsv \
 	  SCAN_CHAINS=$(REPORT_DIR)/scan_chains.tsv SCAN_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.tsv \
+	  SCAN_SWAP=$(REPORT_DIR)/scan_swap.txt \
 	  FINAL_NETLIST=$(ECO_LAYOUT)/final.v FINAL_SPEF=$(ECO_LAYOUT)/final.spef \
 	  $(LAYOUT) $(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
 	@if grep -E $(LAYOUT_LOG_FAULTS) $(ECO_LOGS)/$(1).log; then echo "$(1): the constraints name missing objects"; exit 1; fi
@@ -78,11 +79,12 @@ endef
 
 # Patch the routed block: new cells placed around the locked old ones, dead logic removed, changed nets
 # routed globally
-$(ECO_LAYOUT)/patch.stamp: $(FLOW_DIR)/final.odb $(REPORT_DIR)/scan_chains.tsv $(ECO_DIR)/patch.tsv $(LAYOUT_SDC) \
+$(ECO_LAYOUT)/patch.stamp: $(FLOW_DIR)/final.odb $(REPORT_DIR)/scan_chains.tsv $(REPORT_DIR)/scan_swap.txt \
+  $(ECO_DIR)/patch.tsv $(LAYOUT_SDC) \
   $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/eco_patch.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
-$(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv &: $(ECO_LAYOUT)/patch.stamp
+$(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt &: $(ECO_LAYOUT)/patch.stamp
 	$(call eco_stage,eco_patch,flow/eco_patch.tcl,$(FLOW_DIR)/final.odb)
 	@cat $(ECO_REPORTS)/eco_patch.txt | grep -v '^removed'
 
@@ -150,10 +152,10 @@ eco-vt-share: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v
 	python3 scripts/vt_share.py $(ECO_NETLIST)
 	python3 scripts/vt_share.py $(ECO_LAYOUT)/final.v
 
-# Chains of the ECO: every flop on one, no chain ending on a first stage, lockups between domains
-eco-check-chains: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv
-	@python3 scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --chains $(ECO_REPORTS)/scan_chains.tsv \
-	  --chains-only --settings $(FLOW_SETTINGS)
+# Floorplan and scan targets held against the ECO's layout, with the new flops on the chains
+eco-check-floorplan: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt $(REPORT_DIR)/floorplan.txt
+	@python3 scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --floorplan-report $(REPORT_DIR)/floorplan.txt \
+	  --scan-report $(ECO_REPORTS)/scan_swap.txt --chains $(ECO_REPORTS)/scan_chains.tsv --settings $(FLOW_SETTINGS)
 
 # Hand-off views of the ECO block, written by the same rules from its layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views

@@ -225,6 +225,18 @@ puts $channel $header
 foreach member $chains { puts $channel [join $member \t] }
 close $channel
 
+# Count the new flops into the scan cell report
+set flops [llength [lsearch -all -index 0 $rows flop]]
+set channel [open $::env(SCAN_SWAP)]
+set lines [split [string trimright [read $channel]] \n]
+close $channel
+set channel [open $::env(REPORT_DIR)/scan_swap.txt w]
+foreach line $lines {
+  if {[regexp {^scan_cells ([0-9]+)$} $line -> count]} { set line "scan_cells [expr {$count + $flops}]" }
+  puts $channel $line
+}
+close $channel
+
 # Legalize the new cells alone, with every start cell locked in place
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }

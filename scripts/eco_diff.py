@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Functional ECO patch from two synthesized netlists and the routed netlist
 
-Compares the fan-in cone of every register, clock gate, macro and output port of
-the new netlist with the old one. Each cone that differs is rebuilt in the routed
-database from the new netlist's cells, reusing any old net whose cone is the
-same and whose driver is still in the routed netlist. Writes the patch as a
-table for the layout's ECO stage and a short report.
+Takes the endpoints that the equivalence check of the old and new synthesized
+netlists found different, and rebuilds the fan-in cone of each in the routed
+database from the new netlist's cells, reusing every routed net whose own cone is
+the same. Writes the patch as a table for the layout's ECO stage and a short
+report.
 """
 
 import argparse
@@ -13,7 +13,7 @@ import re
 import sys
 from collections import defaultdict
 
-CELL_SUFFIX = re.compile(r"x\d+(p\d+)?_ASAP7_75t_(L|SL|R)$")
+CELL_SUFFIX = re.compile(r"x[p\d]+f?_ASAP7_75t_(L|SL|R)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeregfile)")
 INSTANCE = re.compile(r"^(\w+) (\\\S+|[A-Za-z_][\w$]*) ?\((.*)\)$")
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -223,17 +223,14 @@ def main():
     new = Netlist(args.new, outputs)
     routed = Netlist(args.routed, outputs)
 
-    # Index the old cones by key, keeping drivers that the routed netlist still has
+    # Index the routed block's nets by their cones. Repair can rewire a gate that keeps its synthesized
+    # name (an inverter moved behind another one), so only the routed netlist itself tells what a net holds.
     old_nets = {}
-    for net, source in old.driver.items():
+    for net, source in routed.driver.items():
         name, pin = source
-        if name == "port" or name not in routed.cells:
+        if name == "port" or routed.is_sequential(name):
             continue
-        if CELL_SUFFIX.sub("", routed.cells[name][0]) != CELL_SUFFIX.sub("", old.cells[name][0]):
-            continue
-        if routed.cells[name][1].get(pin) is None:
-            continue
-        old_nets.setdefault(old.cone(net), source)
+        old_nets.setdefault(routed.cone(net), source)
 
     # Find the endpoints whose cone changed or is new
     old_points = old.endpoints()
@@ -251,9 +248,7 @@ def main():
             sys.exit(f"eco_diff: endpoint {name}/{pin} is new on an old cell")
         if point in differing:
             changed.append((point, net))
-        elif new.cone(net) != old.cone(old_points[point]) and (name, "*") in differing:
-            changed.append((point, net))
-    missing = [point for point in differing if point[1] != "*" and point not in new_points]
+    missing = [point for point in differing if point not in new_points]
     if missing:
         sys.exit(f"eco_diff: differing points not found in the new netlist: {missing[:5]}")
     if removed_sequential:
