@@ -305,7 +305,7 @@ ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-benches:
+ci-benches: extract-restart extract-restart-fails
 	tests/run_bench.sh --hunt-only
 	tests/unit/run_clock_buffer_registers.sh
 	sh tests/unit/run_receive.sh build/unit_receive

@@ -1,4 +1,4 @@
-# Netlist simulations and the equivalence check
+# Netlist simulations, equivalence and the extraction unit bench
 
 include tools/checks.mk
 
@@ -15,7 +15,7 @@ EQUIV_STAGE ?= stitch
 EQUIV_DIR := $(NETSIM_DIR)/equiv
 
 .PHONY: netlist-checks rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails \
-  equiv-netlists equiv-netlists-fails
+  equiv-netlists equiv-netlists-fails extract-restart extract-restart-fails extract-restart-space
 
 netlist-checks: rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
 
@@ -121,3 +121,31 @@ equiv-netlists-fails: $(AFTER_NETLIST) tests/cases/equiv_gate_swap.sed tools/equ
 	else \
 	  echo "equiv-netlists-fails: the changed gate was not found (exit $$status)"; exit 1; \
 	fi
+
+# Training extraction when a framing write or a rate switch lands on a word with an old boundary
+EXTRACT_RESTART_DIR := build/unit_extract_restart
+EXTRACT_RESTART_SOURCES := tests/unit/run_extract_restart.sh tests/unit/extract_restart_tb.sv
+
+extract-restart: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv
+	@tests/unit/run_extract_restart.sh $(EXTRACT_RESTART_DIR)/rtl
+
+# The same bench must reject mutant 91 of the second draw, which lets the restart word start a sequence
+extract-restart-fails: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv tests/cases/mutant_91_restart_start.sed
+	@mkdir -p $(EXTRACT_RESTART_DIR)/mutant_91
+	@sed -f tests/cases/mutant_91_restart_start.sed rtl/dfr_extract.sv > $(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv
+	@changed=$$(diff rtl/dfr_extract.sv $(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then \
+	  echo "extract-restart-fails: the case changed $$changed lines of rtl/dfr_extract.sv, not one"; exit 1; fi
+	@status=0; tests/unit/run_extract_restart.sh $(EXTRACT_RESTART_DIR)/mutant_91/run $(CURDIR)/$(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv \
+	  > $(EXTRACT_RESTART_DIR)/mutant_91/run.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|extract_restart:)' $(EXTRACT_RESTART_DIR)/mutant_91/run.log || true; \
+	if [ $$status -eq 1 ] && ! grep -q '^FAIL build' $(EXTRACT_RESTART_DIR)/mutant_91/run.log \
+	  && grep -q 'BENCH ERROR' $(EXTRACT_RESTART_DIR)/mutant_91/run.log; then \
+	  echo "extract-restart-fails: mutant 91 was rejected, as it must be"; \
+	else \
+	  echo "extract-restart-fails: mutant 91 was not rejected by a mismatch (exit $$status)"; exit 1; \
+	fi
+
+# Space of released sequences with the estimator stalled. The 1.0 RTL fails this, and CI leaves it out.
+extract-restart-space: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv
+	@tests/unit/run_extract_restart.sh --space $(EXTRACT_RESTART_DIR)/space
