@@ -120,6 +120,12 @@ line is ``BENCH PASS``.
 datapath (``tests/unit/receive_tb.sv``) at 32, 16 and 8 hunt offsets and runs
 its nine cases at each, with two seeds and a third for ``offsets``. CI runs it.
 
+``tests/unit/run_extract_restart.sh`` builds the unit testbench of training
+extraction at a new setting (``tests/unit/extract_restart_tb.sv``) and runs it at
+T = 8, 12, 16, 24 and 32, then twice with gaps in the input. ``--space`` runs
+its released-space cases instead. ``make extract-restart`` runs it on the RTL
+and ``make extract-restart-fails`` on mutant 91, and CI runs both.
+
 Runs
 ----
 
@@ -426,16 +432,66 @@ the ``training`` run and at N = 129, 1000, 1001 and 8050, and rebase targets
 between N and 2N in ``training``, ``framing_ends`` and at N = 128 and 129), and
 each trace matched the unmutated design's in every cycle.
 
-Mutant 91 still survives. It lets the word that carries a new setting start a
-training sequence when that word holds a boundary of the old setting and the
-lock machine is still in lock. Only a framing write during traffic that lands
-on exactly that word shows it. The bench changes framings with the upstream
-quiet, and it cannot place a write during traffic on a given word, because the
-latency of the register crossing is not specified, so the model cannot follow
-such a write. With 40 writes during traffic at N = 95 and T = 32, the mutant
-offered training beats that the unmutated design did not. At N = 128 and T = 8,
-with the boundary on lane 20 or 28, its sequence was released every time. A
-check for it needs a rule that holds whichever word takes the write.
+Mutant 91 lets the word that carries a new setting start a training sequence
+when that word holds a boundary of the old setting and the lock machine is still
+in lock. The top-level testbench cannot show it, because it cannot place a
+framing write during traffic on a given word. The latency of the register
+crossing is not specified, so the model could not follow such a write.
+
+The unit testbench ``tests/unit/extract_restart_tb.sv`` catches it. It drives
+the receive units from the input register to the training FIFO, without the
+register block, so that a framing write (``rx_config_changed``) or a rate switch
+(``rx_mode``) is seen in exactly the cycle in which a chosen word is in the input
+register. Each case locks on a stream of its own, lets the first sequence of the
+output window into the FIFO and puts the old setting's next boundary on a chosen
+lane of the restart word. The cases cover every lane from 0 to 31 at T = 8, 12,
+16, 24 and 32, each with a framing write, with a rate switch and with no change.
+Without a change, that boundary's sequence must be extracted. A fourth kind puts
+the boundary in the word before the restart word, where the sequence is kept
+when its last symbol lies before the restart word and released otherwise. Each
+kind runs with the estimator stalled until the end and with it always ready,
+apart from the fourth, whose stalled cases are described below. The expected
+beats and drops come from the interface (Where requests meet). Nothing from the
+restart word on is offered, a sequence whose last symbol is not written before
+it is released and frees its space, and with the estimator stalled the free
+beats alone decide which later sequences are dropped. With the estimator ready
+a sequence may be missing whole, as long as ``TRAIN_DROPS`` counts it. The bench
+also checks that each hunt takes the training it was given and that the lock
+held up to the restart word.
+
+The mutant's sequence is always released, because the output window closes
+before its decision. Its beats, however, keep their space while the estimator
+is stalled, so the first sequence of the new window finds no room and
+``TRAIN_DROPS`` counts one more than the interface allows. On commit 049fea9,
+``make extract-restart`` passed seven runs (1,568 cases, 5,275 sequences
+compared) and ``make extract-restart-fails``, which runs the same bench on a
+copy of ``rtl/dfr_extract.sv`` with the mutation of
+``tests/cases/mutant_91_restart_start.sed``, failed in each of its 448 cases
+with a framing write or a rate switch and the estimator stalled. ``make
+ci-benches`` runs both. The sign-off command's mutant check runs only the
+top-level testbench, so it still counts mutant 91 as a survivor.
+
+The same testbench found that the 1.0 RTL frees the space of a released sequence
+late. When a younger sequence is pending behind it, the released sequence's
+beats stay in the FIFO as dead beats, and the read side skips them only while no
+beat is offered. With the estimator stalled behind a waiting beat, that space
+stays taken, and a later sequence that the interface admits is dropped and
+counted. Two cases show it, and ``make extract-restart-space`` runs both:
+
+* A sequence in progress at the restart word, at every lane where the boundary
+  lane plus T exceeds 32. For example, with N = 129 and T = 32 the first window
+  sequence waits at the port, the next one starts on lane 1 of a word, and the
+  framing write is seen with the word after it in the input register. The first
+  sequence of the new window is then dropped, and ``TRAIN_DROPS`` reads 3
+  against 2.
+* A new N only 13 longer than the old, so that the new hunt counter wraps in the
+  few words between the hit and the rebase of the position. The wrap starts a
+  second speculative sequence just before the verify boundary. It fails at 7 to
+  9 of the 32 lanes at each T.
+
+The cases with the estimator always ready lost no sequence. CI leaves the
+stalled cases above out, and the restart cases that it runs make the new N 141
+longer than the old, which avoids the second one.
 
 With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
 in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
@@ -589,10 +645,18 @@ reason, and none of them is a sign-off item.
    * - mutants 30 and 108 survive
      - Neither changes any port (Coverage and mutants). The design and the draw
        of mutants are left as they are.
-   * - mutant 91 of a second draw (``--seed 2``) survives
-     - It shows only after a framing write during traffic that lands on a word
-       with an old boundary, which the bench cannot place (Coverage and
-       mutants). It can change a port, so it is a gap in the bench.
+   * - mutant 91 of a second draw (``--seed 2``) is caught only by a unit
+       testbench
+     - ``make extract-restart-fails`` catches it. The top-level testbench, which
+       the sign-off command runs, cannot place a framing write on a given word,
+       so the sign-off's mutant check still counts it as a survivor (Coverage
+       and mutants).
+   * - a released training sequence keeps its space while the estimator is
+       stalled
+     - A fault of the 1.0 RTL, and ``make extract-restart-space`` fails on it.
+       A sequence that the interface admits is dropped and counted only when
+       the estimator is stalled from before a new setting until the new window
+       (Coverage and mutants). The RTL is left as released.
    * - mutants 7, 15, 23 and 94 of the second draw survive
      - None changes any port under the documented operating conditions
        (Coverage and mutants).
