@@ -13,7 +13,7 @@ ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
 .PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
-  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-bench
+  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-bench eco-picture
 
 eco: eco-layout eco-checks
 
@@ -84,7 +84,7 @@ $(ECO_LAYOUT)/patch.stamp: $(FLOW_DIR)/final.odb $(REPORT_DIR)/scan_chains.tsv $
   $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/eco_patch.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
-$(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt &: $(ECO_LAYOUT)/patch.stamp
+$(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt $(ECO_REPORTS)/eco_cells.txt &: $(ECO_LAYOUT)/patch.stamp
 	$(call eco_stage,eco_patch,flow/eco_patch.tcl,$(FLOW_DIR)/final.odb)
 	@cat $(ECO_REPORTS)/eco_patch.txt | grep -v '^removed'
 
@@ -170,3 +170,12 @@ eco-handoff-views: eco-views
 # The patched bench and unit benches on the patched RTL
 eco-bench: $(ECO_DIR)/source.done
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+# Placement picture of the ECO with its new cells marked, for the README, committed with this rule as its generator
+eco-picture: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/eco_cells.txt flow/picture.tcl flow/picture_marks.py $(FLOW_SETTINGS)
+	@mkdir -p $(ECO_LAYOUT)/picture
+	@PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/picture/plain.png PICTURE_STYLE=floorplan \
+	  PICTURE_SHAPES=$(ECO_LAYOUT)/picture/shapes.tsv PICTURE_WIDTH=640 PICTURE_MARKED=$(ECO_REPORTS)/eco_cells.txt \
+	  $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
+	@python3 flow/picture_marks.py $(ECO_LAYOUT)/picture/plain.png $(ECO_LAYOUT)/picture/shapes.tsv doc/layout_eco.png
+	@echo "wrote doc/layout_eco.png"

@@ -273,6 +273,9 @@ puts $report "cells_removed [llength $removed]"
 puts $report "nets_rewired [dict size $touched_nets]"
 foreach entry $removed { puts $report "removed [join $entry { }]" }
 close $report
+set channel [open $::env(REPORT_DIR)/eco_cells.txt w]
+foreach inst $added_cells { puts $channel [$inst getName] }
+close $channel
 set channel [open $::env(REPORT_DIR)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched_nets]] { puts $channel $name }
 close $channel

@@ -86,4 +86,16 @@ dict for {key span} $groups {
   lassign $span x0 y0 x1 y1
   puts $channel [join [list pins_$edge [microns $x0] [microns $y0] [microns $x1] [microns $y1] $group] \t]
 }
+# Mark the cells that an ECO added, where a list of them is given
+if {[info exists ::env(PICTURE_MARKED)]} {
+  set listing [open $::env(PICTURE_MARKED)]
+  set marked [split [string trim [read $listing]] \n]
+  close $listing
+  foreach name $marked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "picture: no instance $name to mark" }
+    set box [$inst getBBox]
+    puts $channel [join [list marked [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $name] \t]
+  }
+}
 close $channel

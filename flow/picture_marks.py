@@ -1,4 +1,4 @@
-"""Outline the SRAM columns, the keep-out and the pin groups on the placement picture."""
+"""Outline the SRAM columns, the keep-out and the pin groups on the placement picture, and mark listed cells."""
 
 import subprocess
 import sys
@@ -51,6 +51,10 @@ pin_index = 0
 for kind, (x0, y0, x1, y1), label in shapes:
     left, bottom = pixel(x0, y0)
     right, top = pixel(x1, y1)
+    if kind == "marked":
+        x, y = (left + right) / 2, (top + bottom) / 2
+        arguments += ["-stroke", "none", "-fill", "#ff30ff", "-draw", f"circle {x:.0f},{y:.0f} {x + 3:.0f},{y:.0f}", "-fill", "none"]
+        continue
     if kind in colours:
         arguments += ["-stroke", colours[kind], "-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
         if kind == "sram":
