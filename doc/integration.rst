@@ -35,7 +35,8 @@ block of ``make all``. It takes about a minute.
    * - ``dharwad_dfr.v``
      - routed netlist without fill and tap cells
    * - ``dharwad_dfr.spef``
-     - parasitics extracted from the routed wires
+     - parasitics extracted from the routed wires, with the kit's via
+       resistance, exactly as sign-off extracts them
    * - ``dharwad_dfr_<mode>_<corner>.lib``
      - timing model for ``func_a``, ``func_b`` and ``shift`` at ``ss``
        (0.63 V, 100 C) and ``ff`` (0.77 V, 0 C)
@@ -48,8 +49,10 @@ that ``make views`` rebuilds from the layout that it signs off. The GDS, the
 netlist and the parasitics are not committed: build them with ``make views``.
 
 Each timing model is written in a session of its own, with one corner loaded,
-from the routed database, its parasitics and the mode's constraints with
-propagated clocks. The driving cells are taken out of those constraints first,
+from the routed database, the layout's own parasitics and the mode's
+constraints with propagated clocks. The layout's parasitics give the vias no
+resistance, which moves the worst output slack of a mode by up to 5.9 ps in
+setup and 1.6 ps in hold against ``dharwad_dfr.spef``. The driving cells are taken out of those constraints first,
 because the model would otherwise count the driver of each clock port into
 every arc of that clock. A model holds setup and hold arcs for the inputs,
 clock-to-output arcs for the outputs, and the insertion of each clock as its
@@ -328,8 +331,8 @@ loaded with 5 fF. The derivation is in Timing constraints, section Port budgets.
      - 4,000
 
 The slack left inside the block at these budgets is given below, with the
-drivers and loads above and the parasitics of ``dharwad_dfr.spef``. Setup is
-at ``ss`` and hold at ``ff``.
+drivers and loads above and the layout's own parasitics. Setup is at ``ss``
+and hold at ``ff``.
 
 .. list-table::
    :header-rows: 1

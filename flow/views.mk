@@ -8,7 +8,7 @@ VIEW_THREADS ?= 4
 
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dharwad_dfr_$(mode).sdc)
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dharwad_dfr_$(mode)_$(corner).lib))
-VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v spef)
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v)
 VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.lib,$(VIEW_WORK)/%.check,$(VIEW_LIBS))
 VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written.lib,$(VIEW_LIBS))
 VIEW_DERATED := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_derated.lib,$(VIEW_LIBS))
@@ -18,19 +18,28 @@ HANDOFF_DIR := views
 
 .PHONY: views views-fails handoff-views
 
-views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) views-fails
+views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.spef $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) \
+  views-fails
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
 	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
 
-# Copy the routed layout, netlist and parasitics
+# Copy the routed layout and netlist
 $(VIEWS_DIR)/dharwad_dfr.gds: $(FLOW_DIR)/final.gds
 $(VIEWS_DIR)/dharwad_dfr.v: $(FLOW_DIR)/final.v
-$(VIEWS_DIR)/dharwad_dfr.spef: $(FLOW_DIR)/final.spef
 $(VIEW_COPIES):
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "copied $< to $@"
+
+# Extract the parasitics from the routed DEF with the kit's via resistance, as sign-off extracts them
+# The layout tool's own extraction leaves the cuts out whatever resistance they are given, so OpenROAD
+# extracts here. The timing models keep the layout's own parasitics.
+$(VIEWS_DIR)/dharwad_dfr.spef: $(FLOW_DIR)/final.def flow/view_parasitics.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	@FINAL_DEF=$< VIEW_FILE=$@ FLOW_THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit flow/view_parasitics.tcl \
+	  > $(VIEW_LOGS)/spef.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/spef.log; exit 1; }
+	@grep '^views:' $(VIEW_LOGS)/spef.log
 
 # Write each mode's constraints as one file, with the shared files inlined where they are sourced
 $(VIEWS_DIR)/dharwad_dfr_%.sdc: constraints/%.sdc $(SDC_SOURCES)
