@@ -7,6 +7,7 @@ VIEW_CORNERS := ss ff
 VIEW_THREADS ?= 4
 
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dharwad_dfr_$(mode).sdc)
+VIEW_PROJECT_SDCS := $(MODES:%=$(VIEW_WORK)/%_project.sdc)
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dharwad_dfr_$(mode)_$(corner).lib))
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/dharwad_dfr.,gds v)
 VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.lib,$(VIEW_WORK)/%.check,$(VIEW_LIBS))
@@ -14,7 +15,8 @@ VIEW_WRITTEN := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_written
 VIEW_DERATED := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_derated.lib,$(VIEW_LIBS))
 HANDOFF_DIR := views
 
-.SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef
+.SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef $(VIEW_PROJECT_SDCS) \
+  $(MODES:%=$(VIEW_WORK)/%_written.sdc) $(MODES:%=$(VIEW_WORK)/%_atoms.txt)
 
 .PHONY: views views-fails handoff-views
 
@@ -41,27 +43,40 @@ $(VIEWS_DIR)/dharwad_dfr.spef: $(FLOW_DIR)/final.def flow/view_parasitics.tcl $(
 	  > $(VIEW_LOGS)/spef.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/spef.log; exit 1; }
 	@grep '^views:' $(VIEW_LOGS)/spef.log
 
-# Write each mode's constraints as one file, with the shared files inlined where they are sourced
-$(VIEWS_DIR)/dharwad_dfr_%.sdc: constraints/%.sdc $(SDC_SOURCES)
+# Inline the shared files of each mode's constraints where they are sourced
+$(VIEW_WORK)/%_project.sdc: constraints/%.sdc $(SDC_SOURCES)
 	@mkdir -p $(@D)
-	@{ echo "# Constraints of dharwad_dfr in mode $*, written by make views from constraints/$*.sdc"; \
-	  awk '/^source \$$here\/[A-Za-z_]+\.tcl$$/ { path = "constraints/" substr($$2, 7); \
-	    while ((getline line < path) > 0) print line; close(path); next } { print }' $<; } > $@
+	@awk '/^source \$$here\/[A-Za-z_]+\.tcl$$/ { path = "constraints/" substr($$2, 7); \
+	  while ((getline line < path) > 0) print line; close(path); next } { print }' $< > $@
 	@if grep -q 'source \$$here' $@; then echo "views: $@ still sources a shared file"; exit 1; fi
-	@echo "wrote $@"
 
 # Take set_driving_cell out of the constraints that the timing models are written from
-$(VIEW_WORK)/%_model.sdc: $(VIEWS_DIR)/dharwad_dfr_%.sdc
+$(VIEW_WORK)/%_model.sdc: $(VIEW_WORK)/%_project.sdc
 	@mkdir -p $(@D)
 	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
 
-# $(call view_session,VIEW,OUTPUT,LOG[,MODE,CORNER]) runs one session of flow/views.tcl on the final block
+# Kit Liberty as sign-off times with it, each SEQ library in a copy with its clock-gate arcs mended
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MENDED_LIB_DIR := $(VIEW_WORK)/liberty
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(MENDED_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+upper_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
+MENDED_LIBS := $(filter $(MENDED_LIB_DIR)/%,$(call kit_libs,SS) $(call kit_libs,FF))
+
+$(MENDED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/clock_gate_liberty.awk
+	@mkdir -p $(@D)
+	@awk -f flow/clock_gate_liberty.awk $< > $@
+
+# $(call view_session,VIEW,OUTPUT,LOG[,MODE,CORNER[,SETTINGS]]) runs one session of flow/views.tcl on the final
+# block, with SETTINGS added to or replacing its environment
 define view_session
 	@mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	@VIEW=$(1) VIEW_FILE=$(2) MODE=$(4) CORNER=$(5) FLOW_THREADS=$(VIEW_THREADS) \
 	  PREVIOUS_ODB=$(FLOW_DIR)/final.odb FINAL_SPEF=$(FLOW_DIR)/final.spef SDC_FILE=$(VIEW_WORK)/$(4)_model.sdc \
-	  REPORT_DIR=$(VIEW_WORK) $(LAYOUT) flow/views.tcl > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	  REPORT_DIR=$(VIEW_WORK) $(6) $(LAYOUT) flow/views.tcl > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 	@if grep -E $(LAYOUT_LOG_FAULTS) $(3); then echo "views: the constraints name missing objects"; exit 1; fi
 	@grep '^views:' $(3)
 endef
@@ -72,6 +87,16 @@ $(VIEW_WORK)/written.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 
 $(VIEWS_DIR)/dharwad_dfr.lef: $(VIEW_WORK)/written.lef flow/view_header.py
 	@python3 flow/view_header.py lef $< $@ "Abstract"
+
+# Constraints of each mode with every value resolved, written in a session with both corners loaded
+$(VIEW_WORK)/%_written.sdc $(VIEW_WORK)/%_atoms.txt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/dharwad_dfr.spef \
+  $(VIEW_WORK)/%_project.sdc $(MENDED_LIBS) flow/views.tcl scripts/constraint_atoms.tcl $(FLOW_SETTINGS)
+	$(call view_session,sdc,$(VIEW_WORK)/$*_written.sdc,$(VIEW_LOGS)/$*_sdc.log,$*,,SDC_FILE=$(VIEW_WORK)/$*_project.sdc \
+	  VIEW_SPEF=$(VIEWS_DIR)/dharwad_dfr.spef ATOMS_FILE=$(VIEW_WORK)/$*_atoms.txt \
+	  LIBERTY_SS="$(call kit_libs,SS)" LIBERTY_FF="$(call kit_libs,FF)")
+
+$(VIEWS_DIR)/dharwad_dfr_%.sdc: $(VIEW_WORK)/%_written.sdc flow/view_header.py
+	@python3 flow/view_header.py sdc $< $@ "Constraints in mode $*"
 
 # Timing model of one mode at one corner, each in a session of its own
 # The stem is MODE_CORNER, and the corner is the part after the last underscore.
@@ -92,12 +117,12 @@ $(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_derated.lib flow/view_header.py
 # $(call check_view,LIB,MODE_CORNER,WORK_DIR,LOG) checks one model with the abstract and the netlist, and times
 # it in a wrapper against the routed block's port slacks
 check_view = VIEW_LIB=$(1) VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(3) \
-  PORT_SLACKS=$(VIEW_WORK)/$(2)_ports.tsv VIEW_SDC=$(VIEWS_DIR)/dharwad_dfr_$(call view_mode,$(2)).sdc \
+  PORT_SLACKS=$(VIEW_WORK)/$(2)_ports.tsv VIEW_SDC=$(VIEW_WORK)/$(call view_mode,$(2))_project.sdc \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(4) 2>&1
 
 # Check each model
-$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) scripts/check_views.tcl
+$(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_PROJECT_SDCS) scripts/check_views.tcl
 	@mkdir -p $(VIEW_WORK)/$*
 	@$(call check_view,$<,$(*:dharwad_dfr_%=%),$(VIEW_WORK)/$*,$(VIEW_LOGS)/$*.check.log) \
 	  || { grep -E '^check_views' $(VIEW_LOGS)/$*.check.log; tail -n 10 $(VIEW_LOGS)/$*.check.log; exit 1; }
@@ -108,7 +133,7 @@ $(VIEW_WORK)/%.check: $(VIEWS_DIR)/%.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DI
 # The same check must reject a model made optimistic, fec_valid 20 ps early and est_train_valid 20 ps late
 VIEW_FAILS := $(VIEW_WORK)/fails
 
-views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_SDCS) \
+views-fails: $(VIEWS_DIR)/dharwad_dfr_func_a_ss.lib $(VIEWS_DIR)/dharwad_dfr.lef $(VIEWS_DIR)/dharwad_dfr.v $(VIEW_PROJECT_SDCS) \
   scripts/check_views.tcl tests/cases/views_fast_output.awk
 	@mkdir -p $(VIEW_FAILS)/work
 	@awk -f tests/cases/views_fast_output.awk $< > $(VIEW_FAILS)/dharwad_dfr_func_a_ss.lib

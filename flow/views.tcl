@@ -5,10 +5,50 @@ set_thread_count $thread_count
 set view $::env(VIEW)
 set start [clock milliseconds]
 
+# Read the kit's cell abstracts
+foreach lef $lef_files { read_lef $lef }
+
+# Write one mode's constraints with every value resolved
+# Each port budget counts from the register nearest the mean clock arrival, which the sign-off helper
+# sourced by the constraints picks. One file serves both corners, so both are loaded and the helper
+# picks the register nearest the mean at both. The wires are read first, as sign-off reads them, and
+# the Liberty is the one that sign-off times with.
+if {$view eq "sdc"} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $::env(LIBERTY_[string toupper $corner]) { read_liberty -corner $corner $lib }
+  }
+  read_db $::env(PREVIOUS_ODB)
+  foreach corner {ss ff} { read_spef -corner $corner $::env(VIEW_SPEF) }
+
+  # Note every setting as the mode's files make it, for the hand-off check to hold the written file to
+  source [file join [file dirname [info script]] .. scripts constraint_atoms.tcl]
+  set atoms {}
+  foreach command $constraint_commands {
+    if {[info commands ::$command] eq ""} { continue }
+    rename ::$command ::timer_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      lappend ::atoms {*}[constraint_atoms COMMAND $args]
+      uplevel 1 [list ::timer_COMMAND {*}$args]
+    }]
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set channel [open $::env(ATOMS_FILE) w]
+  puts $channel [join [lsort -unique $atoms] \n]
+  close $channel
+
+  write_sdc -no_timestamp -digits 3 $::env(VIEW_FILE)
+  puts [format "views: %s constraints written in %.1f s, %d settings" $::env(MODE) \
+    [expr {([clock milliseconds] - $start) / 1000.0}] [llength [lsort -unique $atoms]]]
+  exit 0
+}
+
 # Read the kit views of one corner only
 # With both corners loaded, the fast model took its minimum periods from the slow corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-foreach lef $lef_files { read_lef $lef }
 foreach lib [expr {$corner eq "ff" ? $fast_lib_files : $slow_lib_files}] { read_liberty $lib }
 read_db $::env(PREVIOUS_ODB)
 
