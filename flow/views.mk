@@ -18,10 +18,10 @@ HANDOFF_DIR := views
 .SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef $(VIEW_PROJECT_SDCS) \
   $(MODES:%=$(VIEW_WORK)/%_written.sdc) $(MODES:%=$(VIEW_WORK)/%_atoms.txt)
 
-.PHONY: views views-fails handoff-views
+.PHONY: views views-fails handoff-views handoff-sdc handoff-sdc-figures
 
 views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.spef $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) \
-  views-fails
+  views-fails handoff-sdc
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
 	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
@@ -153,3 +153,37 @@ handoff-views: views
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_LIBS) $(HANDOFF_DIR)/
 	@echo "handoff-views: copied the abstract and $(words $(VIEW_LIBS)) timing models to $(HANDOFF_DIR)/"
+
+# Time each mode at each corner from the hand-off netlist, parasitics and constraints alone, in a timer
+# without the sign-off helper, and compare the worst slack with sign-off's
+HANDOFF_FIGURES ?= tests/cases/signoff_slack.tsv
+HANDOFF_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/handoff_$(mode)_$(corner).check))
+HANDOFF_INPUTS := $(VIEWS_DIR)/dharwad_dfr.v $(VIEWS_DIR)/dharwad_dfr.spef $(MENDED_LIBS) $(HANDOFF_FIGURES) \
+  scripts/check_handoff_sdc.tcl scripts/constraint_atoms.tcl
+
+# $(call check_handoff,SDC,MODE,CORNER,LOG) runs the check on one file
+check_handoff = MODE=$(2) CORNER=$(3) HANDOFF_SDC=$(1) CONSTRAINT_ATOMS=$(VIEW_WORK)/$(2)_atoms.txt \
+  LIBERTY="$(call kit_libs,$(call upper_corner,$(3)))" NETLIST=$(VIEWS_DIR)/dharwad_dfr.v SPEF=$(VIEWS_DIR)/dharwad_dfr.spef \
+  SIGNOFF_FIGURES=$(HANDOFF_FIGURES) sta -no_init -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1
+
+handoff-sdc: $(HANDOFF_CHECKS)
+	@grep -h '^FIGURE' $(HANDOFF_CHECKS)
+	@echo "handoff-sdc: every mode and corner matches sign-off within 1 ps"
+
+$(VIEW_WORK)/handoff_%.check: $(VIEW_SDCS) $(MODES:%=$(VIEW_WORK)/%_atoms.txt) $(HANDOFF_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	@echo "handoff-sdc: checking $(call view_mode,$*) at $(call view_corner,$*)"
+	@$(call check_handoff,$(VIEWS_DIR)/dharwad_dfr_$(call view_mode,$*).sdc,$(call view_mode,$*),$(call view_corner,$*),$(VIEW_LOGS)/handoff_$*.log) \
+	  || { grep -E '^check_handoff_sdc' $(VIEW_LOGS)/handoff_$*.log; tail -n 5 $(VIEW_LOGS)/handoff_$*.log; exit 1; }
+	@grep -q '^check_handoff_sdc: .* PASS$$' $(VIEW_LOGS)/handoff_$*.log \
+	  || { echo "handoff-sdc: $* gave no verdict"; tail -n 10 $(VIEW_LOGS)/handoff_$*.log; exit 1; }
+	@grep -E '^(check_handoff_sdc|FIGURE)' $(VIEW_LOGS)/handoff_$*.log > $@.new
+	@grep -E '^check_handoff_sdc: .*(written of|difference|PASS$$)' $@.new
+	@mv $@.new $@
+
+# Record the worst slack of a sign-off run as the figures that the check compares with
+SIGNOFF_REPORT ?= build/signoff/timing/report.json
+SIGNOFF_RUN ?= $(error name the sign-off run in SIGNOFF_RUN)
+
+handoff-sdc-figures:
+	python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) "$(SIGNOFF_RUN)" $(HANDOFF_FIGURES)
