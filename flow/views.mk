@@ -18,10 +18,10 @@ HANDOFF_DIR := views
 .SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef $(VIEW_PROJECT_SDCS) \
   $(MODES:%=$(VIEW_WORK)/%_written.sdc) $(MODES:%=$(VIEW_WORK)/%_atoms.txt)
 
-.PHONY: views views-fails handoff-views handoff-sdc handoff-sdc-figures
+.PHONY: views views-fails handoff-views handoff-sdc handoff-sdc-fails handoff-sdc-figures
 
 views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.spef $(VIEWS_DIR)/dharwad_dfr.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS) \
-  views-fails handoff-sdc
+  views-fails handoff-sdc handoff-sdc-fails
 	@grep -h '^check_views: lef' $(VIEW_CHECKS) | sort -u
 	@grep -h '^FIGURE' $(VIEW_CHECKS)
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
@@ -180,6 +180,22 @@ $(VIEW_WORK)/handoff_%.check: $(VIEW_SDCS) $(MODES:%=$(VIEW_WORK)/%_atoms.txt) $
 	@grep -E '^(check_handoff_sdc|FIGURE)' $(VIEW_LOGS)/handoff_$*.log > $@.new
 	@grep -E '^check_handoff_sdc: .*(written of|difference|PASS$$)' $@.new
 	@mv $@.new $@
+
+# The same check must reject constraints that still call the sign-off helper
+HANDOFF_FAILS := $(VIEW_WORK)/handoff_fails
+
+handoff-sdc-fails: $(VIEWS_DIR)/dharwad_dfr_func_a.sdc $(VIEW_WORK)/func_a_atoms.txt $(HANDOFF_INPUTS) tests/cases/handoff_sdc_helper.sed
+	@mkdir -p $(HANDOFF_FAILS)
+	@sed -f tests/cases/handoff_sdc_helper.sed $< > $(HANDOFF_FAILS)/dharwad_dfr_func_a.sdc
+	@if cmp -s $< $(HANDOFF_FAILS)/dharwad_dfr_func_a.sdc; then echo "handoff-sdc-fails: the case changed nothing in $<"; exit 1; fi
+	@status=0; $(call check_handoff,$(HANDOFF_FAILS)/dharwad_dfr_func_a.sdc,func_a,ss,$(HANDOFF_FAILS)/check.log) || status=$$?; \
+	grep -E '^check_handoff_sdc: (FAIL|.* FAIL,)' $(HANDOFF_FAILS)/check.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^check_handoff_sdc: FAIL .*: sdc: source is no SDC command' $(HANDOFF_FAILS)/check.log \
+	  && grep -q '^check_handoff_sdc: FAIL .*: timer: reading the constraints defined .*at_mean_arrival' $(HANDOFF_FAILS)/check.log; then \
+	  echo "handoff-sdc-fails: the constraints that source the helper were rejected, as they must be"; \
+	else \
+	  echo "handoff-sdc-fails: the constraints that source the helper were not rejected (exit $$status)"; exit 1; \
+	fi
 
 # Record the worst slack of a sign-off run as the figures that the check compares with
 SIGNOFF_REPORT ?= build/signoff/timing/report.json
