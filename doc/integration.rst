@@ -16,7 +16,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views to ``build/views`` from the routed
-block of ``make all``. It takes about a minute.
+block of ``make all``. It takes about two minutes with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,8 @@ block of ``make all``. It takes about a minute.
      - timing model for ``func_a``, ``func_b`` and ``shift`` at ``ss``
        (0.63 V, 100 C) and ``ff`` (0.77 V, 0 C)
    * - ``dharwad_dfr_<mode>.sdc``
-     - the block's own constraints of each mode, with the shared files inlined
+     - constraints of ``func_a``, ``func_b`` and ``shift``, with every value
+       resolved (see Constraints below)
 
 The abstract and the six timing models are also committed in ``views/``, where
 ``make handoff-views`` copies them, and the sign-off compares each with the one
@@ -125,11 +126,117 @@ The ``minimum_period`` of each clock pin in the models counts only registers
 that the port clock reaches directly, not the ``clk_rx`` registers behind the
 clock switch. Judge the block's rates by the sign-off, not by that figure.
 
-The SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``, which places each
-port budget at the mean clock arrival of the block's registers. To read them
-without it, replace each ``{*}$outside`` with ``-clock`` and the clock name.
-The budgets then count from the clock edge at the port, as they do before a
-tree is built.
+Constraints
+~~~~~~~~~~~
+
+Each ``dharwad_dfr_<mode>.sdc`` holds the constraints of one mode as the timer
+held them after reading the project's files on the routed layout, written out
+by its own ``write_sdc``. It contains SDC commands alone, so it reads in any
+timer without the sign-off helper. Times are in ps and capacitances in fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - settings
+     - contents
+   * - clocks
+     - the source clocks of the mode, ``clk_rx`` as a generated clock on
+       ``u_clock_switch.u_or/Y``, all propagated, with their uncertainties
+   * - port budgets
+     - input and output delays of every budgeted port, each with its clock and
+       ``-reference_pin``
+   * - drivers and loads
+     - ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on every output
+   * - case analysis
+     - ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` in ``func_a``
+       and ``func_b``, and the stopped clocks and switch enables in ``shift``
+   * - exceptions
+     - the maximum delays with ``-ignore_clock_latency`` and the hold cuts of
+       the crossings, the asynchronous inputs and ``scan_out``
+   * - derates
+     - 0.95 early and 1.05 late on every cell and net, and 0.90 and 1.10 on
+       the cells of ``fakeregfile_64x64``
+
+Each budget counts from the register of its clock that lies nearest the mean
+clock arrival at both corners together. Sign-off picks that register at each
+corner on its own, so your port slacks can differ from sign-off's by a fraction
+of a picosecond. The file carries no comments. The reason for each exception is
+in Timing constraints, section Exceptions.
+
+To time the block as sign-off does, you must also apply two settings that lie
+outside the SDC:
+
+* Read the kit's NLDM Liberty of one corner in each session (``AO``, ``INVBUF``,
+  ``OA``, ``SEQ`` and ``SIMPLE`` in RVT, LVT and SLVT, and
+  ``fakeregfile_64x64.lib``), with each ``SEQ`` library mended. Delete the
+  ``when`` of the ``combinational_fall`` arc that carries
+  ``(ENA) + (!ENA * SE)`` in every clock gate, as ``flow/clock_gate_liberty.awk``
+  does. Otherwise a clock gate whose ``SE`` or ``ENA`` is held at 1 passes no
+  rising edge in OpenSTA, and the registers behind it go untimed. In shift at
+  ``ss`` the worst setup then reads 8.4 ps better than sign-off's, and no
+  output is timed at all.
+* Time in on-chip variation, with clock reconvergence pessimism removal,
+  recovery and removal checks and clock-gating checks. These are OpenSTA's
+  defaults.
+
+``make views`` checks each file in a plain OpenSTA session (``sta``) for each
+mode and corner, with one corner loaded, the settings above, and the
+netlist and parasitics of the views. The check fails on a command that is not
+SDC, on any warning or error while the file is read, on any setting of the
+project's constraints that the file lost or changed, object by object, and on
+a worst slack more than 1 ps away from sign-off's. The sign-off figures are
+kept in ``tests/cases/signoff_slack.tsv``. After a layout change, run the
+timing checks of sign-off and ``make handoff-sdc-figures SIGNOFF_RUN="..."``,
+and commit the new file with the views. ``make views`` also runs
+``make handoff-sdc-fails``, which must see the check reject a copy of the
+``func_a`` file that sources the helper and calls ``at_mean_arrival``.
+
+In ``make views`` on the routed layout of commit 396e2f2, every file read
+without a warning, and all 7,961 settings of ``func_a`` and ``func_b`` and
+8,012 of ``shift`` were found. The table gives the worst slack of the check
+and, in parentheses, its difference from the timing run of sign-off on the
+same layout. Output columns are the worst over the output ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - outputs, setup (ps)
+     - outputs, hold (ps)
+   * - ``func_a`` ``ss``
+     - +45.688 (0.000)
+     - +24.131 (0.000)
+     - +166.621 (+0.001)
+     - +79.663 (0.000)
+   * - ``func_a`` ``ff``
+     - +246.514 (-0.096)
+     - +7.574 (0.000)
+     - +290.318 (+0.128)
+     - +39.552 (+0.051)
+   * - ``func_b`` ``ss``
+     - +160.696 (0.000)
+     - +24.131 (0.000)
+     - +259.301 (+0.001)
+     - +79.663 (0.000)
+   * - ``func_b`` ``ff``
+     - +361.522 (-0.096)
+     - +7.574 (0.000)
+     - +382.998 (+0.128)
+     - +39.552 (+0.051)
+   * - ``shift`` ``ss``
+     - +4,539.262 (0.000)
+     - +24.131 (0.000)
+     - +5,307.439 (+0.639)
+     - +79.077 (+0.784)
+   * - ``shift`` ``ff``
+     - +4,610.774 (0.000)
+     - +7.574 (+0.104)
+     - +5,484.885 (-0.115)
+     - +39.381 (-0.444)
 
 Placement and pins
 ------------------

@@ -105,11 +105,13 @@ netlist against the RTL, and the sign-off command's early check on the placed
 design. `make all` builds the routed layout, the GDS and the clock and scan
 reports. `make views` writes the hand-off views to `build/views`: GDS, LEF,
 netlist, SPEF, the SDC of each mode and a timing model for each mode at the
-slow and fast corners, and checks that no model shows more slack than the block
-at any port. `make handoff-views` copies the abstract and the six timing models
-to `views/`, where they are committed, and the sign-off holds them to the ones
-rebuilt from the layout. The integration notes tell the chip team how to use
-the views, and how to switch modes. `make signoff` rebuilds everything from a
+slow and fast corners. It checks that no model shows more slack than the block
+at any port, and that each mode's SDC, read in a plain timer without the
+sign-off helper, gives sign-off's worst slack within 1 ps. `make handoff-views`
+copies the abstract and the six timing models to `views/`, where they are
+committed, and the sign-off holds them to the ones rebuilt from the layout.
+The integration notes tell the chip team how to use the views, and how to
+switch modes. `make signoff` rebuilds everything from a
 clean checkout, with the views and the project's own checks, and runs the whole
 sign-off. `make doc-picture` writes the pictures in `doc/`. Build results go to
 `build/`, which you should make a link to a folder outside the checkout.
