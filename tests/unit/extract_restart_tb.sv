@@ -492,7 +492,9 @@ module extract_restart_tb;
   // on the given lane of the restart word, or of the word before it for
   // "spanning". "plain" makes no change there, so its sequence must be kept.
   // "short" is "write" with a new N that makes the new hunt counter wrap in
-  // the few words after the hit.
+  // the few words after the hit. "close" is "write" with a new N of 128, at
+  // which the decision of a verify sequence on lanes 25 to 31 comes one cycle
+  // after the next sequence starts.
   task automatic run_case(string variant, int training, int lane, bit stalled);
     setting_t    old_setting;
     setting_t    new_setting;
@@ -519,6 +521,9 @@ module extract_restart_tb;
     beats       = (training + 7) / 8;
     old_setting = '{(stalled ? 128 : 256) + (37 * lane + 11 * training) % 97, training, 40, OLD_PATTERN, 32};
     new_setting = '{old_setting.length + (variant == "short" ? 13 : 141), training, 40, NEW_PATTERN, 32};
+    if (variant == "close") begin
+      new_setting.length = 128;
+    end
     restarting  = variant != "plain";
 
     reset_group(old_setting, new_setting);
@@ -572,7 +577,7 @@ module extract_restart_tb;
       end
       candidates.push_back(training_at(start, training, $sformatf("old window sequence %0d", k - 3)));
     end
-    if (variant == "write" || variant == "switch" || variant == "short") begin
+    if (variant == "write" || variant == "switch" || variant == "short" || variant == "close") begin
       forbidden.push_back(training_at(boundary, training, "sequence of the restart word"));
     end
     if (restarting) begin
@@ -619,7 +624,7 @@ module extract_restart_tb;
 
     // Count the kinds of boundary that were checked
     if (case_errors == 0) begin
-      if (variant == "write" || variant == "switch" || variant == "short") begin
+      if (variant == "write" || variant == "switch" || variant == "short" || variant == "close") begin
         restart_boundaries++;
       end else if (variant == "spanning" && boundary + training > 32 * restart_word) begin
         spanning_released++;
@@ -667,6 +672,7 @@ module extract_restart_tb;
       if (space) begin
         run_case("spanning", training, lane, 1'b1);
         run_case("short", training, lane, 1'b1);
+        run_case("close", training, lane, 1'b1);
       end else begin
         foreach (variants[v]) begin
           run_case(variants[v], training, lane, 1'b1);
