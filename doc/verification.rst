@@ -476,7 +476,7 @@ late. When a younger sequence is pending behind it, the released sequence's
 beats stay in the FIFO as dead beats, and the read side skips them only while no
 beat is offered. With the estimator stalled behind a waiting beat, that space
 stays taken, and a later sequence that the interface admits is dropped and
-counted. Two cases show it, and ``make extract-restart-space`` runs both:
+counted. Three cases show it, and ``make extract-restart-space`` runs all three:
 
 * A sequence in progress at the restart word, at every lane where the boundary
   lane plus T exceeds 32. For example, with N = 129 and T = 32 the first window
@@ -488,10 +488,24 @@ counted. Two cases show it, and ``make extract-restart-space`` runs both:
   few words between the hit and the rebase of the position. The wrap starts a
   second speculative sequence just before the verify boundary. It fails at 7 to
   9 of the 32 lanes at each T.
+* A new N of 128 (``close``). A verify sequence on lanes 25 to 31 is then
+  released one cycle after the first window sequence has started behind it. It
+  fails at 7 to 9 of the 32 lanes at each T. At T = 32 it drops a sequence also
+  with the estimator always ready.
 
-The cases with the estimator always ready lost no sequence. CI leaves the
-stalled cases above out, and the restart cases that it runs make the new N 141
-longer than the old, which avoids the second one.
+The testbench's cases with the estimator always ready lost no sequence. CI
+leaves the stalled cases above out, and the restart cases that it runs make the
+new N 141 longer than the old, which avoids the second and third ones.
+
+Release 1.1 fixes the fault with ``eco/fifo.patch`` (run U-1, which gives the
+cause of each case). The position unit flags no boundary on a word whose
+position does not yet follow the framing of the lock machine, and the training
+FIFO releases a sequence in the cycle of its decision. To check it, apply the
+patch with ``patch -p1`` to a copy of the checkout and run the make targets
+there. ``make extract-restart-space`` and ``make extract-restart`` then pass.
+With the patch, mutant 91's sequence is released alone and frees its space at
+once, so the mutant changes no port, and ``make extract-restart-fails`` fails on
+the patched RTL.
 
 With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
 in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
@@ -650,13 +664,15 @@ reason, and none of them is a sign-off item.
      - ``make extract-restart-fails`` catches it. The top-level testbench, which
        the sign-off command runs, cannot place a framing write on a given word,
        so the sign-off's mutant check still counts it as a survivor (Coverage
-       and mutants).
+       and mutants). With ``eco/fifo.patch`` the mutant changes no port.
    * - a released training sequence keeps its space while the estimator is
        stalled
      - A fault of the 1.0 RTL, and ``make extract-restart-space`` fails on it.
-       A sequence that the interface admits is dropped and counted only when
-       the estimator is stalled from before a new setting until the new window
-       (Coverage and mutants). The RTL is left as released.
+       A sequence that the interface admits is dropped and counted when the
+       estimator is stalled from before a new setting until the new window, and
+       at T = 32 with a new N of 128 to 134 also with the estimator ready
+       (Coverage and mutants). The RTL is left as released, and release 1.1
+       fixes it with ``eco/fifo.patch`` (run U-1).
    * - mutants 7, 15, 23 and 94 of the second draw survive
      - None changes any port under the documented operating conditions
        (Coverage and mutants).

@@ -171,6 +171,16 @@ without the SRAMs.
      - 
      - 
      - 
+   * - U-1
+     - d36ba99
+     - RTL benches and synthesis of the training space fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run has a record named after it in this folder: T-1 (trial synthesis and
 placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
@@ -179,8 +189,8 @@ F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
 under the corrected limits), S-5 (the same after the hunt fix), S-6 (first release sign-off), S-7 (``make signoff`` on the commit of release
 1.0), S-8 (release 1.0), H-1 (hunt at 8,
-16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks) and V-1 (timing models against
-the routed block). The RTL
+16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
+its 1.1 patch) and V-1 (timing models against the routed block). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
 ``signoff.csv`` holds the main figures of S-3, written by the sign-off command's
 ``--record``. S-4 to S-8 gave the same figures, so it was left as it was.
