@@ -384,9 +384,8 @@ Where requests meet
        Entries and beats already in the FIFOs are kept and offered.
    * - Rate switch during extraction
      - Extraction stops at the first word of the new mode. A training sequence
-       whose last symbol has not been written is released and never offered,
-       and its beats are free for the next sequence. The partly filled payload
-       word is discarded. The buffer is flushed.
+       whose last symbol has not been written is released and never offered. The
+       partly filled payload word is discarded. The buffer is flushed.
    * - Flush while a word is being written
      - The word in the cycle of the request is not written. Words already in the
        buffer and not yet read are discarded, and ``fec_valid`` falls.

@@ -149,11 +149,8 @@ FIFO holds 8 beats (64 symbols). A sequence is admitted at the word that holds
 its first symbol if ceil(T/8) beats are free then. Otherwise it is dropped whole
 and counted. A sequence is written in at most two cycles. Its beats become
 visible to the estimator only after its last symbol is written. When a rate
-switch or a framing change comes first, the sequence is released and never
-offered. Its space is free for every later sequence, also while the estimator
-holds older beats. This holds for N of at least 128. With a shorter superframe
-a released sequence can keep its space until the beats written before it have
-been read.
+switch or a framing change comes first, the sequence is released and its space
+freed, and it is never offered.
 
 Compaction
 ----------
