@@ -497,15 +497,20 @@ The testbench's cases with the estimator always ready lost no sequence. CI
 leaves the stalled cases above out, and the restart cases that it runs make the
 new N 141 longer than the old, which avoids the second and third ones.
 
-Release 1.1 fixes the fault with ``eco/fifo.patch`` (run U-1, which gives the
-cause of each case). The position unit flags no boundary on a word whose
-position does not yet follow the framing of the lock machine, and the training
-FIFO releases a sequence in the cycle of its decision. To check it, apply the
-patch with ``patch -p1`` to a copy of the checkout and run the make targets
-there. ``make extract-restart-space`` and ``make extract-restart`` then pass.
-With the patch, mutant 91's sequence is released alone and frees its space at
-once, so the mutant changes no port, and ``make extract-restart-fails`` fails on
-the patched RTL.
+A fix is prepared in ``eco/deferred/training_space.patch`` (run U-1, which
+gives the cause of each case). The position unit flags no boundary on a word
+whose position does not yet follow the framing of the lock machine, and the
+training FIFO releases a sequence in the cycle of its decision. Applied to a
+copy of the checkout with ``patch -p1``, it makes ``make extract-restart-space``
+and ``make extract-restart`` pass. It is not part of release 1.1. The boundary
+flag feeds the extraction's rotation and the packing, so the patch changes the
+logic of 1,247 register and clock gate inputs of the synthesized netlist (an
+endpoint comparison of the two netlists), most of them the 1,024 symbol
+registers of the training FIFO. That is a new implementation of three units,
+not a functional ECO on the frozen layout, and it is left for the next release
+built from the RTL. With the patch, mutant 91's sequence is released alone and
+frees its space at once, so the mutant changes no port, and ``make
+extract-restart-fails`` fails on the patched RTL.
 
 With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
 in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
@@ -647,8 +652,10 @@ its own simulation.
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. These weaknesses remain, each with its
-reason, and none of them is a sign-off item.
+One own check stands in ``signoff/pending``: ``make extract-restart-space``,
+which fails on releases 1.0 and 1.1 (the row on released training space below).
+The other weaknesses remain, each with its reason, and none of them is a
+sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -664,15 +671,17 @@ reason, and none of them is a sign-off item.
      - ``make extract-restart-fails`` catches it. The top-level testbench, which
        the sign-off command runs, cannot place a framing write on a given word,
        so the sign-off's mutant check still counts it as a survivor (Coverage
-       and mutants). With ``eco/fifo.patch`` the mutant changes no port.
+       and mutants). With the deferred training space patch the mutant
+       changes no port.
    * - a released training sequence keeps its space while the estimator is
        stalled
      - A fault of the 1.0 RTL, and ``make extract-restart-space`` fails on it.
        A sequence that the interface admits is dropped and counted when the
        estimator is stalled from before a new setting until the new window, and
        at T = 32 with a new N of 128 to 134 also with the estimator ready
-       (Coverage and mutants). The RTL is left as released, and release 1.1
-       fixes it with ``eco/fifo.patch`` (run U-1).
+       (Coverage and mutants). Releases 1.0 and 1.1 keep this behaviour. A
+       fix is prepared for the next release built from the RTL (run U-1), and
+       the miss stands in ``signoff/pending``.
    * - mutants 7, 15, 23 and 94 of the second draw survive
      - None changes any port under the documented operating conditions
        (Coverage and mutants).

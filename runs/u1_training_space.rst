@@ -77,7 +77,8 @@ estimator always ready (7, 5, 3 and 1 of 32 lanes at N = 128, 130, 132 and 134).
 Fix
 ---
 
-Release 1.1 carries the fix as ``eco/fifo.patch``, which changes two files:
+The fix is prepared as ``eco/deferred/training_space.patch``, which changes two
+files:
 
 * ``dfr_position`` flags no boundary on a word that is classified from a restart
   until a rebase has taken effect, nor on the word that is at extraction in the
@@ -115,7 +116,7 @@ Results
 -------
 
 The results below were made on commit d36ba99, whose extraction testbench has
-the ``close`` case. The patched RTL was made by applying ``eco/fifo.patch`` with
+the ``close`` case. The patched RTL was made by applying the patch with
 ``patch -p1`` to a copy of the checkout, and the make targets were run in that
 copy. Synthesis used ``constraints/func_a.sdc`` with 4 threads.
 
@@ -125,7 +126,7 @@ copy. Synthesis used ``constraints/func_a.sdc`` with 4 threads.
 
    * - check
      - 1.0 RTL
-     - with ``eco/fifo.patch``
+     - with the patch
    * - ``make extract-restart-space`` (with ``close``: 672 cases)
      - 0 of 7 runs, 243 cases failed
      - 7 of 7 runs passed
@@ -176,3 +177,12 @@ command, so the timing of the new release path after layout is unchecked. The
 wider sweep behind the third case (new N of 128 to 269, 1,950 settings of 32
 lanes, no failure with the patch) used a copy of the testbench that was not
 committed.
+
+The fix was then left out of release 1.1. An endpoint comparison of the netlists
+synthesized with and without it (each register, clock gate and macro input
+compared by a proof on the logic between registers) found 1,247 inputs whose
+logic changes, 1,024 of them the symbol registers of the training FIFO, because
+the boundary flag selects the extraction's rotation. The 1.1 change by itself
+changes 9. A change of that size is a new implementation of three units rather
+than a functional ECO on the frozen layout, so it waits for the next release
+built from the RTL, and the miss stands in ``signoff/pending``.
