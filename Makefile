@@ -324,13 +324,12 @@ vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
 
-# Whole sign-off from a clean build: release 1.0 with its own checks and views, then the ECO of
-# release 1.1 on that layout with its checks and the views that the sign-off holds the committed ones to,
-# then the sign-off command on both configurations
+# Whole sign-off from a clean build: release 1.0 with its own checks, then the ECO of release 1.1 on
+# that layout with its checks and the views that the sign-off holds the committed ones to, then the
+# sign-off command on both configurations
 signoff:
 	rm -rf build/synth build/flow build/views build/eco build/signoff
 	$(MAKE) all
-	$(MAKE) views
 	$(MAKE) equiv rate-switch reset-x vt-share
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v

@@ -648,3 +648,29 @@ If a step is left out:
 * If ``clk_fec`` is not moved, the buffer underflows after a switch from A to B
   and overflows after a switch from B to A, and the counters and flushes
   repeat for as long as the rates differ.
+
+Tuning the lock in traffic
+--------------------------
+
+From release 1.1 (``ID`` 0x4446_5202) you can tune ``HIT`` and ``MISSES`` of the
+mode in use while traffic runs, for example from the rate at which
+``MISS_COUNT`` grows. A write that changes only ``A_LOCK`` or ``B_LOCK`` keeps
+the lock, the position and the buffer, so the FEC output continues without a
+gap, and ``LOSS_COUNT`` does not move. The new values are used together by the
+training checks from the third ``clk_rx`` edge after the clk_rx domain loads
+them, which is at most about 4 pclk cycles after the write ends. A write of
+``LENGTH``, ``SPACING`` or ``PATTERN`` of the mode in use still returns the lock
+machine to hunt and flushes the buffer, as in release 1.0, and so does a rate
+switch.
+
+Read ``ID`` to tell the releases apart. Release 1.0 (``ID`` 0x4446_5201)
+restarts on any change of the mode in use, ``LOCK`` included. The interface
+gives the outcome of every case where a ``LOCK`` write meets a check, a framing
+write, a rate switch or a reset.
+
+Note that a stricter ``HIT`` acts at once: if it is above the score that the
+training in the stream reaches, the next checks miss, and the lock ends at the
+(``MISSES`` + 1)-th consecutive miss. When you lower ``MISSES`` to the number of
+consecutive misses already counted or below, the next miss ends the lock. That
+count cannot be read, so lower ``MISSES`` one step at a time, or only after a
+check that hit (``MISS_COUNT`` unchanged over a superframe).

@@ -13,7 +13,7 @@ ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
 .PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
-  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-bench eco-picture
+  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture
 
 eco: eco-layout eco-checks
 
@@ -41,7 +41,7 @@ eco-source: $(ECO_DIR)/source.done
 $(ECO_RTL_FILES): $(ECO_DIR)/source.done
 
 # Synthesize the patched RTL as the released RTL was
-$(ECO_DIR)/synth.stamp: $(ECO_DIR)/source.done $(SYNTH_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
+$(ECO_DIR)/synth.stamp: $(ECO_RTL_FILES) $(SYNTH_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
 	$(call content_stamp,$(SYNTHESIS_VERSION))
 
 $(ECO_NETLIST): $(ECO_DIR)/synth.stamp scripts/cell_counts.py
@@ -160,12 +160,20 @@ eco-check-floorplan: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv $(EC
 # Hand-off views of the ECO block, written by the same rules from its layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
+# The hand-off constraints are checked against the slack of the ECO's own sign-off run
+ECO_HANDOFF_FIGURES := tests/cases/signoff_slack_eco.tsv
+ECO_VIEW_SETTINGS := VIEW_SOURCE=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_FIGURES=$(ECO_HANDOFF_FIGURES)
+
 eco-views: $(ECO_FINAL) $(ECO_LAYOUT)/final.gds
-	$(MAKE) views FLOW_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) $(addprefix -o ,$(ECO_FINAL) $(ECO_LAYOUT)/final.gds)
+	$(MAKE) views $(ECO_VIEW_SETTINGS)
 
 # Copy the ECO block's abstract and timing models to the committed hand-off folder
 eco-handoff-views: eco-views
-	$(MAKE) handoff-views FLOW_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) $(addprefix -o ,$(ECO_FINAL) $(ECO_LAYOUT)/final.gds)
+	$(MAKE) handoff-views $(ECO_VIEW_SETTINGS)
+
+# Record the ECO's sign-off slack for the hand-off constraint check
+eco-handoff-figures:
+	$(MAKE) handoff-sdc-figures $(ECO_VIEW_SETTINGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_RUN="$(SIGNOFF_RUN)"
 
 # The patched bench and unit benches on the patched RTL
 eco-bench: $(ECO_DIR)/source.done

@@ -1,5 +1,7 @@
 # Hand-off views for chip integration
 
+# The layout that the views are written from: the released flow's, or another given on the command line
+VIEW_SOURCE ?= $(FLOW_DIR)
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_LOGS := $(VIEWS_DIR)/logs
@@ -27,8 +29,8 @@ views: $(VIEW_COPIES) $(VIEWS_DIR)/dharwad_dfr.spef $(VIEWS_DIR)/dharwad_dfr.lef
 	@echo "views: every view written to $(VIEWS_DIR) and checked"
 
 # Copy the routed layout and netlist
-$(VIEWS_DIR)/dharwad_dfr.gds: $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/dharwad_dfr.v: $(FLOW_DIR)/final.v
+$(VIEWS_DIR)/dharwad_dfr.gds: $(VIEW_SOURCE)/final.gds
+$(VIEWS_DIR)/dharwad_dfr.v: $(VIEW_SOURCE)/final.v
 $(VIEW_COPIES):
 	@mkdir -p $(@D)
 	@cp $< $@
@@ -37,7 +39,7 @@ $(VIEW_COPIES):
 # Extract the parasitics from the routed DEF with the kit's via resistance, as sign-off extracts them
 # The layout tool's own extraction leaves the cuts out whatever resistance they are given, so OpenROAD
 # extracts here. The timing models keep the layout's own parasitics.
-$(VIEWS_DIR)/dharwad_dfr.spef: $(FLOW_DIR)/final.def flow/view_parasitics.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/dharwad_dfr.spef: $(VIEW_SOURCE)/final.def flow/view_parasitics.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	@FINAL_DEF=$< VIEW_FILE=$@ FLOW_THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit flow/view_parasitics.tcl \
 	  > $(VIEW_LOGS)/spef.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/spef.log; exit 1; }
@@ -75,21 +77,21 @@ $(MENDED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/clock_gate_liberty.awk
 define view_session
 	@mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	@VIEW=$(1) VIEW_FILE=$(2) MODE=$(4) CORNER=$(5) FLOW_THREADS=$(VIEW_THREADS) \
-	  PREVIOUS_ODB=$(FLOW_DIR)/final.odb FINAL_SPEF=$(FLOW_DIR)/final.spef SDC_FILE=$(VIEW_WORK)/$(4)_model.sdc \
+	  PREVIOUS_ODB=$(VIEW_SOURCE)/final.odb FINAL_SPEF=$(VIEW_SOURCE)/final.spef SDC_FILE=$(VIEW_WORK)/$(4)_model.sdc \
 	  REPORT_DIR=$(VIEW_WORK) $(6) $(LAYOUT) flow/views.tcl > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 	@if grep -E $(LAYOUT_LOG_FAULTS) $(3); then echo "views: the constraints name missing objects"; exit 1; fi
 	@grep '^views:' $(3)
 endef
 
 # Abstract of the routed block
-$(VIEW_WORK)/written.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+$(VIEW_WORK)/written.lef: $(VIEW_SOURCE)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 	$(call view_session,lef,$@,$(VIEW_LOGS)/lef.log)
 
 $(VIEWS_DIR)/dharwad_dfr.lef: $(VIEW_WORK)/written.lef flow/view_header.py
 	@python3 flow/view_header.py lef $< $@ "Abstract"
 
 # Constraints of each mode with every value resolved, written in a session with both corners loaded
-$(VIEW_WORK)/%_written.sdc $(VIEW_WORK)/%_atoms.txt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/dharwad_dfr.spef \
+$(VIEW_WORK)/%_written.sdc $(VIEW_WORK)/%_atoms.txt: $(VIEW_SOURCE)/final.odb $(VIEWS_DIR)/dharwad_dfr.spef \
   $(VIEW_WORK)/%_project.sdc $(MENDED_LIBS) flow/views.tcl scripts/constraint_atoms.tcl $(FLOW_SETTINGS)
 	$(call view_session,sdc,$(VIEW_WORK)/$*_written.sdc,$(VIEW_LOGS)/$*_sdc.log,$*,,SDC_FILE=$(VIEW_WORK)/$*_project.sdc \
 	  VIEW_SPEF=$(VIEWS_DIR)/dharwad_dfr.spef ATOMS_FILE=$(VIEW_WORK)/$*_atoms.txt \
@@ -103,7 +105,7 @@ $(VIEWS_DIR)/dharwad_dfr_%.sdc: $(VIEW_WORK)/%_written.sdc flow/view_header.py
 view_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
 view_corner = $(lastword $(subst _, ,$(1)))
 
-$(VIEW_WORK)/%_written.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
+$(VIEW_WORK)/%_written.lib: $(VIEW_SOURCE)/final.odb $(VIEW_SOURCE)/final.spef $(MODES:%=$(VIEW_WORK)/%_model.sdc) \
   flow/views.tcl $(FLOW_SETTINGS)
 	$(call view_session,timing,$@,$(VIEW_LOGS)/$*.log,$(call view_mode,$*),$(call view_corner,$*))
 
