@@ -502,13 +502,14 @@ gives the cause of each case). The position unit flags no boundary on a word
 whose position does not yet follow the framing of the lock machine, and the
 training FIFO releases a sequence in the cycle of its decision. Applied to a
 copy of the checkout with ``patch -p1``, it makes ``make extract-restart-space``
-and ``make extract-restart`` pass. It is not part of release 1.1. The boundary
-flag feeds the extraction's rotation and the packing, so the patch changes the
-logic of 1,247 register and clock gate inputs of the synthesized netlist (an
-endpoint comparison of the two netlists), most of them the 1,024 symbol
-registers of the training FIFO. That is a new implementation of three units,
-not a functional ECO on the frozen layout, and it is left for the next release
-built from the RTL. With the patch, mutant 91's sequence is released alone and
+and ``make extract-restart`` pass. It is not part of release 1.1. The equivalence check of the netlists
+synthesized with and without it finds 3,517 points that differ, against 5 for
+the 1.1 change. The boundary flag selects the extraction's rotation, so an
+endpoint comparison by proof (``make eco-endpoints``, which gives an upper
+bound) leaves 1,247 register and clock gate inputs not proved equal, 1,024 of
+them the symbol registers of the training FIFO, against 132 for the 1.1 change.
+That is a new implementation of three units, not a functional ECO on the frozen
+layout, and it is left for the next release built from the RTL. With the patch, mutant 91's sequence is released alone and
 frees its space at once, so the mutant changes no port, and ``make
 extract-restart-fails`` fails on the patched RTL.
 

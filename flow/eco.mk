@@ -13,7 +13,7 @@ ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
 .PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
-  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture
+  eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture eco-endpoints
 
 eco: eco-layout eco-checks
 
@@ -187,3 +187,8 @@ eco-picture: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/eco_cells.txt flow/picture.t
 	  $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
 	@python3 flow/picture_marks.py $(ECO_LAYOUT)/picture/plain.png $(ECO_LAYOUT)/picture/shapes.tsv doc/layout_eco.png
 	@echo "wrote doc/layout_eco.png"
+
+# Compare the released and patched netlists endpoint by endpoint by proof, to size a patch. Its prover
+# leaves some equal inputs unproved, so the count is an upper bound. It takes about 20 minutes, by hand.
+eco-endpoints: $(NETLIST) $(ECO_NETLIST) scripts/eco_endpoints.sh scripts/eco_cut.py
+	scripts/eco_endpoints.sh $(NETLIST) $(ECO_NETLIST) $(ECO_DIR)/endpoints

@@ -178,11 +178,13 @@ wider sweep behind the third case (new N of 128 to 269, 1,950 settings of 32
 lanes, no failure with the patch) used a copy of the testbench that was not
 committed.
 
-The fix was then left out of release 1.1. An endpoint comparison of the netlists
-synthesized with and without it (each register, clock gate and macro input
-compared by a proof on the logic between registers) found 1,247 inputs whose
-logic changes, 1,024 of them the symbol registers of the training FIFO, because
-the boundary flag selects the extraction's rotation. The 1.1 change by itself
-changes 9. A change of that size is a new implementation of three units rather
-than a functional ECO on the frozen layout, so it waits for the next release
-built from the RTL, and the miss stands in ``signoff/pending``.
+The fix was then left out of release 1.1. The equivalence check of the netlists
+synthesized with and without it finds 3,517 points that differ, against 5 for
+the 1.1 change by itself. An endpoint comparison by proof of the logic between
+registers (``make eco-endpoints``, an upper bound, since its prover leaves some
+equal inputs unproved) leaves 1,247 register and clock gate inputs, 1,024 of
+them the symbol registers of the training FIFO, because the boundary flag
+selects the extraction's rotation. For the 1.1 change it leaves 132. A change
+of that size is a new implementation of three units rather than a functional
+ECO on the frozen layout, so it waits for the next release built from the RTL,
+and the miss stands in ``signoff/pending``.
