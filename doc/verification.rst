@@ -211,6 +211,168 @@ simulator, without the build. All eleven runs take 2.2 s together in Verilator.
      - flush while a word is written
      - 0.2, 0.7
 
+LOCK writes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the lock, the flywheel and the buffer when a write changes only
+``HIT`` or ``MISSES`` of the mode in use (interface, Registers). Its bench changes
+stand in ``eco/bench.patch``, which the ECO build applies to a copy of ``tb/`` and
+``tests/`` together with the RTL patch. The patch sets the model's ID to 0x4446_5202,
+adds the run ``lock_tuning``, adds four cases to the receive unit testbench and checks
+``rx_lock_changed`` in the register unit testbench.
+
+The clk_rx domain takes a written value at an edge that the top-level testbench
+cannot see, because the interface gives the crossing only as about 4 ``pclk`` cycles.
+From the start of a ``LOCK`` write to 6 ``pclk`` cycles after its end, the model
+therefore makes every hunt candidate and training check with each pair of ``HIT`` and
+``MISSES`` that the design may hold, and reports a stimulus error when two pairs
+decide differently. Before and after that span it uses the old and the new pair. A
+write that changes the outcome of a check must therefore fall between two checks, and
+``lock_tuning`` places such writes 20 words after a training start at N = 8,000,
+where the span holds no check. The same rule covers ``presetn``, whose span runs from
+its assertion.
+
+``lock_tuning`` runs in mode A, then B, then A again, with training that scores 30 or
+28 and corrupted training one or two bits lower. It reads the design's
+``HUNT_OFFSETS``, because its hunts start after lost locks on any lane, and it also
+passes with the design built at 8 offsets. It takes 1.2 s in Verilator and 0.7 s in
+the four-state simulator, and the twelve runs take 3.3 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - part
+     - what it checks
+     - interface cases
+   * - tuning in lock, mode A and mode B
+     - ``HIT`` down and up, ``MISSES`` up and down, ``HIT`` alone and ``MISSES``
+       alone by byte strobe, the same value, and the other mode's ``LOCK``. No
+       ``clk_fec`` cycle without ``fec_valid``, the same output window, ``STATUS``
+       in lock, ``LOSS_COUNT`` unchanged and no estimator entry missing. Words,
+       pilots and training match the model.
+     - ``LOCK`` write in lock, one byte strobe, nothing of the mode in use
+   * - 30 writes at N = 800, T = 8, P = 99
+     - The same, with the writes ending at 16 of the 25 word phases of a superframe
+       that removes 1 symbol in 50.
+     - ``LOCK`` writes at any phase of the superframe
+   * - rate switches
+     - ``B_LOCK`` and ``A_LOCK`` written while the switch to B takes effect, with
+       the upstream quiet. B locks on training that scores 28 only with its new
+       ``HIT``, and A uses its written values after the switch back.
+     - ``LOCK`` write during a rate switch, to either mode
+   * - stricter ``HIT``
+     - ``HIT`` 30 written alone against training that scores 28, at ``MISSES`` 2.
+       ``MISS_COUNT`` counts each check, ``STATE`` stays lock through two misses and
+       is hunt after the third, ``LOSS_COUNT`` counts one, and no word from the
+       failed boundary on is output (18 of the window's 980 words are lost with the
+       buffer).
+     - lock ends at the (``MISSES`` + 1)-th miss
+   * - hunt and verify
+     - ``HIT`` 28 written in hunt finds the next training, and a write in verify
+       leaves the lock two superframes later. ``HIT`` 30 with ``MISSES`` 15 written
+       in verify returns to hunt at the next check, with no loss and no miss counted.
+     - ``LOCK`` write in hunt, in verify
+   * - ``MISSES`` lowered
+     - Three misses counted and ``MISSES`` lowered to 2, two counted and lowered to
+       2, and five counted, a hit, then ``MISSES`` 1. The lock ends at the next miss,
+       at the next miss, and at the second miss.
+     - ``MISSES`` lowered to or below the count
+   * - ``presetn``
+     - ``presetn`` in lock after ``LOCK`` alone was tuned keeps the output and the
+       lock, and the lock then ends at the fourth miss (``HIT`` 30, ``MISSES`` 3).
+       A ``LOCK`` write started in the first ``pclk`` cycle after ``presetn`` ends at
+       the fifth rising edge and its values are used afterwards.
+     - ``presetn`` after ``LOCK`` was tuned, ``LOCK`` write after ``presetn``
+   * - framing and ``LOCK``
+     - ``LOCK`` then ``PATTERN``, and ``PATTERN`` then ``LOCK``, back to back with
+       the upstream quiet. Each pair ends the lock once, and the next lock uses the
+       new ``HIT`` or ``MISSES``.
+     - ``LOCK`` and framing writes one after the other
+   * - ``rst_rx_n``
+     - ``HIT`` 28 written during ``rst_rx_n``. The domain locks after the reset on
+       training that scores 28 in the normal time, with no restart.
+     - ``LOCK`` write while ``rst_rx_n`` is asserted
+
+The receive unit testbench drives ``rx_hit``, ``rx_misses`` and ``rx_lock_changed`` as
+the register block does, so each case can put the load edge L where it wants. Each
+case first measures how many edges after its word is captured the lock machine takes
+a check and a hunt candidate (4 and 4 in this RTL), with training on lane 5 at N =
+128. The register unit testbench compares every load with the flags of the cycle
+after it. The receive cases run at 32, 16 and 8 hunt offsets with two seeds each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - case
+     - what it checks
+     - interface cases
+   * - ``lock_edges``
+     - L at 0 to 3 edges before a check, with (30, 0) to (24, 4) and (24, 4) to
+       (30, 0) for (``HIT``, ``MISSES``). The four outcomes of a check tell every
+       pairing apart. The check uses both old values up to two edges after L and
+       both new ones from three, and the next check uses the new ones.
+     - third edge after the load, value in the cycle of a check
+   * - ``hunt_edges``
+     - ``HIT`` 30 to 26 with L at 0 to 3 edges before a hunt candidate that scores
+       26. Only from three edges on does the hunt enter verify at that candidate.
+     - ``LOCK`` write in hunt, at exact edges
+   * - ``switch_edges``
+     - ``A_LOCK`` loaded from M - 3 to M + 3 around the edge M at which the switch to
+       B reaches the domain, with a boundary whose check would fall at M + 1 to M +
+       4. The last lies in the first word of mode B and is never checked. ``B_LOCK``
+       loaded from M - 3 to M + 3 with mode B's first candidate at M + 4, then one
+       miss at ``MISSES`` 0.
+     - ``LOCK`` write during a rate switch
+   * - ``lock_reset``
+     - ``rst_rx_n`` from one or two edges after L. The domain leaves reset with the
+       new ``HIT`` and ``MISSES``.
+     - ``LOCK`` write while ``rst_rx_n`` is asserted
+   * - ``apb_regs_tb``
+     - ``rx_lock_changed`` for a load that changes only ``HIT`` or ``MISSES`` of the
+       mode in use, ``rx_config_changed`` alone when framing changes too (the load of
+       the reset values after ``presetn``), neither for the other mode or the same
+       value. ``rst_rx_n`` during a write, from its load edge and from the edge after
+       it. ID 0x4446_5202.
+     - flags of a load, same load edge, ``rst_rx_n``
+
+The top-level testbench cannot put a load edge at a given distance from a check or
+from the switch edge, so the exact edges are checked in the unit testbenches only.
+Two writes never share a load edge, so the only load that changes framing and
+``LOCK`` together is the first one after ``presetn``, which the register unit
+testbench checks for its flags. Every trial of the receive cases starts with such a
+load. ``HIT`` above 32 lies outside the field's range and is not tried.
+
+Each new check was seen to fail on a broken design. The broken copies of the RTL were
+made for the test and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - design
+     - result
+   * - release 1.0 RTL
+     - ``lock_tuning`` fails at its first ``LOCK`` writes: 1,205 ``clk_fec`` cycles
+       without ``fec_valid``, ``STATUS`` in hunt, ``LOSS_COUNT`` 1
+   * - ``MISSES`` copied at L + 1 with the threshold
+     - ``lock_edges`` and ``switch_edges`` fail (a miss without the loss at L + 2)
+   * - threshold copied at L + 2
+     - ``lock_edges``, ``hunt_edges`` and ``switch_edges`` fail (old ``HIT`` at L + 3)
+   * - threshold or ``MISSES`` copied in the cycle of a rate switch
+     - ``switch_edges`` fails
+   * - ``MISSES`` not copied during reset
+     - ``lock_reset`` fails
+   * - ``rx_lock_changed`` also with a framing change, ``rx_config_changed`` also for
+       ``LOCK`` alone, ID 0x4446_5201
+     - ``apb_regs_tb`` fails
+
+At load edge M - 1 the interface says that the old mode's last frames get the new
+``HIT`` with the old ``MISSES``. The design does this for a check taken at M + 2 or
+later, which is L + 3 or later, and uses both old values for a check at M + 1. The
+testbench follows that reading, which agrees with the rule of the third edge.
+
 Hunt bench
 ----------
 
