@@ -311,7 +311,7 @@ ci-benches: extract-restart extract-restart-fails
 	sh tests/unit/run_receive.sh build/unit_receive
 
 # Release 1.1: its configuration's function checks on the patched RTL and bench
-ci-eco: $(ECO_DIR)/source.done
+ci-eco: $(ECO_DIR)/source.done eco-unit-benches
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
 
 ci-early: $(FLOW_DIR)/stitch.def

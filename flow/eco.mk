@@ -12,14 +12,14 @@ ECO_FINAL := $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final
 ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
-.PHONY: eco eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
+.PHONY: eco eco-unit-benches eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
   eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture eco-endpoints
 
 eco: eco-layout eco-checks
 
 eco-layout: $(ECO_LAYOUT)/final.gds
 
-eco-checks: eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report eco-vt-share eco-check-floorplan
+eco-checks: eco-unit-benches eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report eco-vt-share eco-check-floorplan
 
 # Copy the released RTL, bench and unit benches, and apply the patches
 $(ECO_DIR)/source.stamp: $(PATCHED_SOURCES) $(ECO_PATCHES) FORCE
@@ -175,7 +175,12 @@ eco-handoff-views: eco-views
 eco-handoff-figures:
 	$(MAKE) handoff-sdc-figures $(ECO_VIEW_SETTINGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_RUN="$(SIGNOFF_RUN)"
 
-# The patched bench and unit benches on the patched RTL
+# The patched unit benches on the patched RTL, from the copy that holds both
+eco-unit-benches: $(ECO_DIR)/source.done
+	sh $(ECO_DIR)/tests/unit/run_receive.sh $(ECO_DIR)/unit_receive
+	$(ECO_DIR)/tests/unit/run_clock_buffer_registers.sh $(ECO_DIR)/unit
+
+# The patched bench on the patched RTL, by the sign-off command
 eco-bench: $(ECO_DIR)/source.done
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
