@@ -162,34 +162,36 @@ review found and what was done.
        with the other mode's values. At load edge M - 1 the old mode's last
        frames keep their old ``MISSES`` with the new ``HIT``, as the interface
        states for a rate switch.
-     - unit bench of the receive path (load edge swept around the mode change)
+     - receive unit bench, rate switch cases (load edge from M - 3 to M + 3, for
+       the mode left and the mode entered)
    * - L-02
      - At N = 128 a check can fall one edge after the load edge, so the first
        check after the write is made with the old values, against the text.
      - medium
      - The text says that at most one check after the load edge uses the old
        values.
-     - unit bench of the receive path (load edge 0 to 2 edges before a check)
+     - receive unit bench, load edge 0 to 3 edges before a check at N = 128
    * - L-03
      - In hunt, a candidate whose hits are registered at the second edge after
        the load edge already uses the new ``HIT``, one edge earlier than the text
        said.
      - low
      - The text counts from the edge at which the result is taken.
-     - unit bench of the receive path (hunt case)
+     - receive unit bench, hunt case (a candidate taken from the third edge)
    * - L-04
      - Two single-strobe writes pair a new ``HIT`` with the ``MISSES`` of an older
        write, so "both values of the same write" is false.
      - low
      - The text says that both values are those held at one load edge.
-     - bench run ``test=lock_tuning``
+     - bench run ``test=lock_tuning`` (writes with one byte strobe)
    * - L-05
      - "Misses already counted" reads as ``MISS_COUNT``, while the rule uses the
        consecutive misses since the last hit, which cannot be read.
      - low
      - The text names the consecutive count and says that it is not
        ``MISS_COUNT``.
-     - bench run ``test=lock_tuning``
+     - bench run ``test=lock_tuning`` (a high ``MISS_COUNT``, a hit, then
+       ``MISSES`` 1)
    * - L-06
      - Cases without an outcome: ``presetn`` in traffic after only ``LOCK`` was
        tuned, a load edge at the mode change itself, and whether the new flags
@@ -197,4 +199,19 @@ review found and what was done.
      - low
      - Rows added to "Where requests meet". Both new flags are cleared by
        ``rst_rx_n``.
-     - bench run ``test=lock_tuning``
+     - bench run ``test=lock_tuning`` (``presetn`` after tuning); receive unit
+       bench (``rst_rx_n`` one or two edges after the load edge)
+   * - L-07
+     - Found while the bench was written: at load edge M - 1 the row on a rate
+       switch gave the new ``HIT`` to all of the old mode's last frames, but a
+       check taken at M + 1 still uses both old values.
+     - low
+     - The row names the checks taken at M + 2 or later.
+     - receive unit bench, rate switch cases
+   * - L-08
+     - Found while the bench was written: "at most about 4 pclk cycles" gives no
+       bound that a testbench can use for the load edge.
+     - low
+     - The text gives the load edge as the fourth ``clk_rx`` edge after the
+       toggle at the latest, and the toggle one pclk cycle after the write.
+     - bench run ``test=lock_tuning`` (its model allows 6 pclk cycles)

@@ -658,7 +658,8 @@ mode in use while traffic runs, for example from the rate at which
 the lock, the position and the buffer, so the FEC output continues without a
 gap, and ``LOSS_COUNT`` does not move. The new values are used together by the
 training checks from the third ``clk_rx`` edge after the clk_rx domain loads
-them, which is at most about 4 pclk cycles after the write ends. A write of
+them, which is at most one pclk cycle and four ``clk_rx`` cycles after the
+write ends. A write of
 ``LENGTH``, ``SPACING`` or ``PATTERN`` of the mode in use still returns the lock
 machine to hunt and flushes the buffer, as in release 1.0, and so does a rate
 switch.

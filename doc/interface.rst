@@ -310,9 +310,9 @@ difference of two reads instead. ``STATUS`` crosses through synchronizers and ca
 lag by the same amount.
 
 A write to a read-write register reaches the clk_rx and clk_fec domains through a
-toggle handshake, at most about 4 pclk cycles after the write ends. The clk_rx
-domain takes both modes' registers at one rising edge of ``clk_rx``, called the
-load edge below, and compares those of the mode in use with what it held before.
+toggle handshake. The toggle moves one pclk cycle after the write ends, and the
+clk_rx domain takes both modes' registers at the fourth rising edge of ``clk_rx``
+after that at the latest, called the load edge below, and compares those of the mode in use with what it held before.
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +431,10 @@ Where requests meet
        clk_rx edge after the load edge if that is later. A write to the mode being
        left whose load edge is M - 2 or earlier acts as a ``LOCK`` write of the
        mode in use, and one whose load edge is M or later has no effect. At load
-       edge M - 1 the old mode's last frames, which hold at most one training
-       check, are checked with the new ``HIT`` and the old ``MISSES``. No frame is
-       ever checked with the other mode's values.
+       edge M - 1 a check of the old mode taken at M + 1 uses both old values,
+       and one taken at M + 2 or later, of which there is at most one, uses the
+       new ``HIT`` with the old ``MISSES``. No frame is ever checked with the
+       other mode's values.
    * - ``presetn`` during traffic after ``LOCK`` was tuned
      - The registers return to their reset values and reach the clk_rx domain as
        after a write. If only ``LOCK`` of the mode in use differs from its reset
