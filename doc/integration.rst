@@ -186,14 +186,15 @@ netlist and parasitics of the views. The check fails on a command that is not
 SDC, on any warning or error while the file is read, on any setting of the
 project's constraints that the file lost or changed, object by object, and on
 a worst slack more than 1 ps away from sign-off's. The sign-off figures are
-kept in ``tests/cases/signoff_slack.tsv``. After a layout change, run the
+kept in ``tests/cases/signoff_slack_eco.tsv`` for release 1.1 and
+``tests/cases/signoff_slack.tsv`` for release 1.0. After a layout change, run the
 timing checks of sign-off and ``make handoff-sdc-figures SIGNOFF_RUN="..."``,
 and commit the new file with the views. ``make views`` also runs
 ``make handoff-sdc-fails``, which must see the check reject a copy of the
 ``func_a`` file that sources the helper and calls ``at_mean_arrival``.
 
-In ``make views`` on the routed layout of commit 396e2f2, every file read
-without a warning, and all 7,961 settings of ``func_a`` and ``func_b`` and
+In ``make eco-views`` on the routed layout of release 1.1 (run S-9), every file
+read without a warning, and all 7,961 settings of ``func_a`` and ``func_b`` and
 8,012 of ``shift`` were found. The table gives the worst slack of the check
 and, in parentheses, its difference from the timing run of sign-off on the
 same layout. Output columns are the worst over the output ports.
@@ -208,35 +209,35 @@ same layout. Output columns are the worst over the output ports.
      - outputs, setup (ps)
      - outputs, hold (ps)
    * - ``func_a`` ``ss``
-     - +45.688 (0.000)
+     - +45.689 (+0.153)
      - +24.131 (0.000)
-     - +166.621 (+0.001)
-     - +79.663 (0.000)
+     - +166.531 (+0.001)
+     - +79.659 (-0.113)
    * - ``func_a`` ``ff``
-     - +246.514 (-0.096)
+     - +246.520 (-0.183)
      - +7.574 (0.000)
-     - +290.318 (+0.128)
-     - +39.552 (+0.051)
+     - +290.269 (+0.889)
+     - +39.548 (+0.154)
    * - ``func_b`` ``ss``
-     - +160.696 (0.000)
+     - +160.697 (+0.153)
      - +24.131 (0.000)
-     - +259.301 (+0.001)
-     - +79.663 (0.000)
+     - +259.211 (+0.001)
+     - +79.659 (-0.113)
    * - ``func_b`` ``ff``
-     - +361.522 (-0.096)
+     - +361.528 (-0.183)
      - +7.574 (0.000)
-     - +382.998 (+0.128)
-     - +39.552 (+0.051)
+     - +382.949 (+0.889)
+     - +39.548 (+0.154)
    * - ``shift`` ``ss``
-     - +4,539.262 (0.000)
+     - +4,539.096 (0.000)
      - +24.131 (0.000)
-     - +5,307.439 (+0.639)
-     - +79.077 (+0.784)
+     - +5,307.179 (+0.079)
+     - +79.474 (-0.104)
    * - ``shift`` ``ff``
-     - +4,610.774 (0.000)
-     - +7.574 (+0.104)
-     - +5,484.885 (-0.115)
-     - +39.381 (-0.444)
+     - +4,610.773 (0.000)
+     - +7.254 (+0.061)
+     - +5,484.354 (-0.346)
+     - +40.052 (-0.061)
 
 Placement and pins
 ------------------

@@ -55,8 +55,8 @@ fewer points than the log counts. That fix was then deferred (run U-1).
 Before and after
 ----------------
 
-Sign-off slack of the 1.0 block (run S-7) and of the ECO block (the sign-off
-run on the ECO of commit 54e1217), setup at SS and hold at FF:
+Sign-off slack of the 1.0 block (run S-7) and of the ECO block, setup at SS and
+hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +102,14 @@ run on the ECO of commit 54e1217), setup at SS and hold at FF:
      - 138, 80, 0, 0
    * - nets routed again (sign-off's count)
      -
-     - 500
+     - 492
    * - router violations
      - 0
      - 0
 
 The worst paths did not change: the func_a setup path still runs from
-``est_pilot_ready`` into ``u_pilot_fifo.est_pilot_data``, and the new logic has
-more than 700 ps of slack (``rx_lock_changed`` at FF, from the pclk registers).
+``est_pilot_ready`` into ``u_pilot_fifo.est_pilot_data``. The new logic's worst
+path, from the pclk registers into ``rx_lock_changed`` under the crossing's
+bound of one clk_rx period, has +450.5 ps at SS. The 1.1 figures are those of
+``signoff run signoff/dharwad_dfr_eco.toml --record`` on the ECO of commit
+54e1217, and run S-9 repeated them from a clean checkout.
