@@ -680,6 +680,51 @@ in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
 draw, whose survivors are still mutants 30 and 108. Coverage stayed at 99.7% of
 lines and 97.7% of branches.
 
+On release 1.1 (``signoff/dharwad_dfr_eco.toml``) the default draw caught 29 of
+30 mutants over all modules and 19 of 20 in control logic. The survivors are
+mutant 108, the same as in 1.0, and mutant 24. Mutant 24 sits in the 8 and 16
+lane steps of the compaction network (``dfr_compact``, the present flag of a lane
+that the 8 lane step leaves), and it changes no port.
+
+Each payload symbol moves down by its shift count, the number of other lanes
+below it in the word, and the second stage moves it by 8 and 16 lanes as bits 3
+and 4 of that count say. The mutant keeps a symbol marked present in the lane
+that the 8 lane step moves it out of. Where no symbol moves into that lane and
+the count is 24 to 31, the 16 lane step then copies the symbol a second time,
+into the lane 8 above its own final lane. A payload symbol that belongs in that
+lane is the eighth after it in the word. It has at least as many other lanes
+below it, so its count is also 24 to 31, and it enters the 8 lane step exactly
+8 lanes above the lane that the first symbol leaves. The 8 lane step therefore
+moves it into that lane and the stale copy is gone. A stale copy can only land
+at or above the payload count of its word, for every payload mask, so the
+argument holds without the framing rules and for any window flags. The packer
+emits a lane of the packed word only below its payload count. It also loads the
+lanes above into the holding register, but it reads that register only below
+the fill offset, which payload lanes alone advance, so such a lane never reaches
+the buffer.
+
+This was checked in three ways on ``build/eco/rtl`` with the mutation applied to
+a copy of ``dfr_compact.sv``:
+
+* A bounded proof (SymbiYosys with Yices) of the unit against the mutant, with
+  the clock gates held open and every input free, showed that each lane below
+  the payload count of the packed word carries the same symbol in both, for
+  every payload mask and symbol. The network stages hold one word and nothing
+  else, so three cycles from a free state cover every word. The same proof
+  fails at once when the second stage ignores the shift count.
+* The compaction unit testbench (``compact_tb``, seeds 1 to 20) passed on the
+  mutant, and ``pack_data``, ``pack_valid`` and ``pack_stop`` matched the
+  unmutated design's in every cycle. The mutated condition was taken in 2,078
+  to 2,237 of about 35,900 words in each seed, and none of its copies landed
+  below the payload count.
+* The twelve runs of the 1.1 top-level testbench passed on the mutant, and the
+  ``fec_data`` and ``fec_valid`` traces and the packer's output matched the
+  unmutated design's in every cycle. The mutated condition was taken in 18
+  words, 17 of them in ``training`` and one in ``pilots``.
+
+No test can therefore kill mutant 24, and the design and the draw are left as
+they are.
+
 Fewer hunt correlators
 ----------------------
 
@@ -829,6 +874,10 @@ sign-off item.
    * - mutants 30 and 108 survive
      - Neither changes any port (Coverage and mutants). The design and the draw
        of mutants are left as they are.
+   * - mutant 24 of the 1.1 draw survives
+     - A stale copy in the compaction network can only land above the payload
+       of its word, so no port changes (Coverage and mutants). The design and
+       the draw of mutants are left as they are.
    * - mutant 91 of a second draw (``--seed 2``) is caught only by a unit
        testbench
      - ``make extract-restart-fails`` catches it. The top-level testbench, which
