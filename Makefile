@@ -310,12 +310,6 @@ ci-benches: extract-restart extract-restart-fails
 	tests/unit/run_clock_buffer_registers.sh
 	sh tests/unit/run_receive.sh build/unit_receive
 
-# Release 1.1: its configuration's function checks on the patched RTL and bench, and the patched register
-# unit bench. The patched receive unit benches take about half an hour, so only make signoff runs them.
-ci-eco: $(ECO_DIR)/source.done
-	$(ECO_DIR)/tests/unit/run_clock_buffer_registers.sh $(ECO_DIR)/unit
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
-
 ci-early: $(FLOW_DIR)/stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early
 

@@ -12,7 +12,7 @@ ECO_FINAL := $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final
 ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
-.PHONY: eco eco-unit-benches eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
+.PHONY: eco ci-eco eco-unit-benches eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
   eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture eco-endpoints
 
 eco: eco-layout eco-checks
@@ -197,3 +197,9 @@ eco-picture: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/eco_cells.txt flow/picture.t
 # leaves some equal inputs unproved, so the count is an upper bound. It takes about 20 minutes, by hand.
 eco-endpoints: $(NETLIST) $(ECO_NETLIST) scripts/eco_endpoints.sh scripts/eco_cut.py
 	scripts/eco_endpoints.sh $(NETLIST) $(ECO_NETLIST) $(ECO_DIR)/endpoints
+
+# Release 1.1 in CI: its configuration's function checks on the patched RTL and bench, and the patched
+# register unit bench. The patched receive unit benches take about half an hour, so only make signoff runs them.
+ci-eco: $(ECO_DIR)/source.done
+	$(ECO_DIR)/tests/unit/run_clock_buffer_registers.sh $(ECO_DIR)/unit
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
