@@ -131,6 +131,36 @@ without the SRAMs.
      - 0
      - 40,078
      - 6,290
+   * - E-1
+     - 54e1217
+     - release 1.1 ECO on the 1.0 layout, sign-off PASS
+     - +45.5
+     - 0
+     - +7.2
+     - not run (incremental)
+     - 0
+     - 40,136
+     - 6,295
+   * - S-9
+     - a63c948
+     - ``make signoff`` of 1.0 and 1.1, both PASS
+     - +45.5
+     - 0
+     - +7.2
+     - not run (incremental)
+     - 0
+     - 40,136
+     - 6,295
+   * - S-10
+     - a63c948
+     - release 1.1 sign-off, PASS
+     - +45.5
+     - 0
+     - +7.2
+     - not run (incremental)
+     - 0
+     - 40,136
+     - 6,295
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -198,10 +228,12 @@ constraint gaps it found, and the clock and grid decisions), R-1 (clean build),
 F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
 under the corrected limits), S-5 (the same after the hunt fix), S-6 (first release sign-off), S-7 (``make signoff`` on the commit of release
-1.0), S-8 (release 1.0), H-1 (hunt at 8,
+1.0), S-8 (release 1.0), E-1 (the ECO of release 1.1), S-9 (``make signoff`` on the
+commit of release 1.1), S-10 (release 1.1), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
-``signoff.csv`` holds the main figures of S-3, written by the sign-off command's
-``--record``. S-4 to S-8 gave the same figures, so it was left as it was.
+``signoff.csv`` holds the main figures of S-3 for release 1.0, written by the
+sign-off command's ``--record``, and those of E-1 for release 1.1. S-4 to S-10
+gave the same figures, and the record check passed against them.
