@@ -79,9 +79,11 @@ more than 1 ps. ``make views`` also runs ``make views-fails``, which must see
 the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
 whose ``est_train_valid`` arcs were made 20 ps slower.
 
-In run V-1, ``make views`` on the routed layout of commit b6275f9, and again in
-runs S-5 and S-7 on the same layout rebuilt from commits 18e4c32 and 415e2ec, no model
-showed more slack than the block in any group. Inputs agree within 0.01 ps.
+In run V-1, ``make views`` on the routed layout of commit b6275f9, in runs S-5
+and S-7 on the same layout rebuilt from commits 18e4c32 and 415e2ec, and in run
+S-9, ``make eco-views`` on the ECO layout of release 1.1, no model showed more
+slack than the block in any group. The pessimism below is the same for both
+releases. Inputs agree within 0.01 ps.
 Outputs show less slack in the models than in the block, by the amounts below.
 
 .. list-table::
