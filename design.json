@@ -87,7 +87,8 @@
       "+test=rate_switch",
       "+test=apb",
       "+test=framing_ends",
-      "+test=elastic"
+      "+test=elastic",
+      "+test=lock_tuning"
     ]
   },
   "spec": "doc/specification.rst",

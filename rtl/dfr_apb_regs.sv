@@ -24,6 +24,7 @@ module dfr_apb_regs (
   output logic [5:0]  rx_hit,
   output logic [3:0]  rx_misses,
   output logic        rx_config_changed,
+  output logic        rx_lock_changed,
   input  logic [1:0]  lock_state,
   input  logic        lock_event,
   input  logic        loss_event,
@@ -39,7 +40,7 @@ module dfr_apb_regs (
   input  logic        fec_reading
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4446_5201;
+  localparam logic [31:0] IDENTITY = 32'h4446_5203;
 
   localparam logic [9:0] WORD_ID       = 10'h000;
   localparam logic [9:0] WORD_BUFFER   = 10'h001;
@@ -62,6 +63,9 @@ module dfr_apb_regs (
   localparam logic [5:0]  START_RESET        = 6'd16;
 
   localparam int COUNTERS = 7;
+
+  // HIT and MISSES are the low ten bits of a mode's clk_rx copy
+  localparam int LOCK_BITS = 10;
 
   logic        select;
   logic        enable;
@@ -323,6 +327,8 @@ module dfr_apb_regs (
   logic [69:0] incoming [2];
   logic [69:0] shadow   [2];
   logic [69:0] active;
+  logic        framing_differs;
+  logic        lock_differs;
 
   dfr_sync u_toggle_rx_sync (
     .clk      (clk_rx),
@@ -350,13 +356,20 @@ module dfr_apb_regs (
     shadow[1] <= incoming[1];
   end
 
+  // A change of HIT or MISSES alone keeps the lock. With a framing change in
+  // the same load the restart takes the new values instead.
+  assign framing_differs = incoming[rx_mode][69:LOCK_BITS] != shadow[rx_mode][69:LOCK_BITS];
+  assign lock_differs    = incoming[rx_mode][LOCK_BITS-1:0] != shadow[rx_mode][LOCK_BITS-1:0];
+
   always_ff @(posedge clk_rx) begin
     if (!reset_rx_n) begin
       toggle_rx_taken   <= 1'b0;
       rx_config_changed <= 1'b0;
+      rx_lock_changed   <= 1'b0;
     end else begin
       toggle_rx_taken   <= toggle_rx_seen;
-      rx_config_changed <= load_rx & (incoming[rx_mode] != shadow[rx_mode]);
+      rx_config_changed <= load_rx & framing_differs;
+      rx_lock_changed   <= load_rx & lock_differs & ~framing_differs;
     end
   end
 

@@ -8,6 +8,7 @@ module dfr_correlator #(
   input  logic         scan_en,
   input  logic [31:0]  rx_pattern,
   input  logic [5:0]   rx_hit,
+  input  logic         rx_lock_changed,
   input  logic         restart,
   input  logic [127:0] word_signs,
   input  logic         word_valid,
@@ -50,7 +51,10 @@ module dfr_correlator #(
   endfunction
 
   // Copy the pattern with the first word of a setting and the threshold one
-  // stage later, so that each stage uses the setting of the word it holds.
+  // stage later, so that each stage uses the setting of the word it holds. A
+  // new HIT alone is taken at once, one cycle ahead of the new MISSES, unless a
+  // rate switch starts in that cycle and has the register mux already showing
+  // the other mode.
   logic         pattern_clk;
   logic         threshold_clk;
   logic [31:0]  pattern;
@@ -65,7 +69,7 @@ module dfr_correlator #(
 
   dfr_clock_gate u_gate_threshold (
     .clk         (clk),
-    .enable      (!reset_n || word_restart),
+    .enable      (!reset_n || word_restart || (rx_lock_changed && !restart)),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );

@@ -8,6 +8,7 @@ module dfr_lock #(
   input  logic        scan_en,
   input  logic        rx_mode,
   input  logic        rx_config_changed,
+  input  logic        rx_lock_changed,
   input  logic [13:0] rx_length,
   input  logic [3:0]  rx_misses,
   input  logic        frame_valid,
@@ -44,7 +45,12 @@ module dfr_lock #(
 
   assign restart = rx_config_changed || (rx_mode != mode_seen);
 
-  // Copy the framing at a new setting
+  // Copy the framing at a new setting, and MISSES again one cycle after the
+  // correlator takes a new HIT alone, when the first frame scored with it
+  // arrives. The framing fields then reload the values they hold. Neither copy
+  // is made in the cycle of a rate switch, whose mux already shows the other
+  // mode's fields.
+  logic        lock_update;
   logic        framing_clk;
   logic [13:0] length;
   logic [13:0] wrap_limit;
@@ -52,9 +58,17 @@ module dfr_lock #(
   logic [13:0] early_limit;
   logic [3:0]  misses_allowed;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lock_update <= 1'b0;
+    end else begin
+      lock_update <= rx_lock_changed && !restart;
+    end
+  end
+
   dfr_clock_gate u_gate_framing (
     .clk         (clk),
-    .enable      (!reset_n || frame_restart),
+    .enable      (!reset_n || frame_restart || (lock_update && !restart)),
     .test_enable (scan_en),
     .gated_clk   (framing_clk)
   );

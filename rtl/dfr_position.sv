@@ -134,6 +134,19 @@ module dfr_position (
     end
   end
 
+  // Flag boundaries only of a framing that the lock machine follows. Until a
+  // rebase takes effect the position is the hunt count or an old framing,
+  // while the lock state that extraction reads can already show verify or lock.
+  logic         tracking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || restart) begin
+      tracking <= 1'b0;
+    end else if (rebase) begin
+      tracking <= 1'b1;
+    end
+  end
+
   logic         track_clk;
 
   dfr_clock_gate u_gate_track (
@@ -213,8 +226,11 @@ module dfr_position (
     end
   end
 
-  // Register the classified word
+  // Register the classified word. A word classified before the rebase takes
+  // effect carries no boundary, and the one already registered is masked in
+  // the rebase cycle.
   logic         word_clk;
+  logic         boundary_held;
 
   dfr_clock_gate u_gate_word (
     .clk         (clk),
@@ -226,7 +242,7 @@ module dfr_position (
   always_ff @(posedge word_clk) begin
     word_data          <= in_data;
     word_position      <= position;
-    word_boundary      <= boundary_here;
+    boundary_held      <= boundary_here && tracking && !rebase;
     word_boundary_lane <= boundary_lane;
     word_payload       <= payload;
     word_pilots        <= pilots;
@@ -235,6 +251,8 @@ module dfr_position (
     pilot_first_new    <= first_new;
     pilot_second_new   <= second_new;
   end
+
+  assign word_boundary = boundary_held && !rebase;
 
   // Pick the sign bits
   always_comb begin

@@ -45,12 +45,21 @@ module dfr_train_fifo (
   // sequence gives its beats back when it is the only one; with a younger one
   // behind it, its beats are passed as dead and the read side skips them.
   logic        release_now;
+  logic        release_early;
+  logic        oldest_keep;
   logic        commit_now;
   logic        roll_back;
   logic        leaving;
   logic [3:0]  write_from;
 
-  assign release_now = pending[0] && decided[0] && (!keep[0] || truncated[0]);
+  // Release the oldest sequence in the cycle of its decision, so that a start
+  // in that cycle finds the space. A late decision can come one cycle after
+  // the next sequence starts, at N from 128 to 134.
+  assign oldest_keep   = decide_late ? keep_late : keep_now;
+  assign release_early = pending[0] && !decided[0] && (decide_late || decide_now) &&
+                         (!oldest_keep || truncated[0]);
+
+  assign release_now = (pending[0] && decided[0] && (!keep[0] || truncated[0])) || release_early;
   assign commit_now  = pending[0] && decided[0] && keep[0] && !truncated[0] && complete[0];
   assign roll_back   = release_now && !pending[1];
   assign leaving     = release_now || commit_now;
@@ -114,15 +123,16 @@ module dfr_train_fifo (
       truncated_next[0] = truncated[1];
     end
 
-    // Decisions arrive in stream order, the late one first
-    if (decide_late) begin
+    // Decisions arrive in stream order, the late one first. The first one goes
+    // to the oldest sequence, which has left already when it was released.
+    if (decide_late && !release_early) begin
       index = pending_next[0] && !decided_next[0] ? 1'b0 : 1'b1;
       if (pending_next[index]) begin
         decided_next[index] = 1'b1;
         keep_next[index]    = keep_late;
       end
     end
-    if (decide_now) begin
+    if (decide_now && !(release_early && !decide_late)) begin
       index = pending_next[0] && !decided_next[0] ? 1'b0 : 1'b1;
       if (pending_next[index]) begin
         decided_next[index] = 1'b1;

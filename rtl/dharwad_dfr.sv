@@ -71,6 +71,7 @@ module dharwad_dfr #(
   logic [5:0]  rx_hit;
   logic [3:0]  rx_misses;
   logic        rx_config_changed;
+  logic        rx_lock_changed;
   logic [5:0]  fec_start;
   logic [1:0]  lock_state;
   logic        lock_event;
@@ -253,6 +254,7 @@ module dharwad_dfr #(
     .scan_en            (scan_en),
     .rx_pattern         (rx_pattern),
     .rx_hit             (rx_hit),
+    .rx_lock_changed    (rx_lock_changed),
     .restart            (restart),
     .word_signs         (word_signs),
     .word_valid         (word_valid),
@@ -275,6 +277,7 @@ module dharwad_dfr #(
     .scan_en           (scan_en),
     .rx_mode           (rx_mode),
     .rx_config_changed (rx_config_changed),
+    .rx_lock_changed   (rx_lock_changed),
     .rx_length         (rx_length),
     .rx_misses         (rx_misses),
     .frame_valid       (frame_valid),
@@ -447,6 +450,7 @@ module dharwad_dfr #(
     .rx_hit            (rx_hit),
     .rx_misses         (rx_misses),
     .rx_config_changed (rx_config_changed),
+    .rx_lock_changed   (rx_lock_changed),
     .lock_state        (lock_state),
     .lock_event        (lock_event),
     .loss_event        (loss_event),

@@ -20,6 +20,17 @@ package dfr_model_pkg;
   } framing_t;
 
   typedef struct {
+    int unsigned hit;
+    int unsigned misses;
+  } lock_t;
+
+  typedef struct {
+    int     which;
+    lock_t  value;
+    longint from_symbol;
+  } lock_change_t;
+
+  typedef struct {
     bit [511:0] data;
     int         window;
     int         index;
@@ -67,7 +78,7 @@ package dfr_model_pkg;
   localparam bit [11:0] ADDR_OVERFLOWS   = 12'h058;
   localparam bit [11:0] ADDR_UNDERFLOWS  = 12'h05C;
 
-  localparam bit [31:0] ID_VALUE = 32'h4446_5201;
+  localparam bit [31:0] ID_VALUE = 32'h4446_5203;
 
   // A flush lasts a few cycles of each clock. Words that a new window completes within
   // this many input words of the event that started the flush may be lost with it.
@@ -104,6 +115,12 @@ package dfr_model_pkg;
     return left.length == right.length && left.training == right.training &&
            left.spacing == right.spacing && left.pattern == right.pattern &&
            left.hit == right.hit && left.misses == right.misses;
+  endfunction
+
+  // Framing fields alone, without HIT and MISSES
+  function automatic bit same_setting(framing_t left, framing_t right);
+    return left.length == right.length && left.training == right.training &&
+           left.spacing == right.spacing && left.pattern == right.pattern;
   endfunction
 
   function automatic string framing_text(framing_t framing);
@@ -160,6 +177,7 @@ package dfr_model_pkg;
     int          corrupt_lane;
     bit [31:0]   current_mask;
     int          decoys[$];
+    int          planned_flips[$];
     dfr_random   random;
 
     function new(bit [63:0] seed);
@@ -238,7 +256,11 @@ package dfr_model_pkg;
     function bit [511:0] next_word();
       bit [511:0] word;
       for (int lane = 0; lane < 32; lane++) begin
-        if (position == 0) begin
+        if (position == 0 && planned_flips.size() > 0) begin
+          started++;
+          corrupt_current = 0;
+          current_mask    = flip_mask(planned_flips.pop_front());
+        end else if (position == 0) begin
           started++;
           corrupt_current = (corrupt > 0) || lane == corrupt_lane;
           if (corrupt > 0) begin
@@ -293,6 +315,14 @@ package dfr_model_pkg;
     longint        lock_words[$];
     int            late_first_hits;
 
+    // LOCK changes that keep the lock. A change has either a first symbol from which
+    // checks use it, or an open span in which every check is made with each value that
+    // the design may hold and must come out the same.
+    lock_change_t  lock_pending[$];
+    bit            lock_changing;
+    lock_t         lock_choices[$];
+    longint        checked_upto;
+
     payload_word_t payload_q[$];
     pilot_entry_t  pilot_q[$];
     train_beat_t   beat_q[$];
@@ -308,6 +338,8 @@ package dfr_model_pkg;
       window        = -1;
       epoch         = 0;
       late_first_hits = 0;
+      lock_changing = 0;
+      checked_upto  = -1;
       restart();
     endfunction
 
@@ -377,11 +409,74 @@ package dfr_model_pkg;
       mode = value;
     endfunction
 
+    // A change of HIT or MISSES alone keeps the lock, and a framing change restarts it
     function void configure(int which, framing_t value);
-      if (which == mode && !same_framing(framing[which], value)) begin
+      if (which == mode && !same_setting(framing[which], value)) begin
         new_setting(1);
       end
-      framing[which] = value;
+      framing[which].length   = value.length;
+      framing[which].training = value.training;
+      framing[which].spacing  = value.spacing;
+      framing[which].pattern  = value.pattern;
+      set_lock(which, value.hit, value.misses);
+    endfunction
+
+    // Registers back to their reset values, as after presetn
+    function void reset_registers();
+      configure(0, default_framing(0));
+      configure(1, default_framing(1));
+    endfunction
+
+    function void set_lock(int which, int unsigned hit, int unsigned misses);
+      lock_t value;
+      framing[which].hit    = hit;
+      framing[which].misses = misses;
+      if (lock_changing && which == mode) begin
+        value.hit    = hit;
+        value.misses = misses;
+        lock_choices.push_back(value);
+      end
+    endfunction
+
+    // Use new values for checks on symbols from a given one on
+    function void set_lock_from(int which, int unsigned hit, int unsigned misses,
+                                longint from_symbol);
+      lock_change_t change;
+      if (from_symbol <= checked_upto) begin
+        problems.push_back($sformatf("LOCK change from symbol %0d comes after the check of symbol %0d",
+                                     from_symbol, checked_upto));
+      end
+      change.which        = which;
+      change.value.hit    = hit;
+      change.value.misses = misses;
+      change.from_symbol  = from_symbol;
+      lock_pending.push_back(change);
+    endfunction
+
+    function void take_lock_changes(longint symbol);
+      while (lock_pending.size() > 0 && lock_pending[0].from_symbol <= symbol) begin
+        framing[lock_pending[0].which].hit    = lock_pending[0].value.hit;
+        framing[lock_pending[0].which].misses = lock_pending[0].value.misses;
+        void'(lock_pending.pop_front());
+      end
+      if (symbol > checked_upto) begin
+        checked_upto = symbol;
+      end
+    endfunction
+
+    // Open and close a span in which the design may hold any of the values set
+    function void begin_lock_change();
+      lock_t value;
+      value.hit     = framing[mode].hit;
+      value.misses  = framing[mode].misses;
+      lock_changing = 1;
+      lock_choices.delete();
+      lock_choices.push_back(value);
+    endfunction
+
+    function void end_lock_change();
+      lock_changing = 0;
+      lock_choices.delete();
     endfunction
 
     // Process the last word without a following word, as at the end of a run
@@ -423,6 +518,9 @@ package dfr_model_pkg;
     function void process_word(bit lookahead, bit [511:0] next_word);
       bit [15:0]  symbols[40];
       bit [31:0]  hits;
+      bit [31:0]  other_hits;
+      bit         other_hit;
+      bit         lost;
       longint     base;
       longint     position;
       int         available;
@@ -454,10 +552,25 @@ package dfr_model_pkg;
         hits = '0;
         for (int lane = 0; lane < 32; lane++) begin
           if (lane + 8 <= available && base + lane >= hunt_base) begin
-            hits[lane] = score(symbols, lane) >= int'(current.hit);
+            take_lock_changes(base + lane);
+            hits[lane] = score(symbols, lane) >= int'(framing[mode].hit);
           end
         end
         lane_found = hunt_lane(hunt_offsets, hits, base);
+        if (lock_changing) begin
+          foreach (lock_choices[c]) begin
+            other_hits = '0;
+            for (int lane = 0; lane < 32; lane++) begin
+              if (lane + 8 <= available && base + lane >= hunt_base) begin
+                other_hits[lane] = score(symbols, lane) >= int'(lock_choices[c].hit);
+              end
+            end
+            if (hunt_lane(hunt_offsets, other_hits, base) != lane_found) begin
+              problems.push_back($sformatf("hunt at word %0d depends on a LOCK value in transit",
+                                           pending_index));
+            end
+          end
+        end
         if (check_offsets) begin
           lane_8  = hunt_lane(8, hits, base);
           lane_16 = hunt_lane(16, hits, base);
@@ -491,7 +604,19 @@ package dfr_model_pkg;
           if (lane + 8 > available) begin
             break;
           end
-          hit = score(symbols, lane) >= int'(current.hit);
+          take_lock_changes(next_boundary);
+          hit = score(symbols, lane) >= int'(framing[mode].hit);
+          lost = !hit && miss_run >= int'(framing[mode].misses);
+          if (lock_changing) begin
+            foreach (lock_choices[c]) begin
+              other_hit = score(symbols, lane) >= int'(lock_choices[c].hit);
+              if (other_hit != hit || (state == LOCK && !other_hit &&
+                                       (miss_run >= int'(lock_choices[c].misses)) != lost)) begin
+                problems.push_back($sformatf("training check at word %0d depends on a LOCK value in transit",
+                                             pending_index));
+              end
+            end
+          end
           if (state == VERIFY) begin
             if (hit) begin
               verify_hits++;
@@ -518,7 +643,7 @@ package dfr_model_pkg;
               miss_count++;
               miss_run++;
             end
-            if (miss_run > int'(current.misses)) begin
+            if (lost) begin
               state = HUNT;
               loss_count++;
               close_window();

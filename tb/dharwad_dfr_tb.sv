@@ -13,6 +13,18 @@ module dharwad_dfr_tb;
   localparam real CLK_FEC_B_PERIOD = 1.0e6 / 857.5;
   localparam real PCLK_PERIOD      = 10000.0;
 
+  // A LOCK write reaches the clk_rx domain within about 4 pclk cycles of its end. Checks
+  // are taken as uncertain up to 6 cycles after it.
+  localparam int LOCK_SETTLE = 6;
+
+  // Words after a training start at which a check has reached the counters in pclk, at
+  // N = 8000 in mode A (60 ns)
+  localparam int READ_WORDS = 64;
+
+  // Words of a window that a lost lock can take from the output: the buffer's fill, which
+  // stays within a few words of START (16 here)
+  localparam int FLUSH_LOSS = 24;
+
   logic [511:0] rx_data;
   logic         rx_valid;
   wire  [511:0] fec_data;
@@ -606,6 +618,46 @@ module dharwad_dfr_tb;
     wait_new_window(window, deadline, $sformatf("the switch to mode %s", (mode == 0) ? "A" : "B"));
   endtask
 
+  // Rate switch with both LOCK registers written while the clk_rx domain takes up the new
+  // rate, the one of the mode left during the rate_sel change
+  task automatic rate_switch_with_lock(int mode, int distance, int hit_in, int misses_in,
+                                       int hit_out, int misses_out);
+    int      window;
+    realtime deadline;
+    int      pilot_percent;
+    int      train_percent;
+    stop_traffic();
+    pilot_percent       = pilot_ready_percent;
+    train_percent       = train_ready_percent;
+    pilot_ready_percent = 0;
+    train_ready_percent = 0;
+    wait_rx(40);
+    window = model.window;
+    model.begin_lock_change();
+    fork
+      write_lock(1 - mode, hit_out, misses_out, 4'b0011);
+      begin
+        wait_pclk(1);
+        rate_sel   = mode[0];
+        upstream_b = mode[0];
+        fec_period = (mode == 0) ? CLK_FEC_A_PERIOD : CLK_FEC_B_PERIOD;
+        $display("INFO %0t ps: rate_sel set to %0d", $realtime, mode);
+      end
+    join
+    deadline = $realtime + 8.0 * model.framing[mode].length / 32.0 *
+               ((mode == 0) ? CLK_A_PERIOD : CLK_B_PERIOD);
+    write_lock(mode, hit_in, misses_in, 4'b0011);
+    wait_pclk(LOCK_SETTLE);
+    wait_rx(100);
+    model.switch_mode(mode);
+    model.end_lock_change();
+    pilot_ready_percent = pilot_percent;
+    train_ready_percent = train_percent;
+    start_traffic(distance);
+    wait_new_window(window, deadline, $sformatf("the switch to mode %s with LOCK writes",
+                                                (mode == 0) ? "A" : "B"));
+  endtask
+
   // Release each reset in the high phase of its clock, so that a synchronizer stage on the
   // wrong edge would let the domain out half a cycle early
   task automatic release_rx_reset();
@@ -764,6 +816,151 @@ module dharwad_dfr_tb;
       $display("BENCH FAIL (%0d errors)", failures);
     end
     $finish;
+  endtask
+
+  // LOCK registers
+
+  function automatic string state_name(lock_state_e state);
+    return (state == HUNT) ? "hunt" : (state == VERIFY) ? "verify" : "lock";
+  endfunction
+
+  function automatic bit [11:0] lock_address(int mode);
+    return (mode == 0) ? ADDR_A_LOCK : ADDR_B_LOCK;
+  endfunction
+
+  // Write HIT, MISSES or both as the strobes select, with random bits in the other bytes
+  task automatic write_lock(int mode, int hit, int misses, bit [3:0] strobe, int waits = 1);
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit        error;
+    int        new_hit;
+    int        new_misses;
+    data = apb_random.next();
+    if (strobe[0]) begin
+      data[7:0] = {2'b00, 6'(hit)};
+    end
+    if (strobe[1]) begin
+      data[15:8] = {4'h0, 4'(misses)};
+    end
+    apb_access(1, lock_address(mode), data, strobe, unused, error, waits);
+    if (error) begin
+      fail($sformatf("write of %s_LOCK gave apb_pslverr", (mode == 0) ? "A" : "B"));
+    end
+    new_hit    = strobe[0] ? hit : model.framing[mode].hit;
+    new_misses = strobe[1] ? misses : model.framing[mode].misses;
+    model.set_lock(mode, new_hit, new_misses);
+    $display("INFO %0t ps: %s_LOCK written with strobes %04b in %s, HIT %0d MISSES %0d, %0d words after a training start",
+             $realtime, (mode == 0) ? "A" : "B", strobe, state_name(model.state), new_hit,
+             new_misses, framer.position / 32);
+  endtask
+
+  // The clk_rx domain takes a written value at an edge that the bench cannot see. The
+  // model makes every check from the start of the write to LOCK_SETTLE pclk cycles after
+  // its end with each value that the design may hold, and reports a check that they
+  // decide differently.
+  task automatic tune_lock(int mode, int hit, int misses, bit [3:0] strobe);
+    model.begin_lock_change();
+    write_lock(mode, hit, misses, strobe);
+    wait_pclk(LOCK_SETTLE);
+    model.end_lock_change();
+  endtask
+
+  // Wait until the upstream has sent the given number of words after the word that holds
+  // the last training start
+  task automatic wait_after_training(int words);
+    while (framer.position / 32 != words) begin
+      @(rx_tick);
+    end
+  endtask
+
+  task automatic wait_model_state(lock_state_e state);
+    while (model.state != state) begin
+      @(rx_tick);
+    end
+  endtask
+
+  // Read STATUS and the lock counters between two training checks, once the last check
+  // has reached the counters, and compare them with the values given and with the model
+  task automatic expect_lock_registers(lock_state_e state, int misses, int losses, string when);
+    int        started;
+    bit [31:0] value;
+    wait_after_training(READ_WORDS);
+    if (model.state != state || model.miss_count != misses || model.loss_count != losses) begin
+      fail($sformatf("stimulus: the model is in state %0d with %0d misses and %0d losses %s",
+                     model.state, model.miss_count, model.loss_count, when));
+    end
+    started = framer.started;
+    apb_read(ADDR_STATUS, value);
+    if (value[4:0] != {model.mode[0], 2'b00, 2'(state)}) begin
+      fail($sformatf("STATUS reads 0x%08h %s, expected state %0d", value, when, state));
+    end
+    if (state == HUNT && value[8]) begin
+      fail($sformatf("STATUS shows READING in hunt %s", when));
+    end
+    expect_read(ADDR_MISS_COUNT, misses, $sformatf("MISS_COUNT %s", when));
+    expect_read(ADDR_LOSS_COUNT, losses, $sformatf("LOSS_COUNT %s", when));
+    expect_read(ADDR_LOCK_COUNT, model.lock_count, $sformatf("LOCK_COUNT %s", when));
+    if (framer.started != started) begin
+      fail($sformatf("stimulus: the register reads %s overlapped a training check", when));
+    end
+  endtask
+
+  // The same after the next training check
+  task automatic expect_next_check(lock_state_e state, int misses, int losses, string when);
+    wait_trainings(1);
+    expect_lock_registers(state, misses, losses, when);
+  endtask
+
+  // clk_fec cycles without fec_valid from one cycle count up to another
+  function automatic int fec_gaps(longint first, longint last);
+    int words;
+    words = 0;
+    foreach (fec_word_cycles[i]) begin
+      if (fec_word_cycles[i] >= first && fec_word_cycles[i] < last) begin
+        words++;
+      end
+    end
+    return int'(last - first) - words;
+  endfunction
+
+  // Output and lock left alone since a given clk_fec cycle: the same window, no gap in
+  // fec_valid, no loss, no estimator drop
+  task automatic expect_undisturbed(longint first_cycle, int window, int losses, string when);
+    int gaps;
+    gaps = fec_gaps(first_cycle, fec_cycles);
+    $display("INFO %0t ps: %0d clk_fec cycles %s, %0d of them without fec_valid", $realtime,
+             fec_cycles - first_cycle, when, gaps);
+    if (gaps != 0) begin
+      fail($sformatf("%0d clk_fec cycles without fec_valid %s", gaps, when));
+    end
+    if (model.window != window || model.state != LOCK) begin
+      fail($sformatf("stimulus: the model left its output window %s", when));
+    end
+    expect_read(ADDR_STATUS, {23'd0, 1'b1, 3'd0, model.mode[0], 4'd2}, $sformatf("STATUS %s", when));
+    expect_read(ADDR_LOSS_COUNT, losses, $sformatf("LOSS_COUNT %s", when));
+    if (board.pilot_drops_in(model.epoch) != 0 || board.train_drops_in(model.epoch) != 0) begin
+      fail($sformatf("estimator entries missing %s", when));
+    end
+  endtask
+
+  // Output of a window after its lock was lost: every word up to near the boundary, none
+  // from it on (the scoreboard checks the second)
+  task automatic expect_window_end(int window, string when);
+    int total;
+    int last;
+    total = 0;
+    foreach (model.payload_q[i]) begin
+      if (model.payload_q[i].window == window) begin
+        total++;
+      end
+    end
+    last = (board.word_started && board.word_last.window == window) ? board.word_last.index : -1;
+    $display("INFO %0t ps: window %0d delivered %0d of its %0d words %s", $realtime, window,
+             last + 1, total, when);
+    if (total - (last + 1) > FLUSH_LOSS) begin
+      fail($sformatf("window %0d stopped %0d words before the failed boundary %s", window,
+                     total - (last + 1), when));
+    end
   endtask
 
   // Runs
@@ -1118,6 +1315,308 @@ module dharwad_dfr_tb;
     finish_run();
   endtask
 
+  task automatic run_lock_tuning();
+    framing_t  framing;
+    longint    first_cycle;
+    int        window;
+    int        losses;
+    int        misses;
+    int        phases[int];
+    int        edges;
+    power_up(0);
+
+    // Hunts here start after lost locks and LOCK writes, on any lane, so the model follows
+    // the design's number of hunt offsets (32, or +hunt_offsets=N for a build with another)
+    // instead of asking for the same lane at each
+    model.hunt_offsets = 32;
+    void'($value$plusargs("hunt_offsets=%d", model.hunt_offsets));
+    model.check_offsets = 0;
+
+    // Training scores 30 and HIT is 30
+    framer.flips = 2;
+    start_traffic(3 * 32 + 7);
+    wait_words(100);
+
+    // Tune mode A in lock: HIT down and up, MISSES up and down, one byte at a time, the
+    // same value again and the other mode
+    first_cycle = fec_cycles;
+    window      = model.window;
+    losses      = model.loss_count;
+    tune_lock(0, 28, 5, 4'b0011);
+    wait_rx(90);
+    tune_lock(0, 29, 0, 4'b0001);
+    wait_rx(170);
+    tune_lock(0, 0, 1, 4'b0010);
+    wait_rx(40);
+    tune_lock(0, 29, 1, 4'b0011);
+    tune_lock(1, 20, 7, 4'b0011);
+    wait_rx(130);
+    tune_lock(0, 30, 3, 4'b0011);
+    wait_superframes(1.0);
+    expect_undisturbed(first_cycle, window, losses, "across LOCK writes in mode A");
+
+    // Many writes at every phase of a 25-word superframe that removes 1 symbol in 50
+    framing = make_framing(800, 8, 99, 32'h6B2D_94E7, 30, 3);
+    change_framing(framing, 32 + 9);
+    wait_words(100);
+    first_cycle = fec_cycles;
+    window      = model.window;
+    losses      = model.loss_count;
+    for (int i = 0; i < 30; i++) begin
+      wait_rx(random.below(25));
+      tune_lock(0, 28 + i % 3, (7 * i) % 16, (i % 4 == 3) ? 4'b0001 : 4'b0011);
+      phases[framer.position / 32] = 1;
+    end
+    wait_superframes(4.0);
+    $display("INFO %0t ps: LOCK writes ended at %0d of 25 word phases", $realtime, phases.num());
+    expect_undisturbed(first_cycle, window, losses, "across LOCK writes at N = 800");
+
+    // Rate switch to B, with B_LOCK written for the mode entered and A_LOCK for the mode
+    // left. Training scores 28 in B, so B locks only with the new HIT.
+    framer.flips = 4;
+    rate_switch_with_lock(1, 4000 - 25, 28, 4, 28, 2);
+    wait_words(50);
+
+    // Tune mode B in lock, and write every register of A, LOCK included, with its value
+    first_cycle = fec_cycles;
+    window      = model.window;
+    losses      = model.loss_count;
+    tune_lock(1, 26, 0, 4'b0011);
+    wait_rx(60);
+    tune_lock(1, 28, 0, 4'b0001);
+    wait_rx(25);
+    tune_lock(1, 0, 6, 4'b0010);
+    tune_lock(1, 28, 6, 4'b0011);
+    for (int i = 0; i < 8; i++) begin
+      wait_rx(random.below(125));
+      tune_lock(1, 27 + i % 2, i, 4'b0011);
+    end
+    model.begin_lock_change();
+    program_framing(0, make_framing(8000, 32, 62, 32'h6B2D_94E7, 28, 2));
+    wait_pclk(LOCK_SETTLE);
+    model.end_lock_change();
+    wait_superframes(1.0);
+    expect_undisturbed(first_cycle, window, losses, "across LOCK writes in mode B");
+
+    // Back to A, which takes the A_LOCK written when it was left: HIT 28 and MISSES 2
+    rate_switch(0, 8000 - 25);
+    wait_words(50);
+
+    // A stricter HIT, written alone: every check misses, two are tolerated and the third
+    // ends the lock
+    misses = model.miss_count;
+    losses = model.loss_count;
+    window = model.window;
+    wait_after_training(20);
+    tune_lock(0, 30, 0, 4'b0001);
+    expect_next_check(LOCK, misses + 1, losses, "after the first miss at HIT 30");
+    expect_next_check(LOCK, misses + 2, losses, "after the second miss at HIT 30");
+    expect_next_check(HUNT, misses + 3, losses + 1, "after the third miss at HIT 30");
+    wait_rx(200);
+    expect_window_end(window, "at the loss after HIT 30");
+    expect_next_check(HUNT, misses + 3, losses + 1, "in hunt at HIT 30");
+
+    // LOCK written in hunt, then in verify: the machine stays, and locks at the next
+    // training and two superframes later
+    wait_after_training(20);
+    tune_lock(0, 28, 0, 4'b0001);
+    wait_model_state(VERIFY);
+    wait_after_training(20);
+    tune_lock(0, 27, 15, 4'b0011);
+    wait_model_state(LOCK);
+    expect_lock_registers(LOCK, misses + 3, losses + 1, "after a lock through LOCK writes in hunt and verify");
+
+    // A stricter HIT in verify returns to hunt however many misses MISSES allows
+    tune_lock(0, 0, 0, 4'b0010);
+    wait_after_training(20);
+    tune_lock(0, 30, 0, 4'b0001);
+    expect_next_check(HUNT, misses + 4, losses + 2, "after a miss at MISSES 0");
+    wait_after_training(20);
+    tune_lock(0, 28, 0, 4'b0001);
+    wait_model_state(VERIFY);
+    wait_after_training(20);
+    tune_lock(0, 30, 15, 4'b0011);
+    expect_next_check(HUNT, misses + 4, losses + 2, "after a verify check that missed HIT 30");
+    wait_after_training(20);
+    tune_lock(0, 28, 0, 4'b0001);
+    wait_model_state(LOCK);
+    wait_words(50);
+
+    // MISSES lowered below the misses counted: training scores 30 and corrupted training
+    // 28, against HIT 29
+    framer.flips         = 2;
+    framer.corrupt_flips = 4;
+    wait_trainings(1);
+    wait_after_training(20);
+    tune_lock(0, 29, 6, 4'b0011);
+    misses = model.miss_count;
+    losses = model.loss_count;
+    framer.corrupt = 1000;
+    wait_trainings(3);
+    wait_after_training(20);
+    tune_lock(0, 0, 2, 4'b0010);
+    expect_next_check(HUNT, misses + 4, losses + 1, "after a fourth miss with MISSES lowered to 2");
+    framer.corrupt = 0;
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // MISSES lowered to the misses counted
+    tune_lock(0, 0, 6, 4'b0010);
+    misses = model.miss_count;
+    framer.corrupt = 1000;
+    wait_trainings(2);
+    wait_after_training(20);
+    tune_lock(0, 0, 2, 4'b0010);
+    expect_next_check(HUNT, misses + 3, losses + 2, "after a third miss with MISSES lowered to 2");
+    framer.corrupt = 0;
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // Many misses, then a hit, then MISSES lowered to 1: one more miss is tolerated
+    tune_lock(0, 0, 6, 4'b0010);
+    misses = model.miss_count;
+    framer.corrupt = 5;
+    wait_trainings(6);
+    wait_after_training(20);
+    tune_lock(0, 0, 1, 4'b0010);
+    framer.corrupt = 1000;
+    expect_next_check(LOCK, misses + 6, losses + 2, "after a miss that follows a hit, at MISSES 1");
+    expect_next_check(HUNT, misses + 7, losses + 3, "after a second miss at MISSES 1");
+    framer.corrupt = 0;
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // presetn in traffic after LOCK alone was tuned: the lock stays and the checks go
+    // back to HIT 30 and MISSES 3, so training that scores 29 misses
+    tune_lock(0, 28, 5, 4'b0011);
+    first_cycle = fec_cycles;
+    window      = model.window;
+    losses      = model.loss_count;
+    misses      = model.miss_count;
+    model.begin_lock_change();
+    @(negedge pclk);
+    presetn = 1'b0;
+    model.reset_registers();
+    wait_pclk(3);
+    release_apb_reset();
+    wait_pclk(LOCK_SETTLE + 4);
+    model.end_lock_change();
+    wait_superframes(1.0);
+    expect_undisturbed(first_cycle, window, losses, "across presetn");
+    framer.corrupt_flips = 3;
+    framer.corrupt       = 1000;
+    expect_next_check(LOCK, misses + 1, losses, "after the first miss at HIT 29 after presetn");
+    expect_next_check(LOCK, misses + 2, losses, "after the second miss after presetn");
+    expect_next_check(LOCK, misses + 3, losses, "after the third miss after presetn");
+    expect_next_check(HUNT, misses + 4, losses + 1, "after the fourth miss after presetn");
+    framer.corrupt = 0;
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // presetn again, with a LOCK write started in the first pclk cycle after it; the write
+    // ends at the fifth rising edge and sets HIT 29 and MISSES 1
+    tune_lock(0, 28, 5, 4'b0011);
+    first_cycle = fec_cycles;
+    window      = model.window;
+    losses      = model.loss_count;
+    misses      = model.miss_count;
+    model.begin_lock_change();
+    @(negedge pclk);
+    presetn = 1'b0;
+    model.reset_registers();
+    wait_pclk(3);
+    release_apb_reset();
+    fork
+      write_lock(0, 29, 1, 4'b0011, -1);
+      begin
+        edges = 0;
+        do begin
+          @(posedge pclk);
+          edges++;
+        end while (!(apb_psel && apb_penable && apb_pready === 1'b1));
+        if (edges != 5) begin
+          fail($sformatf("the LOCK write started after presetn ended at rising edge %0d", edges));
+        end
+      end
+    join
+    wait_pclk(LOCK_SETTLE);
+    model.end_lock_change();
+    wait_superframes(1.0);
+    expect_undisturbed(first_cycle, window, losses, "across presetn and a LOCK write");
+    framer.corrupt_flips = 4;
+    framer.corrupt       = 1000;
+    expect_next_check(LOCK, misses + 1, losses, "after the first miss at HIT 29 and MISSES 1");
+    expect_next_check(HUNT, misses + 2, losses + 1, "after the second miss at MISSES 1");
+    framer.corrupt = 0;
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // LOCK and then PATTERN written back to back with the upstream quiet: the framing
+    // restart ends the lock, and the new HIT 28 finds training that scores 28
+    losses = model.loss_count;
+    stop_traffic();
+    wait_rx(16);
+    framing = make_framing(8000, 32, 62, 32'h0F0F_3C3C, 28, 3);
+    model.begin_lock_change();
+    write_lock(0, 28, 3, 4'b0011);
+    apb_write(ADDR_A_PATTERN, framing.pattern);
+    model.configure(0, framing);
+    wait_pclk(LOCK_SETTLE);
+    model.end_lock_change();
+    expect_read(ADDR_STATUS, 32'h0000_0000, "STATUS after LOCK and PATTERN writes");
+    expect_read(ADDR_LOSS_COUNT, losses + 1, "LOSS_COUNT after LOCK and PATTERN writes");
+    framer.flips = 4;
+    start_traffic(32 + 11);
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // PATTERN and then LOCK: the restart takes MISSES 0, so one miss ends the lock
+    losses = model.loss_count;
+    stop_traffic();
+    wait_rx(16);
+    framing = make_framing(8000, 32, 62, 32'h6B2D_94E7, 28, 0);
+    model.begin_lock_change();
+    apb_write(ADDR_A_PATTERN, framing.pattern);
+    write_lock(0, 0, 0, 4'b0010);
+    model.configure(0, framing);
+    wait_pclk(LOCK_SETTLE);
+    model.end_lock_change();
+    expect_read(ADDR_STATUS, 32'h0000_0000, "STATUS after PATTERN and LOCK writes");
+    expect_read(ADDR_LOSS_COUNT, losses + 1, "LOSS_COUNT after PATTERN and LOCK writes");
+    framer.corrupt_flips = 5;
+    start_traffic(32 + 13);
+    wait_model_state(LOCK);
+    wait_words(20);
+    misses = model.miss_count;
+    losses = model.loss_count;
+    framer.corrupt = 1;
+    expect_next_check(HUNT, misses + 1, losses + 1, "after one miss at MISSES 0");
+    wait_model_state(LOCK);
+    wait_words(20);
+
+    // LOCK written while rst_rx_n is asserted: HIT 30 before, HIT 28 after, and training
+    // that scores 28 from the reset on
+    framer.flips = 2;
+    wait_trainings(1);
+    wait_after_training(20);
+    tune_lock(0, 30, 3, 4'b0011);
+    wait_words(20);
+    rx_assert_request = 1;
+    @(rx_tick);
+    framer.flips = 4;
+    write_lock(0, 28, 0, 4'b0001);
+    wait_rx(150);
+    rephase_distance = 2 * 32 + 17;
+    rephase_request  = 1;
+    release_rx_reset();
+    wait_rx(4);
+    $display("INFO %0t ps: rst_rx_n pulsed around a LOCK write", $realtime);
+    wait_model_state(LOCK);
+    expect_lock_registers(LOCK, 0, 0, "after the first lock that follows rst_rx_n");
+    wait_words(50);
+    finish_run();
+  endtask
+
   // Register map: reset values, access, strobes and errors
   task automatic check_register_map();
     bit [11:0] addresses[10];
@@ -1376,6 +1875,7 @@ module dharwad_dfr_tb;
       "apb":          run_apb();
       "framing_ends": run_framing_ends();
       "elastic":      run_elastic();
+      "lock_tuning":  run_lock_tuning();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     report();
@@ -1383,9 +1883,9 @@ module dharwad_dfr_tb;
 
   // Watchdog
   initial begin
-    watchdog_ps = 40.0e6;
+    watchdog_ps = $test$plusargs("test=lock_tuning") ? 60.0e6 : 40.0e6;
     #(watchdog_ps);
-    fail("watchdog: the run did not finish in 40 us of simulated time");
+    fail($sformatf("watchdog: the run did not finish in %0.0f us of simulated time", watchdog_ps / 1.0e6));
     $display("BENCH FAIL (%0d errors)", failures);
     $finish;
   end

@@ -37,6 +37,7 @@ module apb_regs_tb;
   logic [5:0]  rx_hit;
   logic [3:0]  rx_misses;
   logic        rx_config_changed;
+  logic        rx_lock_changed;
   logic [1:0]  lock_state = 2'd0;
   logic [6:0]  events = '0;
   logic [5:0]  fec_start;
@@ -46,6 +47,7 @@ module apb_regs_tb;
   int errors = 0;
   int accesses = 0;
   int changes = 0;
+  int lock_changes = 0;
   int expected_count [7];
   bit held = 1'b0;
 
@@ -94,6 +96,7 @@ module apb_regs_tb;
     .rx_hit            (rx_hit),
     .rx_misses         (rx_misses),
     .rx_config_changed (rx_config_changed),
+    .rx_lock_changed   (rx_lock_changed),
     .lock_state        (lock_state),
     .lock_event        (events[0]),
     .loss_event        (events[1]),
@@ -130,11 +133,40 @@ module apb_regs_tb;
     forever #(PERIOD_FEC / 2.0) clk_fec = ~clk_fec;
   end
 
-  // Count configuration changes seen by the clk_rx domain
+  // Count configuration and LOCK changes seen by the clk_rx domain
   always @(posedge clk_rx) begin
     if (rx_config_changed && reset_rx_n) begin
       changes++;
     end
+    if (rx_lock_changed && reset_rx_n) begin
+      lock_changes++;
+    end
+  end
+
+  // Check every load against the flags of the cycle after it: rx_config_changed when a
+  // framing field of the mode in use changed, rx_lock_changed when only HIT or MISSES
+  // did, and neither otherwise. Each sample holds the values of the cycle before the edge.
+  logic [69:0] seen_fields;
+  logic        seen_mode;
+  logic        seen_valid = 1'b0;
+
+  always @(posedge clk_rx) begin
+    logic [69:0] fields;
+    logic        framing_step;
+    logic        lock_step;
+    fields = {rx_length, rx_training, rx_spacing, rx_pattern, rx_hit, rx_misses};
+    if (reset_rx_n && seen_valid && rx_mode == seen_mode) begin
+      framing_step = fields[69:10] != seen_fields[69:10];
+      lock_step    = !framing_step && fields[9:0] != seen_fields[9:0];
+      if (rx_config_changed !== framing_step || rx_lock_changed !== lock_step) begin
+        errors++;
+        $display("FAIL %0t: a load that changed framing %0b and LOCK alone %0b gave rx_config_changed %0b and rx_lock_changed %0b",
+                 $time, framing_step, lock_step, rx_config_changed, rx_lock_changed);
+      end
+    end
+    seen_fields = fields;
+    seen_mode   = rx_mode;
+    seen_valid  = reset_rx_n;
   end
 
   // apb_pready must fall as soon as presetn is asserted
@@ -149,7 +181,7 @@ module apb_regs_tb;
   function automatic void reset_model();
     model = '{default: '0};
     writable_mask = '{default: '0};
-    model[0]  = 32'h4446_5201;
+    model[0]  = 32'h4446_5203;
     model[1]  = 32'h0000_0010;
     model[4]  = 32'h0000_1F40;
     model[5]  = 32'h0000_3E20;
@@ -272,12 +304,39 @@ module apb_regs_tb;
     end
   endtask
 
-  task automatic expect_changes(input int count, input string what);
-    if (changes != count) begin
+  task automatic expect_changes(input int count, input int lock_count, input string what);
+    if (changes != count || lock_changes != lock_count) begin
       errors++;
-      $display("FAIL %0t: %0d configuration changes after %0s, expected %0d", $time, changes, what, count);
+      $display("FAIL %0t: %0d configuration and %0d LOCK changes after %0s, expected %0d and %0d",
+               $time, changes, lock_changes, what, count, lock_count);
     end
     changes = 0;
+    lock_changes = 0;
+  endtask
+
+  // Changes that a load from one set of values to another gives in the mode in use
+  function automatic int framing_changes(input logic [69:0] earlier, input logic [69:0] later);
+    return int'(earlier[69:10] != later[69:10]);
+  endfunction
+
+  function automatic int lock_only_changes(input logic [69:0] earlier, input logic [69:0] later);
+    return int'(earlier[69:10] == later[69:10] && earlier[9:0] != later[9:0]);
+  endfunction
+
+  // Assert rst_rx_n from the load edge of a write, or from the edge after it
+  task automatic reset_at_load(input logic [11:0] address, input logic [31:0] data, input int late);
+    fork
+      write_register(address, data, 4'hF);
+      begin
+        @(rx_hit or rx_misses);
+        if (late) begin
+          @(posedge clk_rx);
+        end
+        #1 rst_rx_n = 1'b0;
+      end
+    join
+    repeat (20) @(posedge clk_rx);
+    #1 rst_rx_n = 1'b1;
   endtask
 
   // Event pulses in their own domain
@@ -326,6 +385,7 @@ module apb_regs_tb;
     logic [31:0] value;
     logic        error;
     int          expected_changes;
+    int          expected_lock_changes;
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -349,13 +409,13 @@ module apb_regs_tb;
     check_register(12'hFFC);
     check_register(12'h030);
     check_handover("reset");
-    expect_changes(0, "reset");
+    expect_changes(0, 0, "reset");
     write_register(12'h000, 32'hFFFF_FFFF, 4'hF);
     write_register(12'h040, 32'hFFFF_FFFF, 4'hF);
     write_register(12'h05C, 32'hFFFF_FFFF, 4'hF);
     write_register(12'h08C, 32'hFFFF_FFFF, 4'hF);
     check_all();
-    expect_changes(0, "refused writes");
+    expect_changes(0, 0, "refused writes");
     $display("  reset values, unmapped words and read-only words checked");
 
     // Every writable register, whole words then single bytes
@@ -372,28 +432,44 @@ module apb_regs_tb;
 
     // Hand-over: the mode in use, the other mode, an unchanged value
     changes = 0;
+    lock_changes = 0;
     rx_mode = 1'b0;
     repeat (3) @(posedge pclk);
     write_register(12'h018, ~model[6], 4'hF);
     check_handover("an A write");
-    expect_changes(1, "a write to A in mode A");
+    expect_changes(1, 0, "a write to A in mode A");
     write_register(12'h028, ~model[10], 4'hF);
     check_handover("a B write");
-    expect_changes(0, "a write to B in mode A");
+    expect_changes(0, 0, "a write to B in mode A");
     write_register(12'h010, model[4], 4'hF);
     check_handover("an unchanged write");
-    expect_changes(0, "an unchanged write");
+    expect_changes(0, 0, "an unchanged write");
     write_register(12'h014, model[5], 4'h0);
-    expect_changes(0, "a write without strobes");
+    expect_changes(0, 0, "a write without strobes");
+    write_register(12'h01C, {model[7][31:6], ~model[7][5:0]}, 4'h1);
+    check_handover("an A_LOCK write of HIT alone");
+    expect_changes(0, 1, "an A_LOCK write of HIT alone in mode A");
+    write_register(12'h02C, ~model[11], 4'hF);
+    check_handover("a B_LOCK write");
+    expect_changes(0, 0, "a B_LOCK write in mode A");
     rx_mode = 1'b1;
     check_handover("a mode change");
-    expect_changes(0, "a mode change");
+    expect_changes(0, 0, "a mode change");
     write_register(12'h02C, model[11] ^ 32'h0000_0100, 4'h2);
     check_handover("a B write");
-    expect_changes(1, "a write to B in mode B");
+    expect_changes(0, 1, "a B_LOCK write of MISSES alone in mode B");
+    write_register(12'h02C, model[11], 4'hF);
+    check_handover("an unchanged B_LOCK write");
+    expect_changes(0, 0, "an unchanged B_LOCK write");
+    write_register(12'h01C, ~model[7], 4'hF);
+    check_handover("an A_LOCK write");
+    expect_changes(0, 0, "an A_LOCK write in mode B");
+    write_register(12'h02C, ~model[11], 4'hF);
+    check_handover("a B_LOCK write");
+    expect_changes(0, 1, "a B_LOCK write of both fields in mode B");
     write_register(12'h004, 32'd40, 4'h1);
     check_handover("a START write");
-    expect_changes(0, "a START write");
+    expect_changes(0, 0, "a START write");
     $display("  hand-over to clk_rx and clk_fec checked");
 
     // Back-to-back writes to the mode in use
@@ -401,11 +477,22 @@ module apb_regs_tb;
       write_register(12'h020, 32'(1000 + i), 4'hF);
     end
     check_handover("back-to-back writes");
-    if (changes < 1 || changes > 4) begin
+    if (changes < 1 || changes > 4 || lock_changes != 0) begin
       errors++;
-      $display("FAIL: %0d changes for four back-to-back writes", changes);
+      $display("FAIL: %0d changes and %0d LOCK changes for four back-to-back writes", changes,
+               lock_changes);
     end
     changes = 0;
+
+    // Back-to-back LOCK and framing writes to the mode in use reach it at separate loads
+    write_register(12'h02C, ~model[11], 4'hF);
+    write_register(12'h024, model[9] ^ 32'h0000_0100, 4'hF);
+    check_handover("a B_LOCK and a B_SPACING write");
+    expect_changes(1, 1, "a B_LOCK and a B_SPACING write back to back");
+    write_register(12'h028, ~model[10], 4'hF);
+    write_register(12'h02C, ~model[11], 4'hF);
+    check_handover("a B_PATTERN and a B_LOCK write");
+    expect_changes(1, 1, "a B_PATTERN and a B_LOCK write back to back");
 
     // Counters, wrapping included
     pulse_events(0, 3);
@@ -436,6 +523,7 @@ module apb_regs_tb;
     write_register(12'h014, 32'h0000_2010, 4'hF);
     check_handover("a write");
     changes = 0;
+    lock_changes = 0;
     @(posedge clk_rx);
     #1 rst_rx_n = 1'b0;
     repeat (20) @(posedge clk_rx);
@@ -445,7 +533,23 @@ module apb_regs_tb;
     end
     check_handover("rst_rx_n");
     check_counters();
-    expect_changes(0, "rst_rx_n");
+    expect_changes(0, 0, "rst_rx_n");
+
+    // A LOCK write while rst_rx_n is asserted, and rst_rx_n from the load edge of one and
+    // from the edge after it: the domain leaves reset with the written values and no flag
+    @(posedge clk_rx);
+    #1 rst_rx_n = 1'b0;
+    write_register(12'h01C, ~model[7], 4'hF);
+    repeat (20) @(posedge clk_rx);
+    #1 rst_rx_n = 1'b1;
+    check_handover("a LOCK write in rst_rx_n");
+    expect_changes(0, 0, "a LOCK write in rst_rx_n");
+    reset_at_load(12'h01C, ~model[7], 0);
+    check_handover("rst_rx_n from a load edge");
+    expect_changes(0, 0, "rst_rx_n from the load edge of a LOCK write");
+    reset_at_load(12'h01C, ~model[7], 1);
+    check_handover("rst_rx_n from the edge after a load edge");
+    expect_changes(0, 1, "rst_rx_n from the edge after the load edge of a LOCK write");
 
     // clk_fec reset alone
     @(posedge clk_fec);
@@ -457,15 +561,28 @@ module apb_regs_tb;
     check_counters();
     $display("  rst_rx_n and rst_fec_n alone checked");
 
-    // presetn in the middle of an access, which then completes after reset
+    // presetn in the middle of an access, which then completes after reset. Framing and
+    // LOCK of the mode in use both differ from their reset values, so the load of the reset
+    // values gives rx_config_changed alone.
+    write_register(12'h01C, 32'h0000_0A15, 4'hF);
+    check_handover("an A_LOCK write");
+    changes = 0;
+    lock_changes = 0;
     begin
       logic [69:0] before_reset;
       logic [69:0] defaults;
       before_reset = active_model(rx_mode);
       reset_model();
       defaults = active_model(rx_mode);
+      if (before_reset[69:10] == defaults[69:10] || before_reset[9:0] == defaults[9:0]) begin
+        errors++;
+        $display("FAIL: framing and LOCK of mode A do not both differ from their reset values");
+      end
       model[6] = 32'h1234_5678;
-      expected_changes = int'(before_reset != defaults) + int'(defaults != active_model(rx_mode));
+      expected_changes      = framing_changes(before_reset, defaults) +
+                              framing_changes(defaults, active_model(rx_mode));
+      expected_lock_changes = lock_only_changes(before_reset, defaults) +
+                              lock_only_changes(defaults, active_model(rx_mode));
     end
     held = 1'b1;
     fork
@@ -486,7 +603,7 @@ module apb_regs_tb;
     end
     check_all();
     check_handover("presetn");
-    expect_changes(expected_changes, "presetn and a write");
+    expect_changes(expected_changes, expected_lock_changes, "presetn and a write");
 
     // presetn alone, then an access in the first cycle after it ends
     @(posedge pclk);
@@ -499,6 +616,25 @@ module apb_regs_tb;
     write_register(12'h024, 32'h0000_2A18, 4'hF);
     check_all();
     check_handover("presetn");
+    changes = 0;
+    lock_changes = 0;
+
+    // presetn with only LOCK of the mode in use away from its reset value, and a LOCK
+    // write started as soon as presetn rises
+    write_register(12'h01C, 32'h0000_0418, 4'hF);
+    check_handover("an A_LOCK write");
+    expect_changes(0, 1, "an A_LOCK write");
+    @(posedge pclk);
+    #1 presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1 presetn = 1'b1;
+    reset_model();
+    held = 1'b1;
+    write_register(12'h01C, 32'h0000_0219, 4'hF);
+    held = 1'b0;
+    check_all();
+    check_handover("presetn and an A_LOCK write after it");
+    expect_changes(0, 2, "presetn and an A_LOCK write in the first cycle after it");
     $display("  presetn in an access and access right after presetn checked");
 
     $display("  %0d accesses", accesses);

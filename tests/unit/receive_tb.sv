@@ -17,6 +17,7 @@ module receive_tb;
   framing_t     framing [2];
   logic         rx_mode;
   logic         rx_config_changed;
+  logic         rx_lock_changed;
   logic [13:0]  rx_length;
   logic [5:0]   rx_training;
   logic [7:0]   rx_spacing;
@@ -150,6 +151,7 @@ module receive_tb;
     .scan_en            (scan_en),
     .rx_pattern         (rx_pattern),
     .rx_hit             (rx_hit),
+    .rx_lock_changed    (rx_lock_changed),
     .restart            (restart),
     .word_signs         (word_signs),
     .word_valid         (word_valid),
@@ -172,6 +174,7 @@ module receive_tb;
     .scan_en           (scan_en),
     .rx_mode           (rx_mode),
     .rx_config_changed (rx_config_changed),
+    .rx_lock_changed   (rx_lock_changed),
     .rx_length         (rx_length),
     .rx_misses         (rx_misses),
     .frame_valid       (frame_valid),
@@ -313,6 +316,27 @@ module receive_tb;
   int         held_mode;
   framing_t   held_framing;
 
+  // A LOCK change as the register block makes it: new HIT and MISSES from the load edge,
+  // and rx_lock_changed in the cycle after it when they belong to the mode in use
+  bit         lock_request;
+  int         lock_which;
+  int         lock_hit;
+  int         lock_misses;
+
+  // Edges of the lock machine's events, counted as cycle, the capture edges of training
+  // sequences sent with planned flips, and the capture edge and model index of the last
+  // word that the model took
+  longint     miss_edges [$];
+  longint     loss_edges [$];
+  longint     verify_edges [$];
+  longint     planned_captures [$];
+  logic [1:0] state_seen;
+  longint     pushed_capture;
+  longint     pushed_index;
+  int         check_delay;
+  int         hunt_delay;
+  int         trials;
+
   // Collect outputs and counts
   bit [511:0] words_seen [$];
   bit [45:0]  pilots_seen [$];
@@ -409,32 +433,62 @@ module receive_tb;
       model.configure(held_mode, held_framing);
     end
     if (held_valid) begin
+      pushed_capture = cycle - 1;
+      pushed_index   = model.words;
       model.push_word(held_word);
     end
-    held_valid  = rx_valid && reset_n;
-    held_word   = rx_data;
-    held_change = change;
-    held_mode   = mode;
+    held_valid   = rx_valid && reset_n;
+    held_word    = rx_data;
+    held_change  = change;
+    held_mode    = mode;
     held_framing = value;
     @(negedge clk);
+
+    // The register block compares a load with the mode in use before this edge
+    rx_lock_changed   = 1'b0;
+    rx_config_changed = 1'b0;
+    if (lock_request) begin
+      rx_lock_changed = lock_which == int'(rx_mode) &&
+                        (framing[lock_which].hit != lock_hit ||
+                         framing[lock_which].misses != lock_misses);
+      framing[lock_which].hit    = lock_hit;
+      framing[lock_which].misses = lock_misses;
+      lock_request = 0;
+    end
     if (change == 1) begin
       rx_mode = mode[0];
     end else if (change == 2) begin
       bit differs;
-      differs = mode == int'(rx_mode) && !same_framing(framing[mode], value);
+      differs = mode == int'(rx_mode) && !same_setting(framing[mode], value);
+      rx_lock_changed = mode == int'(rx_mode) && !differs && !same_framing(framing[mode], value);
       framing[mode] = value;
       rx_config_changed = differs;
-    end else begin
-      rx_config_changed = 1'b0;
     end
     rx_valid = valid;
     if (valid) begin
+      int planned;
+      planned = framer.planned_flips.size();
       rx_data = framer.next_word();
+      if (framer.planned_flips.size() != planned) begin
+        planned_captures.push_back(cycle + 1);
+      end
     end
     est_pilot_ready = random.below(100) < pilot_ready_percent;
     est_train_ready = !train_stalled && random.below(100) < train_ready_percent;
     #1;
     sample_outputs();
+    if (reset_n) begin
+      if (miss_event) begin
+        miss_edges.push_back(cycle);
+      end
+      if (loss_event) begin
+        loss_edges.push_back(cycle);
+      end
+      if (lock_state == 2'd1 && state_seen != 2'd1) begin
+        verify_edges.push_back(cycle);
+      end
+      state_seen = lock_state;
+    end
     compare_outputs();
   endtask
 
@@ -548,6 +602,420 @@ module receive_tb;
     end
   endtask
 
+  // LOCK changes at exact edges
+
+  task automatic request_lock(int which, int hit, int misses);
+    lock_request = 1;
+    lock_which   = which;
+    lock_hit     = hit;
+    lock_misses  = misses;
+  endtask
+
+  // A framing of four words per superframe with training on lane 5, which every number of
+  // hunt offsets checks in the first superframe of a hunt. The spacing alternates so that
+  // each trial restarts the lock machine.
+  function automatic framing_t short_framing(int which, int hit, int misses);
+    return make_framing(128, 8, 40 + trials % 2, framing[which].pattern, hit, misses);
+  endfunction
+
+  task automatic wait_lock();
+    for (int k = 0; k < 200 && lock_state != 2'd2; k++) begin
+      step(1);
+    end
+    if (lock_state != 2'd2) begin
+      fail("no lock within 200 words");
+    end
+  endtask
+
+  // Start a trial in lock in mode A with training that scores 32
+  task automatic start_trial(int hit, int misses);
+    if (model.lock_pending.size() != 0) begin
+      fail("a LOCK change of the last trial never reached the model");
+    end
+    trials++;
+    if (rx_mode) begin
+      switch_rate(0, 1);
+    end
+    framer.flips = 0;
+    framer.planned_flips.delete();
+    reframe(short_framing(0, hit, misses), 5);
+
+    // Let the restart reach the lock machine before waiting for the new lock
+    for (int k = 0; k < 4; k++) begin
+      step(1);
+    end
+    if (lock_state != 2'd0) begin
+      fail("the framing change of a trial did not return the lock machine to hunt");
+    end
+    wait_lock();
+  endtask
+
+  // Send the next training sequence with the given flips, and return the edge at which
+  // its word is captured and its place in the queues of planned sequences
+  task automatic send_planned(int flips, output longint capture, output int index);
+    index = planned_captures.size();
+    framer.planned_flips.push_back(flips);
+    while (planned_captures.size() == index) begin
+      step(1);
+    end
+    capture = planned_captures[index];
+  endtask
+
+  // First symbol whose candidate the lock machine takes at the third edge after a load
+  // edge or later. A frame holds the candidates on lanes 25 to 31 of the word before
+  // its own and on lanes 0 to 24 of its own. Every word up to then must be valid.
+  function automatic longint first_symbol_from(longint load);
+    return (pushed_index + load + 3 - check_delay - pushed_capture) * 32 - 7;
+  endfunction
+
+  // First symbol of the word captured at a given edge, every word up to then valid
+  function automatic longint word_symbol(longint capture);
+    return (pushed_index + capture - pushed_capture) * 32;
+  endfunction
+
+  function automatic string edge_name(int shift);
+    return (shift < 0) ? $sformatf("M%0d", shift) : $sformatf("M+%0d", shift);
+  endfunction
+
+  function automatic string edge_list(longint edges[$], longint first, longint last);
+    string text;
+    text = "";
+    foreach (edges[i]) begin
+      if (edges[i] >= first && edges[i] <= last) begin
+        text = {text, $sformatf(" %0d", edges[i])};
+      end
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Events seen from one edge to another against the edges expected (-1 for none)
+  task automatic expect_edges(string what, longint edges[$], longint first, longint last,
+                              longint expected, string trial);
+    string seen;
+    string wanted;
+    seen   = edge_list(edges, first, last);
+    wanted = (expected < 0) ? " none" : $sformatf(" %0d", expected);
+    if (seen != wanted) begin
+      fail($sformatf("%s: %s at%s, expected at%s", trial, what, seen, wanted));
+    end
+  endtask
+
+  // Measure how many edges after the capture of its word the lock machine takes a
+  // boundary check and a hunt candidate on lane 5: a failed check at MISSES 0, and the
+  // hit on the next training, which starts the hunt
+  task automatic measure_delays();
+    longint capture;
+    int     index;
+    int     losses;
+    int     entries;
+    start_trial(30, 0);
+    losses  = loss_edges.size();
+    entries = verify_edges.size();
+    send_planned(10, capture, index);
+    while (verify_edges.size() == entries) begin
+      step(1);
+    end
+    if (loss_edges.size() != losses + 1 || verify_edges.size() != entries + 1) begin
+      fail("the failed check and the hunt after it gave no single loss and entry into verify");
+      check_delay = 4;
+      hunt_delay  = 4;
+    end else begin
+      check_delay = int'(loss_edges[losses] - capture);
+      hunt_delay  = int'(verify_edges[entries] - capture - 4);
+    end
+    $display("  a check is taken %0d edges and a hunt candidate %0d edges after its word is captured",
+             check_delay, hunt_delay);
+  endtask
+
+  // A LOCK change loaded a given number of edges before a check on training that scores
+  // 26. The old and new values differ so that each pairing of HIT and MISSES shows:
+  //   old (30, 0), new (24, 4): a miss and a loss with both old values, a miss alone
+  //   with the new MISSES only, nothing with the new HIT
+  //   old (24, 4), new (30, 0): a miss and a loss with both new values, a miss alone
+  //   with the new HIT only, nothing with the old HIT
+  // With the second pair the next check also scores 26 and must miss and lose the lock.
+  task automatic lock_edge_trial(bit raise, int lead);
+    int     old_hit;
+    int     old_misses;
+    int     new_hit;
+    int     new_misses;
+    longint capture;
+    int     index;
+    longint check;
+    longint load;
+    bit     new_first;
+    string  trial;
+    old_hit    = raise ? 24 : 30;
+    old_misses = raise ? 4 : 0;
+    new_hit    = raise ? 30 : 24;
+    new_misses = raise ? 0 : 4;
+    new_first  = lead >= 3;
+    trial = $sformatf("LOCK (%0d, %0d) to (%0d, %0d) loaded %0d edges before a check", old_hit,
+                      old_misses, new_hit, new_misses, lead);
+    start_trial(old_hit, old_misses);
+    send_planned(6, capture, index);
+    if (raise) begin
+      framer.planned_flips.push_back(6);
+    end
+    check = capture + check_delay;
+    load  = check - lead;
+    if (load <= cycle) begin
+      fail($sformatf("%s: the load edge %0d has passed", trial, load));
+    end
+    while (cycle < check + 10) begin
+      if (cycle + 1 == load) begin
+        request_lock(0, new_hit, new_misses);
+        model.set_lock_from(0, new_hit, new_misses, first_symbol_from(load));
+      end
+      step(1);
+    end
+    if (raise ? new_first : !new_first) begin
+      expect_edges("miss", miss_edges, load, check + 9, check, trial);
+      expect_edges("loss", loss_edges, load, check + 9, check, trial);
+    end else if (raise) begin
+      expect_edges("miss", miss_edges, load, check + 9, check + 4, trial);
+      expect_edges("loss", loss_edges, load, check + 9, check + 4, trial);
+    end else begin
+      expect_edges("miss", miss_edges, load, check + 9, -1, trial);
+      expect_edges("loss", loss_edges, load, check + 9, -1, trial);
+    end
+    $display("  %s: misses at%s, losses at%s (check at %0d)", trial,
+             edge_list(miss_edges, load, check + 9), edge_list(loss_edges, load, check + 9), check);
+  endtask
+
+  // In hunt, HIT lowered from 30 to 26 a given number of edges before the hunt takes the
+  // candidate of training that scores 26. From three edges on it enters verify at that
+  // edge. Random payload can hit HIT 26 elsewhere, and the model follows such hits.
+  task automatic hunt_edge_trial(int lead);
+    longint capture;
+    int     index;
+    longint entry;
+    longint load;
+    string  trial;
+    trial = $sformatf("HIT 30 to 26 loaded %0d edges before a hunt candidate", lead);
+    start_trial(30, 0);
+    framer.flips = 6;
+    send_planned(10, capture, index);
+    entry = capture + 4 + hunt_delay;
+    load  = entry - lead;
+    if (load <= cycle) begin
+      fail($sformatf("%s: the load edge %0d has passed", trial, load));
+    end
+    while (cycle < entry + 4) begin
+      if (cycle + 1 == load) begin
+        request_lock(0, 26, 0);
+        model.set_lock_from(0, 26, 0, first_symbol_from(load));
+      end
+      step(1);
+    end
+    expect_edges("entry into verify", verify_edges, entry, entry, (lead >= 3) ? entry : -1, trial);
+    $display("  %s: entries into verify at%s (candidate at %0d)", trial,
+             edge_list(verify_edges, load, entry + 3), entry);
+    for (int k = 0; k < 24; k++) begin
+      step(1);
+    end
+  endtask
+
+  // A_LOCK changed at M + shift, where M is the edge at which the switch to mode B reaches
+  // the domain, and the old mode's check on training that scores 26 is taken at M + late.
+  // Writes loaded at M - 2 or earlier act as LOCK writes, one at M - 1 gives the new HIT
+  // with the old MISSES to the checks from its third edge on, and later ones have no
+  // effect. The pairs of values are those of lock_edge_trial.
+  task automatic switch_left_trial(bit raise, int late, int shift);
+    int     old_hit;
+    int     old_misses;
+    int     new_hit;
+    int     new_misses;
+    int     used_hit;
+    int     used_misses;
+    longint capture;
+    int     index;
+    longint check;
+    longint switch_edge;
+    longint load;
+    bit     checked;
+    bit     missed;
+    bit     lost;
+    string  trial;
+    old_hit    = raise ? 24 : 30;
+    old_misses = raise ? 4 : 0;
+    new_hit    = raise ? 30 : 24;
+    new_misses = raise ? 0 : 4;
+    start_trial(old_hit, old_misses);
+
+    // Find the phase of the training words first, so that the load edge can lie up to
+    // seven edges before the check
+    send_planned(0, capture, index);
+    framer.planned_flips.push_back(6);
+    index       = index + 1;
+    capture     = capture + 4;
+    check       = capture + check_delay;
+    switch_edge = check - late;
+    load        = switch_edge + shift;
+    trial = $sformatf("A_LOCK (%0d, %0d) to (%0d, %0d) loaded at %s, check at M+%0d", old_hit,
+                      old_misses, new_hit, new_misses, edge_name(shift), late);
+    if (load <= cycle || switch_edge <= cycle) begin
+      fail($sformatf("%s: the load edge %0d has passed", trial, load));
+    end
+    used_hit    = old_hit;
+    used_misses = old_misses;
+    if (shift <= -2 && check >= load + 3) begin
+      used_hit    = new_hit;
+      used_misses = new_misses;
+    end else if (shift == -1 && check >= load + 3) begin
+      used_hit = new_hit;
+    end
+    while (cycle < check + 8) begin
+      if (cycle + 1 == load) begin
+        request_lock(0, new_hit, new_misses);
+        if (shift <= -1) begin
+          model.set_lock_from(0, new_hit, (shift == -1) ? old_misses : new_misses,
+                              first_symbol_from(load));
+        end
+      end
+      if (cycle + 1 == switch_edge) begin
+        step(1, 1, 1);
+        framer.set_framing(framing[1]);
+        framer.rephase(random.below(128));
+      end else begin
+        step(1);
+      end
+    end
+    model.set_lock(0, new_hit, new_misses);
+    if (planned_captures[index] != capture) begin
+      fail($sformatf("%s: the training word was captured at %0d, not at %0d", trial,
+                     planned_captures[index], capture));
+    end
+
+    // The check belongs to the old mode when its word is captured before M
+    checked = capture < switch_edge;
+    missed  = checked && used_hit == 30;
+    lost    = missed && used_misses == 0;
+    expect_edges("miss", miss_edges, load - 4, check + 7, missed ? check : -1, trial);
+    if (checked) begin
+      expect_edges("loss", loss_edges, check, check, lost ? check : -1, trial);
+    end
+    $display("  %s: misses at%s, losses at%s", trial, edge_list(miss_edges, load - 4, check + 7),
+             edge_list(loss_edges, load - 4, check + 7));
+  endtask
+
+  // B_LOCK lowered from (30, 3) to (24, 0) at M + shift, with the first word of mode B
+  // holding training that scores 26 on lane 5. A write loaded at M or earlier is used from
+  // the first frame, a later one from the third edge after its load edge, which decides
+  // whether the hunt enters verify at that candidate's edge. Once locked, one miss must
+  // end the lock at MISSES 0.
+  task automatic switch_entering_trial(int shift);
+    longint capture;
+    int     index;
+    longint entry;
+    longint switch_edge;
+    longint load;
+    longint check;
+    bit     first_frame;
+    string  trial;
+    start_trial(30, 3);
+    step(1, 2, 1, make_framing(128, 8, 40, 32'h1F83_C5A6, 30, 3));
+    switch_edge = cycle + 8;
+    load        = switch_edge + shift;
+    entry       = switch_edge + hunt_delay;
+    first_frame = shift <= 0 || entry >= load + 3;
+    trial = $sformatf("B_LOCK (30, 3) to (24, 0) loaded at %s", edge_name(shift));
+    while (cycle < entry + 4) begin
+      if (cycle + 1 == load) begin
+        request_lock(1, 24, 0);
+        if (first_frame) begin
+          model.set_lock_from(1, 24, 0, word_symbol(switch_edge));
+        end else begin
+          model.set_lock_from(1, 24, 0, first_symbol_from(load));
+        end
+      end
+      if (cycle + 1 == switch_edge - 1) begin
+        framer.set_framing(framing[1]);
+        framer.rephase(5);
+        framer.flips = 6;
+        framer.planned_flips.push_back(6);
+        index = planned_captures.size();
+      end
+      if (cycle + 1 == switch_edge) begin
+        step(1, 1, 1);
+      end else begin
+        step(1);
+      end
+    end
+    if (planned_captures[index] != switch_edge) begin
+      fail($sformatf("%s: the first word of mode B was captured at %0d, not at M", trial,
+                     planned_captures[index]));
+    end
+    expect_edges("entry into verify", verify_edges, entry, entry, first_frame ? entry : -1, trial);
+    $display("  %s: entries into verify at%s (first candidate at %0d)", trial,
+             edge_list(verify_edges, switch_edge, entry + 3), entry);
+    wait_lock();
+    send_planned(10, capture, index);
+    check = capture + check_delay;
+    while (cycle < check + 2) begin
+      step(1);
+    end
+    expect_edges("loss", loss_edges, capture, check + 1, check, $sformatf("%s, MISSES 0", trial));
+  endtask
+
+  // rst_rx_n seen one or two edges after the load edge of a LOCK change: the domain
+  // leaves reset with the new values, HIT 24 finds training that scores 26, and one miss
+  // ends the lock at MISSES 0
+  task automatic lock_reset_trial(int after);
+    longint capture;
+    int     index;
+    longint check;
+    string  trial;
+    trial = $sformatf("rst_rx_n from %0d edges after the load of HIT 24 and MISSES 0", after);
+    start_trial(30, 3);
+    request_lock(0, 24, 0);
+    step(1);
+    if (after == 2) begin
+      step(1);
+    end
+    reset_n = 1'b0;
+
+    // The word captured at the last edge never leaves the input register
+    held_valid = 0;
+    compare_outputs();
+    if (lock_events != model.lock_count || loss_events != model.loss_count ||
+        miss_events != model.miss_count) begin
+      fail($sformatf("%s: events lock %0d loss %0d miss %0d before the reset, model %0d %0d %0d",
+                     trial, lock_events, loss_events, miss_events, model.lock_count,
+                     model.loss_count, model.miss_count));
+    end
+    model.reset_rx();
+    model.set_lock(0, 24, 0);
+    compare_outputs();
+    model.payload_q.delete();
+    model.pilot_q.delete();
+    model.beat_q.delete();
+    words_seen.delete();
+    pilots_seen.delete();
+    beats_seen.delete();
+    pilot_drops_seen     = 0;
+    train_drops_seen     = 0;
+    pilot_drops_expected = 0;
+    train_drops_expected = 0;
+    lock_events          = 0;
+    loss_events          = 0;
+    miss_events          = 0;
+    framer.flips         = 6;
+    for (int k = 0; k < 4; k++) begin
+      step(0);
+    end
+    reset_n = 1'b1;
+    framer.rephase(128 + 5);
+    wait_lock();
+    send_planned(10, capture, index);
+    check = capture + check_delay;
+    while (cycle < check + 2) begin
+      step(1);
+    end
+    expect_edges("loss", loss_edges, capture, check + 1, check, trial);
+    $display("  %s: locked, and lost at%s", trial, edge_list(loss_edges, capture, check + 1));
+  endtask
+
   function automatic framing_t with_framing(int length, int training, int spacing, int misses);
     return make_framing(length, training, spacing, framing[rx_mode].pattern, 30, misses);
   endfunction
@@ -573,6 +1041,10 @@ module receive_tb;
     framing[1] = default_framing(1);
     rx_mode             = 1'b0;
     rx_config_changed   = 1'b0;
+    rx_lock_changed     = 1'b0;
+    lock_request        = 0;
+    state_seen          = 2'd0;
+    trials              = 0;
     rx_valid            = 1'b0;
     rx_data             = '0;
     est_pilot_ready     = 1'b0;
@@ -685,6 +1157,38 @@ module receive_tb;
           reframe(with_framing(lengths[n], 32, 62, 3), random.below(32));
           run_superframes(32 / HUNT_OFFSETS + 5);
         end
+      end
+      "lock_edges": begin
+        measure_delays();
+        for (int raise = 0; raise < 2; raise++) begin
+          for (int lead = 0; lead <= 3; lead++) begin
+            lock_edge_trial(raise[0], lead);
+          end
+        end
+      end
+      "hunt_edges": begin
+        measure_delays();
+        for (int lead = 0; lead <= 3; lead++) begin
+          hunt_edge_trial(lead);
+        end
+      end
+      "switch_edges": begin
+        measure_delays();
+        for (int raise = 0; raise < 2; raise++) begin
+          for (int late = 1; late <= check_delay; late++) begin
+            for (int shift = -3; shift <= 3; shift++) begin
+              switch_left_trial(raise[0], late, shift);
+            end
+          end
+        end
+        for (int shift = -3; shift <= 3; shift++) begin
+          switch_entering_trial(shift);
+        end
+      end
+      "lock_reset": begin
+        measure_delays();
+        lock_reset_trial(1);
+        lock_reset_trial(2);
       end
       default: begin
         fail($sformatf("unknown test %s", test));

@@ -56,7 +56,7 @@ done
 # Run every case at each number of hunt offsets that the specification allows
 for offsets in 32 16 8; do
   build $offsets
-  for test in basic gaps lanes misses switch stall tiny reset offsets; do
+  for test in basic gaps lanes misses switch stall tiny reset offsets lock_edges hunt_edges switch_edges lock_reset; do
     for seed in 1 2; do
       run $offsets +test=$test +seed=$seed
     done
