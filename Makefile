@@ -33,7 +33,7 @@ FLOW_SETTINGS := flow/settings.tcl
 MODES := func_a func_b shift
 
 .PHONY: doc-picture all synth floorplan place stitch cts balance repair groute route final layout gds picture ci-flow ir-estimate \
-  check-modes check-floorplan check-floorplan-fails check-chains-fails clock-report clock-report-fails scan-shift scan-shift-fails FORCE
+  check-modes check-floorplan check-floorplan-fails check-floorplan-sram-fails check-chains-fails clock-report clock-report-fails scan-shift scan-shift-fails FORCE
 
 all: ci-flow layout clock-report clock-report-fails scan-shift scan-shift-fails
 
@@ -48,7 +48,7 @@ groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.def
 picture: $(FLOW_DIR)/layout.png
-ci-flow: stitch check-modes check-floorplan check-floorplan-fails check-chains-fails
+ci-flow: stitch check-modes check-floorplan check-floorplan-fails check-floorplan-sram-fails check-chains-fails
 layout: gds picture
 gds: $(FLOW_DIR)/final.gds
 
@@ -282,6 +282,18 @@ check-floorplan-fails: tests/cases/bad_floorplan.def tests/cases/bad_floorplan.t
 	  echo "check-floorplan-fails: the bad floorplan was rejected, as it must be"; \
 	fi
 
+# The same check must reject the stitched floorplan with one SRAM moved off its frozen origin
+check-floorplan-sram-fails: $(FLOW_DIR)/stitch.def $(REPORT_DIR)/floorplan.txt tests/cases/sram_moved.sed
+	@sed -f tests/cases/sram_moved.sed $(FLOW_DIR)/stitch.def > $(FLOW_DIR)/sram_moved.def
+	@if cmp -s $(FLOW_DIR)/stitch.def $(FLOW_DIR)/sram_moved.def; then echo "check-floorplan-sram-fails: no SRAM was moved"; exit 1; fi
+	@status=0; python3 scripts/check_floorplan.py --def $(FLOW_DIR)/sram_moved.def --floorplan-report $(REPORT_DIR)/floorplan.txt \
+	  --settings $(FLOW_SETTINGS) > $(FLOW_DIR)/sram_moved.txt || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  the 8 SRAMs at their frozen origins and orientations (u_elastic.u_sram_3.u_macro not)' $(FLOW_DIR)/sram_moved.txt; then \
+	  echo "check-floorplan-sram-fails: the moved SRAM was rejected, as it must be"; \
+	else \
+	  cat $(FLOW_DIR)/sram_moved.txt; echo "check-floorplan-sram-fails: the moved SRAM was not rejected (exit $$status)"; exit 1; \
+	fi
+
 # The chain check must reject chains that end on a first stage, cross domains without a latch and miss a flop
 check-chains-fails: tests/cases/bad_chains.def tests/cases/bad_chains.tsv
 	@status=0; python3 scripts/check_floorplan.py --def tests/cases/bad_chains.def --chains tests/cases/bad_chains.tsv \
@@ -299,7 +311,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: ci ci-function ci-benches ci-early vt-share vt-share-fails signoff
 
-ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails ci-eco
+ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
 	@echo "ci: every check passed"
 
 ci-function:
@@ -320,19 +332,39 @@ vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
 
-# Whole sign-off from a clean build: release 1.0 with its own checks, then the ECO of release 1.1 on
-# that layout with its checks and the views that the sign-off holds the committed ones to, then the
-# sign-off command on both configurations
+# Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
+# The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
+FOOTPRINT_COMMIT := 415e2ecce0beafcd49d3eeac4b6872473925168e
+FOOTPRINT_DIR := build/footprint
+
+.PHONY: footprint
+
+footprint: $(FOOTPRINT_DIR)/final.def
+
+$(FOOTPRINT_DIR)/final.def:
+	@rm -rf $(FOOTPRINT_DIR)/source
+	@mkdir -p $(FOOTPRINT_DIR)/source
+	@git cat-file -e $(FOOTPRINT_COMMIT)^{commit} || { echo "footprint: commit $(FOOTPRINT_COMMIT) is not in this clone"; exit 1; }
+	@git archive $(FOOTPRINT_COMMIT) | tar -x -C $(FOOTPRINT_DIR)/source
+	@echo "footprint: building release 1.0 from $(FOOTPRINT_COMMIT)"
+	@$(MAKE) -C $(FOOTPRINT_DIR)/source final > $(FOOTPRINT_DIR)/build.log 2>&1 || { tail -n 30 $(FOOTPRINT_DIR)/build.log; exit 1; }
+	@cp $(FOOTPRINT_DIR)/source/build/flow/final.def $@
+	@grep -E '^(DIEAREA|PINS) ' $@
+
+# Whole sign-off from a clean build: the footprint, the block with its own checks, the unit benches and
+# the views that the sign-off holds the committed ones to, then the sign-off command
 signoff:
-	rm -rf build/synth build/flow build/views build/eco build/signoff
+	rm -rf build/synth build/flow build/views build/eco build/signoff build/footprint build/netsim
+	$(MAKE) footprint
 	$(MAKE) all
-	$(MAKE) equiv rate-switch reset-x vt-share
+	$(MAKE) equiv equiv-fails rate-switch reset-x vt-share
+	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
-	$(MAKE) eco
-	$(MAKE) eco-views
+	$(MAKE) ci-benches extract-restart-space
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 include scripts/checks.mk
 include flow/views.mk

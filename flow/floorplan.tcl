@@ -10,8 +10,6 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc microns {value} { return [expr {double($value) / $::dbu}] }
-proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
-proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
 
 # Sum the synthesized cell area and the SRAMs
 set cell_area 0.0
@@ -30,60 +28,30 @@ set sram_width [microns [$sram_cell getWidth]]
 set sram_height [microns [$sram_cell getHeight]]
 set macro_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Size the core for the target utilization and aspect ratio
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] 0.216]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
+# Take the frozen outline
+lassign $die_size die_width die_height
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Choose two SRAM columns, or three when a column of four does not fit the core height
-set column_height [expr {4 * $sram_height + 3 * $sram_gap}]
-if {$core_height >= $column_height + 2 * $sram_halo_y} {
-  set columns {{MY 4} {R0 4}}
-} else {
-  set columns {{MY 3} {R0 3} {R0 2}}
+# Place the SRAMs at their frozen origins
+set sram_names [lsort -dictionary [lmap inst $srams {$inst getName}]]
+set frozen_names [lsort -dictionary [lmap {name orientation x y} $sram_places {set name}]]
+if {$sram_names ne $frozen_names} {
+  error "the netlist's SRAMs ($sram_names) are not the frozen ones ($frozen_names)"
 }
-
-# Place the columns from the east edge westward
-# Mirrored macros sit 16 nm off the 48 nm grid so that their east pins land on M5 tracks.
-set srams [lsort -dictionary [lmap inst $srams {$inst getName}]]
-set column_x {}
-set x [expr {$core_right - $sram_width}]
-foreach column [lreverse $columns] {
-  lassign $column orientation count
-  if {$orientation eq "MY"} {
-    set x [expr {[snap_down [expr {$x - 0.016}] 0.048] + 0.016}]
-  } else {
-    set x [snap_down $x 0.048]
-  }
-  set column_x [linsert $column_x 0 $x]
-  set x [expr {$x - $sram_channel - $sram_width}]
-}
-set rows [tcl::mathfunc::max {*}[lmap column $columns {lindex $column 1}]]
-set next 0
+set column_x [lsort -real -unique [lmap {name orientation x y} $sram_places {set x}]]
 set sram_rows {}
-for {set row 0} {$row < $rows} {incr row} {
-  set y [snap_down [expr {$core_top - ($rows - $row) * $sram_height - ($rows - 1 - $row) * $sram_gap}] 0.048]
-  for {set column 0} {$column < [llength $columns]} {incr column} {
-    lassign [lindex $columns $column] orientation count
-    if {$row < $rows - $count} { continue }
-    set name [lindex $srams $next]
-    place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation $orientation
-    lappend sram_rows [list $name $column $row $orientation]
-    incr next
-  }
+foreach {name orientation x y} $sram_places {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  lappend sram_rows [list $name [lsearch $column_x $x] $orientation]
 }
 set sram_west [lindex $column_x 0]
-set sram_bottom [snap_down [expr {$core_top - $rows * $sram_height - ($rows - 1) * $sram_gap}] 0.048]
+set sram_bottom [tcl::mathfunc::min {*}[lmap {name orientation x y} $sram_places {set y}]]
 
 # Block the south-west keep-out for cells and routing
 # Rows that enter it are shortened so that no rail or tap is drawn inside, and so are the rows just above
@@ -182,16 +150,16 @@ puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_left $core_bottom $core
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report "sram_columns [llength $columns]"
+puts $report "sram_columns [llength $column_x]"
 foreach entry $sram_rows {
-  lassign $entry name column row orientation
+  lassign $entry name column orientation
   set box [[$block findInst $name] getBBox]
-  puts $report [format "sram %s column %d row %d %s %.3f %.3f" $name $column $row \
+  puts $report [format "sram %s column %d %s %.3f %.3f" $name $column \
     [[$block findInst $name] getOrient] [microns [$box xMin]] [microns [$box yMin]]]
 }
 puts $report [format "keepout_um 0 0 %.1f %.1f" $keepout_size $keepout_size]
 close $report
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, [llength $columns] SRAM columns"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, [llength $column_x] SRAM columns"
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

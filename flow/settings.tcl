@@ -32,10 +32,23 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* SDFL* *_ASAP7_75t_R}
 set sram_master fakeregfile_64x64
 
+# Frozen floorplan
+# The outline, the SRAM places and with them every pin are those of release 1.0, which the 1.1 ECO kept.
+# A respin keeps them, whatever its netlist's area.
+set die_size {137.160 105.840}
+set core_box {1.080 1.080 136.080 104.760}
+set sram_places {
+  u_elastic.u_sram_0.u_macro MY 70.912 18.144
+  u_elastic.u_sram_1.u_macro R0 99.312 18.144
+  u_elastic.u_sram_2.u_macro MY 70.912 47.424
+  u_elastic.u_sram_3.u_macro R0 99.312 47.424
+  u_elastic.u_sram_4.u_macro R0 127.680 47.424
+  u_elastic.u_sram_5.u_macro MY 70.912 76.752
+  u_elastic.u_sram_6.u_macro R0 99.312 76.752
+  u_elastic.u_sram_7.u_macro R0 127.680 76.752
+}
+
 # Floorplan
-set core_utilization 0.48
-set core_aspect 1.3
-set core_margin 1.08
 set row_height 0.27
 set keepout_size 18.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}

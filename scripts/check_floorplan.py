@@ -31,7 +31,7 @@ def read_settings(path):
                 pending = [match.group(1), match.group(2)]
             elif match:
                 settings[match.group(1)] = match.group(2).strip("{}")
-    for name in ("core_utilization", "keepout_size", "keepout_layers", "signal_layers", "sram_channel",
+    for name in ("die_size", "core_box", "sram_places", "keepout_size", "keepout_layers", "signal_layers", "sram_channel",
                  "sram_halo_x", "east_pin_layer", "sram_master"):
         if name not in settings:
             raise CheckError(f"{path}: no setting {name}")
@@ -267,10 +267,29 @@ def main():
         raise CheckError("no --floorplan-report")
     report = read_report(arguments.floorplan_report, ("die_um", "core_um", "utilization_pct", "sram"))
 
-    # Utilization at the floorplan
-    target = 100.0 * float(settings["core_utilization"])
+    # Frozen outline and SRAM places
+    die = [float(value) for value in settings["die_size"].split()]
+    core_box = [float(value) for value in settings["core_box"].split()]
+    check(all(abs(a - b) < 0.0005 for a, b in zip(design["die"], [0.0, 0.0] + die)),
+          "die {:.3f} x {:.3f} um as frozen".format(*design["die"][2:]))
+    core_report = [float(value) for value in report["core_um"][0]]
+    check(all(abs(a - b) < 0.0005 for a, b in zip(core_report, core_box)),
+          "core {:.3f} {:.3f} {:.3f} {:.3f} um as frozen".format(*core_report))
+    fields = settings["sram_places"].split()
+    if len(fields) % 4:
+        raise CheckError("sram_places is not a list of name, orientation, x and y")
+    orientations = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    frozen = {fields[index]: (orientations.get(fields[index + 1], fields[index + 1]), float(fields[index + 2]),
+                              float(fields[index + 3])) for index in range(0, len(fields), 4)}
+    placed_at = {component[0]: (component[4], component[2], component[3]) for component in design["components"]
+                 if component[1] == settings["sram_master"]}
+    moved = sorted(name for name in set(frozen) | set(placed_at)
+                   if name not in frozen or name not in placed_at or placed_at[name][0] != frozen[name][0]
+                   or abs(placed_at[name][1] - frozen[name][1]) > 0.0005 or abs(placed_at[name][2] - frozen[name][2]) > 0.0005)
+    check(len(frozen) == 8 and not moved, f"the {len(frozen)} SRAMs at their frozen origins and orientations" +
+          (f" ({', '.join(moved)} not)" if moved else ""))
     utilization = float(report["utilization_pct"][0][0])
-    check(abs(utilization - target) <= 2.0, f"utilization at the floorplan {utilization:.1f}% within 2 points of {target:.0f}%")
+    print(f"note  utilization at the floorplan {utilization:.1f}% of the frozen core")
 
     # Keep-out: no cell, blocked for placement and for routing on the signal layers, no supply wire
     size = float(settings["keepout_size"])
