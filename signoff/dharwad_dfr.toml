@@ -7,7 +7,21 @@ synth = "build/synth/dharwad_dfr.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# The committed hand-off views are those of release 1.1, which its own configuration holds to a rebuild.
+# Release 1.2 is built from the RTL on the footprint of release 1.0, which the 1.1 ECO kept. make footprint
+# builds that routed DEF from the release's commit.
+[frozen]
+start = "build/footprint/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a respin keeps the block's outline and pins, so that chip integration only swaps the views"
+
+# Committed hand-off views, held to the ones that make views rebuilds from the layout
+[[rebuilt]]
+committed = "views/dharwad_dfr.lef"
+built = "build/views/dharwad_dfr.lef"
+
+[[rebuilt]]
+committed = "views/dharwad_dfr_*.lib"
+built = "build/views/dharwad_dfr_*.lib"
 
 [[mode]]
 name = "func_a"
@@ -50,7 +64,7 @@ reason = "each domain reset clears only the stages of dfr_reset_sync and is rele
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.g_mode[*].*", "u_apb_regs.start"]
-to = ["u_apb_regs.shadow", "u_apb_regs.rx_config_changed", "u_apb_regs.fec_start"]
+to = ["u_apb_regs.shadow", "u_apb_regs.rx_config_changed", "u_apb_regs.rx_lock_changed", "u_apb_regs.fec_start"]
 reason = "configuration held for two pclk cycles after the toggle and loaded through clock gates enabled from the synchronized toggle"
 
 [[crossing]]
