@@ -1,18 +1,27 @@
-# Release 1.1: the patched RTL and bench, and the functional ECO on the routed 1.0 block
+# Functional ECO on a routed release: the patched RTL and bench, and the patch of the routed database
+#
+# ECO_PATCH names the patch files of the RTL and bench, applied in order to a copy of rtl/, tb/ and
+# tests/unit/. ECO_BASE names the folder of the routed database (final.odb, final.v, reports/scan_chains.tsv,
+# reports/scan_swap.txt and reports/floorplan.txt), and ECO_BASE_NETLIST the netlist synthesized from the
+# same RTL. Both default to the flow's own build. ECO_SIGNOFF_CONFIG names the ECO's sign-off configuration.
 
+ECO_PATCH ?=
+ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE_NETLIST ?= $(NETLIST)
+ECO_BASE_REPORTS := $(ECO_BASE)/reports
 ECO_DIR := build/eco
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_REPORTS := $(ECO_LAYOUT)/reports
 ECO_LOGS := $(ECO_LAYOUT)/logs
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(strip $(ECO_PATCH))
 ECO_DESIGN_JSON := eco/design.json
 ECO_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
 ECO_NETLIST := $(ECO_DIR)/synth/dharwad_dfr.v
 ECO_FINAL := $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef
-ECO_SIGNOFF_CONFIG := signoff/dharwad_dfr_eco.toml
+ECO_SIGNOFF_CONFIG ?=
 PATCHED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tests/unit/*.sv)
 
-.PHONY: eco ci-eco eco-unit-benches eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
+.PHONY: eco eco-unit-benches eco-source eco-layout eco-checks eco-equiv eco-rate-switch eco-reset-x eco-scan-shift eco-clock-report \
   eco-vt-share eco-check-floorplan eco-views eco-handoff-views eco-handoff-figures eco-bench eco-picture eco-endpoints
 
 eco: eco-layout eco-checks
@@ -26,6 +35,8 @@ $(ECO_DIR)/source.stamp: $(PATCHED_SOURCES) $(ECO_PATCHES) FORCE
 	$(call content_stamp,)
 
 $(ECO_DIR)/source.done: $(ECO_DIR)/source.stamp
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no patch given (ECO_PATCH=FILES)"; exit 1; fi
+	@for patch in $(ECO_PATCHES); do [ -f $$patch ] || { echo "eco: no patch $$patch"; exit 1; }; done
 	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
 	@mkdir -p $(ECO_DIR)/tests
 	@cp -r rtl tb $(ECO_DIR)/
@@ -52,15 +63,15 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.stamp scripts/cell_counts.py
 	@python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt > /dev/null
 
 # Find the points where the patched netlist differs from the released one
-$(ECO_DIR)/points.txt: $(NETLIST) $(ECO_NETLIST) tools/eco_points.sh
-	@$(FIND_ECO_POINTS) dharwad_dfr $(ECO_DIR)/points_check $(NETLIST) $(ECO_NETLIST) $@
+$(ECO_DIR)/points.txt: $(ECO_BASE_NETLIST) $(ECO_NETLIST) tools/eco_points.sh
+	@$(FIND_ECO_POINTS) dharwad_dfr $(ECO_DIR)/points_check $(ECO_BASE_NETLIST) $(ECO_NETLIST) $@
 
 # Write the patch: the changed cones from the new netlist, on the nets of the routed block
 ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)
 
-$(ECO_DIR)/patch.tsv: $(ECO_DIR)/points.txt $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v scripts/eco_diff.py
-	@python3 scripts/eco_diff.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FLOW_DIR)/final.v \
+$(ECO_DIR)/patch.tsv: $(ECO_DIR)/points.txt $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_BASE)/final.v scripts/eco_diff.py
+	@python3 scripts/eco_diff.py --old $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) --routed $(ECO_BASE)/final.v \
 	  --lef $(ECO_LEFS) --points $< --patch $@ --report $(ECO_DIR)/patch_report.txt
 
 # $(call eco_stage,NAME,SCRIPT,PREVIOUS_ODB) runs one ECO stage on the layout and keeps its log
@@ -69,8 +80,8 @@ define eco_stage
 	@echo "ECO stage $(1)"
 	@PREVIOUS_ODB=$(3) STAGE_ODB=$(ECO_LAYOUT)/$(1).odb STAGE_DEF=$(ECO_LAYOUT)/$(1).def MODE=$(1) \
 	  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=$(ECO_DIR)/patch.tsv \
-	  SCAN_CHAINS=$(REPORT_DIR)/scan_chains.tsv SCAN_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.tsv \
-	  SCAN_SWAP=$(REPORT_DIR)/scan_swap.txt \
+	  SCAN_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.tsv SCAN_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.tsv \
+	  SCAN_SWAP=$(ECO_BASE_REPORTS)/scan_swap.txt \
 	  FINAL_NETLIST=$(ECO_LAYOUT)/final.v FINAL_SPEF=$(ECO_LAYOUT)/final.spef \
 	  $(LAYOUT) $(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
 	@if grep -E $(LAYOUT_LOG_FAULTS) $(ECO_LOGS)/$(1).log; then echo "$(1): the constraints name missing objects"; exit 1; fi
@@ -79,13 +90,13 @@ endef
 
 # Patch the routed block: new cells placed around the locked old ones, dead logic removed, changed nets
 # routed globally
-$(ECO_LAYOUT)/patch.stamp: $(FLOW_DIR)/final.odb $(REPORT_DIR)/scan_chains.tsv $(REPORT_DIR)/scan_swap.txt \
+$(ECO_LAYOUT)/patch.stamp: $(ECO_BASE)/final.odb $(ECO_BASE_REPORTS)/scan_chains.tsv $(ECO_BASE_REPORTS)/scan_swap.txt \
   $(ECO_DIR)/patch.tsv $(LAYOUT_SDC) \
   $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/eco_patch.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(ECO_LAYOUT)/eco_patch.odb $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt $(ECO_REPORTS)/eco_cells.txt &: $(ECO_LAYOUT)/patch.stamp
-	$(call eco_stage,eco_patch,flow/eco_patch.tcl,$(FLOW_DIR)/final.odb)
+	$(call eco_stage,eco_patch,flow/eco_patch.tcl,$(ECO_BASE)/final.odb)
 	@cat $(ECO_REPORTS)/eco_patch.txt | grep -v '^removed'
 
 # Route the changed nets in detail, and pad hold on the extracted wires if needed
@@ -153,15 +164,16 @@ eco-vt-share: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v
 	python3 scripts/vt_share.py $(ECO_LAYOUT)/final.v
 
 # Floorplan and scan targets held against the ECO's layout, with the new flops on the chains
-eco-check-floorplan: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt $(REPORT_DIR)/floorplan.txt
-	@python3 scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --floorplan-report $(REPORT_DIR)/floorplan.txt \
+eco-check-floorplan: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/scan_swap.txt $(ECO_BASE_REPORTS)/floorplan.txt
+	@python3 scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --floorplan-report $(ECO_BASE_REPORTS)/floorplan.txt \
 	  --scan-report $(ECO_REPORTS)/scan_swap.txt --chains $(ECO_REPORTS)/scan_chains.tsv --settings $(FLOW_SETTINGS)
 
 # Hand-off views of the ECO block, written by the same rules from its layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
-# The hand-off constraints are checked against the slack of the ECO's own sign-off run
-ECO_HANDOFF_FIGURES := tests/cases/signoff_slack_eco.tsv
+# The hand-off constraints are checked against the slack of the ECO's own sign-off run, recorded by
+# make eco-handoff-figures
+ECO_HANDOFF_FIGURES ?= $(ECO_DIR)/signoff_slack.tsv
 ECO_VIEW_SETTINGS := VIEW_SOURCE=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_FIGURES=$(ECO_HANDOFF_FIGURES)
 
 eco-views: $(ECO_FINAL) $(ECO_LAYOUT)/final.gds
@@ -182,6 +194,7 @@ eco-unit-benches: $(ECO_DIR)/source.done
 
 # The patched bench on the patched RTL, by the sign-off command
 eco-bench: $(ECO_DIR)/source.done
+	@if [ ! -f "$(ECO_SIGNOFF_CONFIG)" ]; then echo "eco-bench: no sign-off configuration (ECO_SIGNOFF_CONFIG=FILE)"; exit 1; fi
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 # Placement picture of the ECO with its new cells marked, for the README, committed with this rule as its generator
@@ -195,11 +208,5 @@ eco-picture: $(ECO_LAYOUT)/final.def $(ECO_REPORTS)/eco_cells.txt flow/picture.t
 
 # Compare the released and patched netlists endpoint by endpoint by proof, to size a patch. Its prover
 # leaves some equal inputs unproved, so the count is an upper bound. It takes about 20 minutes, by hand.
-eco-endpoints: $(NETLIST) $(ECO_NETLIST) scripts/eco_endpoints.sh scripts/eco_cut.py
-	scripts/eco_endpoints.sh $(NETLIST) $(ECO_NETLIST) $(ECO_DIR)/endpoints
-
-# Release 1.1 in CI: its configuration's function checks on the patched RTL and bench, and the patched
-# register unit bench. The patched receive unit benches take about half an hour, so only make signoff runs them.
-ci-eco: $(ECO_DIR)/source.done
-	$(ECO_DIR)/tests/unit/run_clock_buffer_registers.sh $(ECO_DIR)/unit
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+eco-endpoints: $(ECO_BASE_NETLIST) $(ECO_NETLIST) scripts/eco_endpoints.sh scripts/eco_cut.py
+	scripts/eco_endpoints.sh $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/endpoints
