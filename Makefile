@@ -332,6 +332,33 @@ vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
 
+# Slack of the training release path at the slow corner in every mode, stage by stage: placement before the
+# trees, repair behind them, global route on estimated wires and the routed block on its parasitics
+RELEASE_PATH_DIR := $(REPORT_DIR)/release_path
+RELEASE_PATH_STAGES := place repair groute final
+
+.PHONY: release-path release-path-fails
+
+release-path: $(RELEASE_PATH_STAGES:%=$(RELEASE_PATH_DIR)/%.txt)
+	@cat $^
+
+$(RELEASE_PATH_DIR)/%.txt: $(FLOW_DIR)/%.odb flow/release_path.tcl $(SDC_SOURCES) $(MODES:%=constraints/%.sdc)
+	@mkdir -p $(@D) $(LOG_DIR)
+	@STAGE=$* PREVIOUS_ODB=$< REPORT_FILE=$@ CLOCKS_BUILT=$(if $(filter place,$*),0,1) \
+	  PARASITICS=$(if $(filter final,$*),$(FLOW_DIR)/final.spef) $(LAYOUT) flow/release_path.tcl \
+	  > $(LOG_DIR)/release_path_$*.log 2>&1 || { tail -n 20 $(LOG_DIR)/release_path_$*.log; rm -f $@; exit 1; }
+
+# The same report must stop when the path's start flags are not in the block
+release-path-fails: $(FLOW_DIR)/final.odb flow/release_path.tcl
+	@mkdir -p $(RELEASE_PATH_DIR)/fails
+	@status=0; STAGE=final PREVIOUS_ODB=$< REPORT_FILE=$(RELEASE_PATH_DIR)/fails/final.txt CLOCKS_BUILT=1 \
+	  PATH_FROM='u_train_fifo.no_such_flag*' $(LAYOUT) flow/release_path.tcl > $(RELEASE_PATH_DIR)/fails/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'release path: 0 truncated flags' $(RELEASE_PATH_DIR)/fails/run.log; then \
+	  echo "release-path-fails: the block without the flags was refused, as it must be"; \
+	else \
+	  echo "release-path-fails: the report ran without its start flags (exit $$status)"; exit 1; \
+	fi
+
 # Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
 # The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
 FOOTPRINT_COMMIT := 415e2ecce0beafcd49d3eeac4b6872473925168e
