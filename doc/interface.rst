@@ -179,6 +179,15 @@ A training sequence of T symbols is sent as ceil(T/8) beats of eight symbols.
 The first beat has ``est_train_first`` high. Symbols beyond T in the last beat
 are zero.
 
+The specification (Training) gives which sequences are extracted and which
+beats are held when a sequence is admitted. Let the word that holds the first
+symbol of a sequence be on ``rx_data`` at rising edge e. The admission cycle
+then ends at edge e + 2, and a beat that the estimator takes at edge e + 1 or
+earlier is free in it. A sequence that is not extracted is released in the
+cycle that ends at edge e + 5. When its first symbol is on lanes 25 to 31, that
+cycle ends at edge f + 5 at the latest, where f is the edge at which the next
+valid word is on ``rx_data``.
+
 APB interface
 ~~~~~~~~~~~~~
 
@@ -209,8 +218,8 @@ domain uses the registers of the mode that ``rate_sel`` selects.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4446_5202
-     - block identity and version (version 2: release 1.1)
+     - 0x4446_5203
+     - block identity and version (version 3: release 1.2)
    * - 0x004
      - ``BUFFER``
      - RW
@@ -352,9 +361,6 @@ counted or below, the next check that misses ends the lock, and ``MISS_COUNT``
 and ``LOSS_COUNT`` count it as any other loss. A check that hits clears the
 count as usual.
 
-Release 1.0 (ID 0x4446_5201) returned to hunt and flushed the buffer on any
-change of the mode in use, ``LOCK`` included.
-
 Where requests meet
 -------------------
 
@@ -376,8 +382,14 @@ Where requests meet
        place in the same cycle, because fullness is judged at the start of the
        cycle.
    * - Training sequence that finds fewer than ceil(T/8) free beats
-     - The whole sequence is dropped at its first symbol and ``TRAIN_DROPS`` counts
-       one. Space freed by a pop in the same cycle is not counted as free.
+     - The whole sequence is dropped and ``TRAIN_DROPS`` counts one. A beat that
+       the estimator takes at the edge that ends the admission cycle (e + 2) is
+       still held.
+   * - Release of a training sequence in the admission cycle of the next
+     - The released beats are free, and the next sequence can take them. For
+       example, at N from 128 to 134 a verify sequence on lanes 25 to 31 can be
+       released in the admission cycle of the first sequence of the output
+       window.
    * - Lock loss during extraction
      - Lock is lost only at a superframe boundary. Nothing from that boundary on
        is extracted or written. The partly filled payload word is discarded.
@@ -503,3 +515,36 @@ hunt, selects the other mode's registers and flushes the buffer. The output
 follows the new mode within eight superframes. Hold ``rst_rx_n`` asserted until
 both PLLs run, because the switch needs a few cycles of each clock to settle after
 power-up.
+
+Releases
+--------
+
+Read ``ID`` to tell the releases apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - release
+     - ``ID``
+     - change at the ports
+   * - 1.0
+     - 0x4446_5201
+     - First release. Any change of the mode in use, ``LOCK`` included, returns
+       the lock machine to hunt and flushes the buffer.
+   * - 1.1
+     - 0x4446_5202
+     - A change of ``HIT`` or ``MISSES`` alone keeps the lock, as given under
+       Registers.
+   * - 1.2
+     - 0x4446_5203
+     - Training sequences are admitted by the rule of the specification at every
+       N of at least 128. Releases 1.0 and 1.1 could drop and count a sequence
+       that the rule admits. With ``est_train_ready`` held low, this happened
+       after a rate switch or framing change that cut off a sequence in progress
+       or whose hunt counter wrapped in the words between the hunt hit and the
+       rebase. At N from 128 to 134 with T = 32 it happened even with
+       ``est_train_ready`` high, when a verify sequence on lanes 25 to 31 was
+       released one cycle after the admission cycle of the first window
+       sequence. Below N = 128, releases 1.1 and 1.2 can drop different
+       sequences while the estimator is stalled.

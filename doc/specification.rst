@@ -143,14 +143,45 @@ FIFO holds 16 entries. An entry that finds it full is dropped and counted.
 Training
 ~~~~~~~~
 
-Each training sequence in the output window is written to the training FIFO as
-ceil(T/8) beats of eight symbols, the last beat padded with zero symbols. The
-FIFO holds 8 beats (64 symbols). A sequence is admitted at the word that holds
-its first symbol if ceil(T/8) beats are free then. Otherwise it is dropped whole
-and counted. A sequence is written in at most two cycles. Its beats become
-visible to the estimator only after its last symbol is written. When a rate
-switch or a framing change comes first, the sequence is released and its space
-freed, and it is never offered.
+A training sequence is extracted when its boundary starts a superframe of the
+output window and its last symbol is in a word of the same setting, so a
+sequence that a rate switch or framing change cuts off is not extracted. Until
+the rebase that follows a hunt hit has taken effect, the position is the hunt
+counter or that of the old framing, and no sequence is started from it.
+
+A sequence is written to the training FIFO as ceil(T/8) beats of eight
+symbols, the last beat padded with zero symbols. The FIFO holds 8 beats (64
+symbols). A sequence is admitted or dropped whole in one cycle, its admission
+cycle, at the word that holds its first symbol. It is admitted if ceil(T/8)
+beats are free then. Otherwise it is dropped, and counted in ``TRAIN_DROPS`` if
+it is extracted. A beat is held from the admission of its sequence until the
+estimator takes it, so the beat on offer, the beats waiting behind it and the
+beats of sequences still being written or awaiting their lock decision all
+count as held. The interface gives the admission cycle and the transfers at the
+port that come before it. An admitted sequence is written in at most two
+cycles, and its beats are offered only after its last symbol is written.
+
+The lock decision on a boundary comes after its training has been classified,
+so the sequence at every predicted boundary in verify and lock is written
+before it is known to be extracted. A sequence that turns out not to be
+extracted is released in the cycle in which its decision arrives. It is never
+offered or counted, and its beats are free from that cycle on, also for a
+sequence whose admission cycle it is. The decision comes three cycles after the
+admission cycle, or, for a first symbol on lanes 25 to 31, with the decision of
+the next valid word. With N of at least 128, boundaries lie at least four words
+apart, so every release comes no later than the admission cycle of the next
+sequence. Only extracted sequences then hold beats in an admission cycle.
+
+Superframes shorter than 128 symbols are outside the range of ``LENGTH``, but
+the block still runs with them (the top-level ``framing_ends`` run uses N = 64).
+A sequence can then be released while the next one is already being written
+behind it. Its beats stay in the FIFO as dead beats, which are never offered
+but stay held until the read side skips them, one in each cycle in which no
+beat is offered. The estimator still receives only extracted sequences, whole
+and in order, but it can receive fewer of them than the rule above gives, and
+``est_train_valid`` can stay low for a cycle for each dead beat. With boundaries
+on lanes 25 to 31, a sequence can also be lost without being counted in
+``TRAIN_DROPS``, even while ``est_train_ready`` stays high.
 
 Compaction
 ----------
