@@ -288,17 +288,24 @@ module extract_restart_tb;
   int          spanning_kept;
   int          drops_checked;
   int          gap_percent;
+  int          pop_admits;
+  int          same_edge_drops;
 
   // What the ports gave in the case
   bit [128:0]  beats_seen [$];
+  longint      word_edges [$];
+  longint      pop_edges [$];
   int          offered [$];
   int          drops_seen;
   int          locks_seen;
   int          losses_seen;
   int          misses_seen;
 
-  // Inputs for the next falling edge
+  // Inputs for the next falling edge. Below 100, ready_percent draws the ready
+  // of each edge from a generator of its own, so the symbols stay the same.
   bit          estimator_ready;
+  int          ready_percent;
+  bit [31:0]   ready_state;
   int          change_kind;
   setting_t    change_value;
 
@@ -313,6 +320,13 @@ module extract_restart_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  function automatic bit draw_ready();
+    ready_state ^= ready_state << 13;
+    ready_state ^= ready_state >> 17;
+    ready_state ^= ready_state << 5;
+    return int'(ready_state % 100) < ready_percent;
   endfunction
 
   function automatic int modulo(int value, int base);
@@ -378,6 +392,7 @@ module extract_restart_tb;
   task automatic sample_outputs();
     if (est_train_valid && est_train_ready) begin
       beats_seen.push_back({est_train_first, est_train_data});
+      pop_edges.push_back(cycle + 1);
     end
     drops_seen  += int'(train_drop_event);
     locks_seen  += int'(lock_event);
@@ -401,9 +416,10 @@ module extract_restart_tb;
     change_kind = 0;
     rx_valid = valid;
     if (valid) begin
+      word_edges.push_back(cycle + 1);
       rx_data = next_word();
     end
-    est_train_ready = estimator_ready;
+    est_train_ready = estimator_ready && (ready_percent >= 100 || draw_ready());
     #1;
     sample_outputs();
   endtask
@@ -423,6 +439,8 @@ module extract_restart_tb;
     repeat (4) @(negedge clk);
     reset_n = 1'b1;
     sent.delete();
+    word_edges.delete();
+    pop_edges.delete();
     beats_seen.delete();
     offered.delete();
     drops_seen  = 0;
@@ -443,13 +461,20 @@ module extract_restart_tb;
     return {beat == 0, data};
   endfunction
 
-  // Compare the beats offered with the sequences expected, in order. With
-  // may_drop, a sequence may be missing whole, and missing counts it.
-  task automatic compare_sequences(sequence_t expected [$], sequence_t forbidden [$], bit may_drop,
-                                   output int missing);
+  // Count the beats taken by the estimator up to an edge
+  function automatic int pops_by(longint last_edge);
+    int count;
+    count = 0;
+    foreach (pop_edges[k]) begin
+      count += int'(pop_edges[k] <= last_edge);
+    end
+    return count;
+  endfunction
+
+  // Compare the beats offered with the sequences expected, in order
+  task automatic compare_sequences(sequence_t expected [$], sequence_t forbidden [$]);
     int at;
-    at      = 0;
-    missing = 0;
+    at = 0;
     foreach (expected[k]) begin
       int beats;
       bit same;
@@ -462,8 +487,6 @@ module extract_restart_tb;
         at += beats;
         offered.push_back(expected[k].first);
         sequences_checked++;
-      end else if (may_drop) begin
-        missing++;
       end else begin
         fail($sformatf("sequence %0d expected the %s (symbol %0d), got %s", k, expected[k].name,
                        expected[k].first, beats_named(at, forbidden)));
@@ -472,7 +495,7 @@ module extract_restart_tb;
     end
     if (at != beats_seen.size()) begin
       fail($sformatf("%0d beats offered after the %0d expected sequences, first %s",
-                     beats_seen.size() - at, expected.size() - missing, beats_named(at, forbidden)));
+                     beats_seen.size() - at, expected.size(), beats_named(at, forbidden)));
     end
   endtask
 
@@ -494,8 +517,10 @@ module extract_restart_tb;
   // "short" is "write" with a new N that makes the new hunt counter wrap in
   // the few words after the hit. "close" is "write" with a new N of 128, at
   // which the decision of a verify sequence on lanes 25 to 31 comes one cycle
-  // after the next sequence starts.
-  task automatic run_case(string variant, int training, int lane, bit stalled);
+  // after the next sequence starts. The estimator is "stalled" until the
+  // drain, "ready" throughout, or "partly" ready, a little slower than beats
+  // arrive, so that the FIFO stays near full.
+  task automatic run_case(string variant, int training, int lane, string estimator);
     setting_t    old_setting;
     setting_t    new_setting;
     int          beats;
@@ -507,7 +532,8 @@ module extract_restart_tb;
     int          stop;
     int          held;
     int          drops_expected;
-    int          missing;
+    int          admitted_beats;
+    bit          stalled;
     bit          restarting;
     sequence_t   candidates [$];
     sequence_t   expected [$];
@@ -518,8 +544,9 @@ module extract_restart_tb;
     // new N is 141 longer than the old so that the new hunt counter does not
     // wrap in the words between the hit and the rebase. A wrap there starts a
     // second speculative sequence, whose space the 1.0 RTL frees late.
+    stalled     = estimator == "stalled";
     beats       = (training + 7) / 8;
-    old_setting = '{(stalled ? 128 : 256) + (37 * lane + 11 * training) % 97, training, 40, OLD_PATTERN, 32};
+    old_setting = '{(estimator == "ready" ? 256 : 128) + (37 * lane + 11 * training) % 97, training, 40, OLD_PATTERN, 32};
     new_setting = '{old_setting.length + (variant == "short" ? 13 : 141), training, 40, NEW_PATTERN, 32};
     if (variant == "close") begin
       new_setting.length = 128;
@@ -533,7 +560,7 @@ module extract_restart_tb;
     boundary     = first + 4 * old_setting.length;
     restart_word = boundary / 32 + (variant == "spanning" ? 1 : 0);
     new_first    = 32 * (restart_word + 1) + 8 + (5 * lane) % 32;
-    new_count    = stalled ? 8 / beats + 1 : 2;
+    new_count    = (estimator == "ready") ? 2 : (estimator == "partly") ? 24 / beats + 2 : 8 / beats + 1;
     if (restarting) begin
       stop = new_first + (2 + new_count) * new_setting.length + new_setting.length / 2;
     end else begin
@@ -544,6 +571,11 @@ module extract_restart_tb;
     // word is in the input register, and the words around it follow at once.
     follow(old_setting, first);
     estimator_ready = !stalled;
+    ready_percent   = 100;
+    if (estimator == "partly") begin
+      ready_percent = 70 * beats * 32 / (restarting ? new_setting.length : old_setting.length);
+    end
+    ready_state     = random_state ^ 32'h9E37_79B9;
     for (int word = 0; 32 * word < stop; word++) begin
       bit near;
       near = word >= restart_word - 2 && word <= restart_word + 2;
@@ -565,6 +597,7 @@ module extract_restart_tb;
     // Drain with the estimator ready
     repeat (8) step(1'b0);
     estimator_ready = 1'b1;
+    ready_percent   = 100;
     repeat (64) step(1'b0);
 
     // The sequences of the stream and the hunts that find them
@@ -589,33 +622,45 @@ module extract_restart_tb;
     end
 
     // Apply the interface's rules. A sequence whose last symbol lies in the
-    // restart word or later is released and frees its space. With the
-    // estimator stalled nothing leaves the FIFO, so what is dropped follows
-    // from the room alone.
-    held           = 0;
+    // restart word or later is released. Every other window sequence is
+    // admitted in the cycle that ends two edges after its first word is
+    // presented, when its beats fit beside those of the sequences admitted
+    // before it that the estimator has not taken by the edge before. Sequences
+    // that are released hold no beats then, because N is at least 128.
+    admitted_beats = 0;
     drops_expected = 0;
     foreach (candidates[k]) begin
-      bit released;
-      int last;
-      last     = candidates[k].first + training - 1;
-      released = restarting && candidates[k].first < 32 * restart_word && last >= 32 * restart_word;
+      bit     released;
+      int     last;
+      longint admission;
+      last      = candidates[k].first + training - 1;
+      released  = restarting && candidates[k].first < 32 * restart_word && last >= 32 * restart_word;
+      admission = word_edges[candidates[k].first / 32] + 2;
+      held      = admitted_beats - pops_by(admission - 1);
       if (released) begin
         forbidden.push_back(training_at(candidates[k].first, training,
                                         "sequence in progress at the restart word"));
         if (stalled && held + beats > 8) begin
           fail("stimulus: a released sequence finds no room");
         end
-      end else if (!stalled || held + beats <= 8) begin
-        held += beats;
+      end else if (held + beats <= 8) begin
+        // Count the decisions that turn on a beat taken at one edge
+        if (admitted_beats - pops_by(admission - 2) + beats > 8) begin
+          pop_admits++;
+        end
+        admitted_beats += beats;
         expected.push_back(candidates[k]);
       end else begin
+        if (held - (pops_by(admission) - pops_by(admission - 1)) + beats <= 8) begin
+          same_edge_drops++;
+        end
         drops_expected++;
       end
     end
 
-    compare_sequences(expected, forbidden, !stalled, missing);
-    if (drops_seen != drops_expected + missing) begin
-      fail($sformatf("%0d training drops counted, %0d expected", drops_seen, drops_expected + missing));
+    compare_sequences(expected, forbidden);
+    if (drops_seen != drops_expected) begin
+      fail($sformatf("%0d training drops counted, %0d expected", drops_seen, drops_expected));
     end
     drops_checked += drops_seen;
     if (locks_seen != (restarting ? 2 : 1) || losses_seen != (restarting ? 1 : 0) || misses_seen != 0) begin
@@ -639,7 +684,7 @@ module extract_restart_tb;
     cases++;
     if (case_errors != 0) begin
       $display("  FAIL %s, T %0d, boundary on lane %0d, N %0d, estimator %s", variant, training,
-               lane, old_setting.length, stalled ? "stalled" : "ready");
+               lane, old_setting.length, estimator);
     end
   endtask
 
@@ -665,20 +710,25 @@ module extract_restart_tb;
              space ? "space of released sequences" : "training at the restart word");
 
     // With +space, the cases in which the space of a released sequence must be
-    // free for the next window while the estimator is stalled
+    // free for the next window, with the estimator stalled, or at a new N of
+    // 128 also ready and partly ready
     for (int lane = 0; lane < 32; lane++) begin
       int errors_before;
       errors_before = errors;
       if (space) begin
-        run_case("spanning", training, lane, 1'b1);
-        run_case("short", training, lane, 1'b1);
-        run_case("close", training, lane, 1'b1);
+        run_case("spanning", training, lane, "stalled");
+        run_case("short", training, lane, "stalled");
+        run_case("close", training, lane, "stalled");
+        run_case("close", training, lane, "ready");
+        run_case("close", training, lane, "partly");
       end else begin
         foreach (variants[v]) begin
-          run_case(variants[v], training, lane, 1'b1);
-          run_case(variants[v], training, lane, 1'b0);
+          run_case(variants[v], training, lane, "stalled");
+          run_case(variants[v], training, lane, "ready");
+          run_case(variants[v], training, lane, "partly");
         end
-        run_case("spanning", training, lane, 1'b0);
+        run_case("spanning", training, lane, "ready");
+        run_case("spanning", training, lane, "partly");
       end
       $display("  lane %2d: %0d cases, %0d sequences compared, %0d drops, %s", lane, cases,
                sequences_checked, drops_checked, errors == errors_before ? "pass" : "FAIL");
@@ -688,8 +738,11 @@ module extract_restart_tb;
              sequences_checked, drops_checked);
     $display("extract_restart_tb: %0d restart words with an old boundary, %0d plain boundaries kept, %0d sequences in progress released, %0d complete before the restart word kept",
              restart_boundaries, plain_boundaries, spanning_released, spanning_kept);
+    $display("extract_restart_tb: %0d admitted by a beat taken at the edge before the decision, %0d dropped with a beat taken at its edge",
+             pop_admits, same_edge_drops);
     if (cases == 0 || sequences_checked == 0 || spanning_released == 0 ||
-        (!space && (restart_boundaries == 0 || plain_boundaries == 0))) begin
+        (!space && (restart_boundaries == 0 || plain_boundaries == 0 || pop_admits == 0 ||
+                    same_edge_drops == 0))) begin
       errors++;
       $display("BENCH ERROR: a kind of case was never checked");
     end

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Build and run the unit bench of training extraction at a new setting.
-# Usage: tests/unit/run_extract_restart.sh [--space] [build folder] [extraction source]
+# Usage: tests/unit/run_extract_restart.sh [--space] [build folder] [extraction source] [training FIFO source]
 # --space runs the cases in which a released sequence must free its space for
-# the next window while the estimator is stalled.
+# the next window, most of them with the estimator stalled.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 space=
@@ -12,15 +12,16 @@ if [ "$1" = "--space" ]; then
 fi
 out=${1:-$root/build/unit_extract_restart}
 extract=${2:-$root/rtl/dfr_extract.sv}
+train_fifo=${3:-$root/rtl/dfr_train_fifo.sv}
 mkdir -p "$out"
 passes=0
 failures=0
 
-echo "building extract_restart_tb with $extract"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module extract_restart_tb \
+echo "building extract_restart_tb with $extract and $train_fifo"
+verilator --binary --timing --assert -j "${CHECK_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module extract_restart_tb \
   -Mdir "$out/extract_restart" $root/tb/kit_cells.sv $root/rtl/dfr_clock_gate.sv $root/rtl/dfr_ingress.sv \
   $root/rtl/dfr_position.sv $root/rtl/dfr_correlator.sv $root/rtl/dfr_lock.sv "$extract" \
-  $root/rtl/dfr_train_fifo.sv $root/tests/unit/extract_restart_tb.sv > "$out/extract_restart.build.log" 2>&1 ||
+  "$train_fifo" $root/tests/unit/extract_restart_tb.sv > "$out/extract_restart.build.log" 2>&1 ||
   { echo "FAIL build of extract_restart_tb (see $out/extract_restart.build.log)"; exit 1; }
 
 run() {
