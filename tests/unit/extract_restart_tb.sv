@@ -515,7 +515,7 @@ module extract_restart_tb;
   // on the given lane of the restart word, or of the word before it for
   // "spanning". "plain" makes no change there, so its sequence must be kept.
   // "short" is "write" with a new N that makes the new hunt counter wrap in
-  // the few words after the hit. "close" is "write" with a new N of 128, at
+  // the few words after the hit. "close" is "write" with a new N of 128 to 134, at
   // which the decision of a verify sequence on lanes 25 to 31 comes one cycle
   // after the next sequence starts. The estimator is "stalled" until the
   // drain, "ready" throughout, or "partly" ready, a little slower than beats
@@ -549,7 +549,7 @@ module extract_restart_tb;
     old_setting = '{(estimator == "ready" ? 256 : 128) + (37 * lane + 11 * training) % 97, training, 40, OLD_PATTERN, 32};
     new_setting = '{old_setting.length + (variant == "short" ? 13 : 141), training, 40, NEW_PATTERN, 32};
     if (variant == "close") begin
-      new_setting.length = 128;
+      new_setting.length = 128 + lane % 7;
     end
     restarting  = variant != "plain";
 
