@@ -215,3 +215,72 @@ review found and what was done.
      - The text gives the load edge as the fourth ``clk_rx`` edge after the
        toggle at the latest, and the toggle one pclk cycle after the write.
      - bench run ``test=lock_tuning`` (its model allows 6 pclk cycles)
+
+Release 1.2: training FIFO space
+--------------------------------
+
+The fix of the training FIFO's released space (specification, Training) was
+reviewed before it was merged, by a reviewer who had no part in it and got only
+the interface, the specification's sections on framing, hunt and lock and
+extraction, and the change to the position unit and the training FIFO. The
+reviewer drove the two changed units in simulation, with an own stand-in for
+the extraction unit and the lock machine, and reported three findings, each
+with a failing case. Each was then run on the whole receive path in the
+extraction unit bench. A fourth finding came from writing the exact admission
+check of that bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T-01
+     - At N = 128 to 134 and T = 32, a verify sequence on lanes 25 to 31 is
+       decided one cycle after the next sequence starts, so it is released with
+       a younger one pending and its beats stay dead. The first extracted
+       sequence then finds 6 beats held and is dropped, with the FIFO otherwise
+       empty (N = 128, lane 25, estimator ready) or behind 4 unread beats
+       (N = 134, lane 25, estimator stalled).
+     - none
+     - Not a fault of the RTL. The stand-in decided lanes 25 to 31 one word
+       later than the extraction unit does, which decides them with the next
+       valid word. On the whole path no such case drops a sequence: new N of
+       128 to 134 and 160, T = 12 and 32, every lane, estimator stalled and
+       ready.
+     - extraction unit bench, ``close`` cases (new N of 128 to 134, every
+       lane, estimator stalled, ready and partly ready, admissions checked
+       exactly)
+   * - T-02
+     - The position unit no longer flags the hunt counter's wraps while the
+       machine hunts. If the lock machine took its candidate schedule from those
+       flags, a hunt at 8 offsets would never lock at N = 8,008.
+     - none
+     - Not a fault. Only extraction and compaction read the boundary flag. The
+       lock machine counts its own frame positions.
+     - hunt bench at 8, 16 and 32 offsets, every run passes
+   * - T-03
+     - The text said only that a sequence's beats become visible after its
+       last symbol is written. With N = 160, T = 32 and the estimator always
+       ready, the block drops 7 sequences in the 96 of one unit bench run (none
+       from N = 164), which that text cannot decide.
+     - low
+     - The specification (Training) and the interface (Estimator interfaces)
+       give the admission cycle, count every beat as held from its admission
+       until the estimator takes it, beats that await their lock decision
+       included, and give the cycle of a release.
+     - extraction unit bench, which now predicts every admission and drop from
+       that text with the estimator stalled, ready and partly ready
+   * - T-04
+     - Found while the exact check was written: at N = 64, with boundaries on
+       lanes 25 to 31, a sequence can be lost without a count in
+       ``TRAIN_DROPS``, even with ``est_train_ready`` high. Release 1.1 does
+       the same.
+     - low
+     - N below 128 is outside the range of ``LENGTH``. The specification
+       (Training) states what the block still does there, this loss included.
+       The design is not changed.
+     - none; listed in the verification plan (Open items)
