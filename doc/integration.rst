@@ -79,12 +79,10 @@ more than 1 ps. ``make views`` also runs ``make views-fails``, which must see
 the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
 whose ``est_train_valid`` arcs were made 20 ps slower.
 
-In run V-1, ``make views`` on the routed layout of commit b6275f9, in runs S-5
-and S-7 on the same layout rebuilt from commits 18e4c32 and 415e2ec, and in run
-S-9, ``make eco-views`` on the ECO layout of release 1.1, no model showed more
-slack than the block in any group. The pessimism below is the same for both
-releases. Inputs agree within 0.01 ps.
+In run S-11, ``make views`` on the routed layout of release 1.2, no model
+showed more slack than the block in any group. Inputs agree within 0.01 ps.
 Outputs show less slack in the models than in the block, by the amounts below.
+In shift the check takes every output as one group.
 
 .. list-table::
    :header-rows: 1
@@ -96,30 +94,29 @@ Outputs show less slack in the models than in the block, by the amounts below.
      - shift ``ss`` (ps)
      - shift ``ff`` (ps)
    * - ``est_`` outputs (north)
-     - 12.2 to 12.5
-     - 7.5 to 8.0
-     - 12.0 to 12.3
-     - 7.1 to 7.5
+     - 12.3 to 13.0
+     - 7.3 to 11.9
+     - 2.0 to 18.8
+     - 1.3 to 7.5
    * - ``fec_data``, ``fec_valid`` (east)
-     - 10.3 to 18.7
-     - 5.6 to 10.4
-     - 2.1 to 2.3
-     - 1.3 to 1.5
+     - 9.8 to 16.8
+     - 5.4 to 9.6
+     - 2.0 to 18.8
+     - 1.3 to 7.5
    * - APB outputs (south)
-     - 10.0 to 10.6
-     - 5.4 to 9.1
-     - 2.0 to 2.5
-     - 1.3 to 1.6
+     - 9.7 to 10.1
+     - 5.4 to 5.6
+     - 2.0 to 18.8
+     - 1.3 to 7.5
    * - ``scan_out``
      - not compared
      - not compared
-     - 2.5 to 12.1
-     - 1.6 to 7.1
+     - 2.0 to 18.8
+     - 1.3 to 7.5
 
 The difference is the credit for clock reconvergence. The block's output
 budgets count from a reference register, and the block takes back the part of
-the clock path that the launching register shares with it (18.3 ps for
-``fec_data`` at ``ss``). A model lumps its clock tree into each arc and cannot
+the clock path that the launching register shares with it. A model lumps its clock tree into each arc and cannot
 give that credit. The rest, under 0.5 ps on the paths traced, comes from reading
 the model's tables between their points. The models are never optimistic
 against the block, so you need no margin of your own for them.
@@ -188,14 +185,13 @@ netlist and parasitics of the views. The check fails on a command that is not
 SDC, on any warning or error while the file is read, on any setting of the
 project's constraints that the file lost or changed, object by object, and on
 a worst slack more than 1 ps away from sign-off's. The sign-off figures are
-kept in ``tests/cases/signoff_slack_eco.tsv`` for release 1.1 and
-``tests/cases/signoff_slack.tsv`` for release 1.0. After a layout change, run the
+kept in ``tests/cases/signoff_slack.tsv``. After a layout change, run the
 timing checks of sign-off and ``make handoff-sdc-figures SIGNOFF_RUN="..."``,
 and commit the new file with the views. ``make views`` also runs
 ``make handoff-sdc-fails``, which must see the check reject a copy of the
 ``func_a`` file that sources the helper and calls ``at_mean_arrival``.
 
-In ``make eco-views`` on the routed layout of release 1.1 (run S-9), every file
+In ``make views`` on the routed layout of release 1.2 (run S-11), every file
 read without a warning, and all 7,961 settings of ``func_a`` and ``func_b`` and
 8,012 of ``shift`` were found. The table gives the worst slack of the check
 and, in parentheses, its difference from the timing run of sign-off on the
@@ -211,35 +207,35 @@ same layout. Output columns are the worst over the output ports.
      - outputs, setup (ps)
      - outputs, hold (ps)
    * - ``func_a`` ``ss``
-     - +45.689 (+0.153)
-     - +24.131 (0.000)
-     - +166.531 (+0.001)
-     - +79.659 (-0.113)
+     - +58.656 (0.000)
+     - +19.610 (0.000)
+     - +173.400 (+0.170)
+     - +91.919 (-0.087)
    * - ``func_a`` ``ff``
-     - +246.520 (-0.183)
-     - +7.574 (0.000)
-     - +290.269 (+0.889)
-     - +39.548 (+0.154)
+     - +258.753 (+0.619)
+     - +6.795 (0.000)
+     - +297.503 (-0.017)
+     - +43.876 (-0.417)
    * - ``func_b`` ``ss``
-     - +160.697 (+0.153)
-     - +24.131 (0.000)
-     - +259.211 (+0.001)
-     - +79.659 (-0.113)
+     - +183.582 (+0.786)
+     - +19.610 (0.000)
+     - +266.080 (+0.170)
+     - +91.919 (-0.087)
    * - ``func_b`` ``ff``
-     - +361.528 (-0.183)
-     - +7.574 (0.000)
-     - +382.949 (+0.889)
-     - +39.548 (+0.154)
+     - +373.761 (+0.619)
+     - +6.795 (0.000)
+     - +390.183 (-0.017)
+     - +43.876 (-0.417)
    * - ``shift`` ``ss``
-     - +4,539.096 (0.000)
-     - +24.131 (0.000)
-     - +5,307.179 (+0.079)
-     - +79.474 (-0.104)
+     - +4,541.856 (0.000)
+     - +19.610 (0.000)
+     - +5,385.134 (+0.734)
+     - +91.028 (+0.768)
    * - ``shift`` ``ff``
-     - +4,610.773 (0.000)
-     - +7.254 (+0.061)
-     - +5,484.354 (-0.346)
-     - +40.052 (-0.061)
+     - +4,617.474 (0.000)
+     - +6.795 (0.000)
+     - +5,533.436 (+0.036)
+     - +41.240 (+0.065)
 
 Placement and pins
 ------------------
@@ -300,14 +296,14 @@ x = 24.208 um, each net at a 7.2 um pitch, so no strap lies over the west
 20 um of the block. Join every strap to the chip grid. The block has one supply
 domain and no power switch.
 
-The static IR drop of the block was 1.28% of the supply (9.0 mV at 0.63 V) in
-the first whole sign-off run (run record S-1), with every point of the M9
+The static IR drop of the block was 0.95% of the supply (6.6 mV at 0.63 V) in
+the sign-off of release 1.2 (run S-11), with every point of the M9
 straps held at the supply and each SRAM drawing its own Liberty power plus
-3 mW. The block drew 95.5 mW, of which 70.7 mW went into the eight SRAMs. These
+3 mW. The block drew 95.8 mW, of which 70.7 mW went into the eight SRAMs. These
 figures are estimates because the SRAM power comes from its typical view. Drops
 of the levels add up, so the 2% limit is shared between the block and the chip
 grid that feeds it. If 2% is your limit from the bump to the cell, the chip
-grid may drop at most 0.72% (4.5 mV) at the block's M9 straps.
+grid may drop at most 1.05% (6.6 mV) at the block's M9 straps.
 
 Clocks
 ------
@@ -668,7 +664,8 @@ machine to hunt and flushes the buffer, as in release 1.0, and so does a rate
 switch.
 
 Read ``ID`` to tell the releases apart. Release 1.0 (``ID`` 0x4446_5201)
-restarts on any change of the mode in use, ``LOCK`` included. The interface
+restarts on any change of the mode in use, ``LOCK`` included. Releases 1.1
+(0x4446_5202) and 1.2 (0x4446_5203) keep the lock through a ``LOCK`` write. The interface
 gives the outcome of every case where a ``LOCK`` write meets a check, a framing
 write, a rate switch or a reset.
 
@@ -678,3 +675,27 @@ training in the stream reaches, the next checks miss, and the lock ends at the
 consecutive misses already counted or below, the next miss ends the lock. That
 count cannot be read, so lower ``MISSES`` one step at a time, or only after a
 check that hit (``MISS_COUNT`` unchanged over a superframe).
+
+Training sequences from release 1.2
+-----------------------------------
+
+Release 1.2 (``ID`` 0x4446_5203) changes which training sequences reach the
+estimator, and nothing else at the ports. In releases 1.0 and 1.1 a sequence
+that the block started and then released, because a framing write or a rate
+switch cut it off or because the hunt counter wrapped between the hit and the
+rebase, kept its FIFO space until the read side passed it. With
+``est_train_ready`` held low, a later sequence that the interface admits was
+then dropped and counted in ``TRAIN_DROPS``. After a framing write to N = 128
+to 134 with T = 32 this happened even with ``est_train_ready`` high. From release 1.2 a released
+sequence frees its space in the cycle of its release, and every sequence is
+admitted or dropped by the rule of the interface (Estimator interfaces), which
+gives the admission cycle and counts every beat as held from its admission
+until the estimator takes it.
+
+``TRAIN_DROPS`` therefore counts only sequences that found the FIFO full by
+that rule, and its count follows from how long your estimator holds
+``est_train_ready`` low. With T = 32 the FIFO holds two sequences, and because
+a sequence is held until its lock decision, a few sequences are dropped at N
+below 164 even with ``est_train_ready`` always high. Below N = 128, outside the
+range of ``LENGTH``, the block behaves as the specification (Training)
+describes, and a sequence can be lost without being counted.
