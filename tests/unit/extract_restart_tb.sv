@@ -287,6 +287,7 @@ module extract_restart_tb;
   int          spanning_released;
   int          spanning_kept;
   int          drops_checked;
+  int          lost_locks;
   int          gap_percent;
 
   // What the ports gave in the case
@@ -643,6 +644,70 @@ module extract_restart_tb;
     end
   endtask
 
+  // A lock lost to a training that moves without a new setting, and the lock
+  // that follows, with the estimator stalled throughout. The old framing's
+  // boundaries are flagged up to the rebase, and a sequence started on one of
+  // them must free its space, so the FIFO still fills up.
+  task automatic run_lost(int training, int lane, int length);
+    setting_t    value;
+    int          beats;
+    int          first;
+    int          moved;
+    int          new_first;
+    int          stop;
+    int          missing;
+    sequence_t   candidates [$];
+    sequence_t   forbidden [$];
+
+    beats = (training + 7) / 8;
+    value = '{length, training, 40, OLD_PATTERN, 32};
+    reset_group(value, value);
+
+    // Move the training after the first window sequences
+    first     = 64 + (7 * lane) % 32;
+    moved     = 32 * ((first + 5 * length + 64) / 32);
+    new_first = moved + 32 + lane;
+    stop      = moved + 12 * length;
+    follow(value, first);
+    estimator_ready = 1'b0;
+    for (int word = 0; 32 * word < stop; word++) begin
+      if (32 * word == moved) begin
+        follow(value, new_first);
+      end
+      step(1'b1);
+    end
+    repeat (8) step(1'b0);
+    estimator_ready = 1'b1;
+    repeat (64) step(1'b0);
+
+    // Any sequence of either framing may be kept, in stream order
+    check_stimulus(0, first, first + 3 * length, value);
+    check_stimulus(moved, new_first, new_first + 3 * length, value);
+    for (int start = first + 3 * length; start < moved + 8 * length; start += length) begin
+      candidates.push_back(training_at(start, training, "sequence of the old framing"));
+    end
+    for (int start = new_first + length; start + training <= sent.size(); start += length) begin
+      candidates.push_back(training_at(start, training, "sequence of the new framing"));
+    end
+    compare_sequences(candidates, forbidden, 1'b1, missing);
+
+    // Sequences were dropped, so the FIFO must hold as many beats as fit
+    if (drops_seen == 0 || beats_seen.size() != 8 - 8 % beats) begin
+      fail($sformatf("%0d beats kept and %0d sequences dropped with the estimator stalled", beats_seen.size(),
+                     drops_seen));
+    end
+    if (locks_seen != 2 || losses_seen != 1 || misses_seen != 4) begin
+      fail($sformatf("%0d locks, %0d losses and %0d misses", locks_seen, losses_seen, misses_seen));
+    end
+    if (case_errors == 0) begin
+      lost_locks++;
+    end
+    cases++;
+    if (case_errors != 0) begin
+      $display("  FAIL lost lock, T %0d, moved to lane %0d, N %0d, estimator stalled", training, lane, length);
+    end
+  endtask
+
   string variants [3] = '{"plain", "write", "switch"};
 
   initial begin
@@ -673,6 +738,9 @@ module extract_restart_tb;
         run_case("spanning", training, lane, 1'b1);
         run_case("short", training, lane, 1'b1);
         run_case("close", training, lane, 1'b1);
+        for (int length = 128; length <= 164; length += 4) begin
+          run_lost(training, lane, length);
+        end
       end else begin
         foreach (variants[v]) begin
           run_case(variants[v], training, lane, 1'b1);
@@ -686,10 +754,10 @@ module extract_restart_tb;
 
     $display("extract_restart_tb: %0d cases, %0d sequences compared, %0d drops", cases,
              sequences_checked, drops_checked);
-    $display("extract_restart_tb: %0d restart words with an old boundary, %0d plain boundaries kept, %0d sequences in progress released, %0d complete before the restart word kept",
-             restart_boundaries, plain_boundaries, spanning_released, spanning_kept);
+    $display("extract_restart_tb: %0d restart words with an old boundary, %0d plain boundaries kept, %0d sequences in progress released, %0d complete before the restart word kept, %0d lost locks",
+             restart_boundaries, plain_boundaries, spanning_released, spanning_kept, lost_locks);
     if (cases == 0 || sequences_checked == 0 || spanning_released == 0 ||
-        (!space && (restart_boundaries == 0 || plain_boundaries == 0))) begin
+        (!space && (restart_boundaries == 0 || plain_boundaries == 0)) || (space && lost_locks == 0)) begin
       errors++;
       $display("BENCH ERROR: a kind of case was never checked");
     end
