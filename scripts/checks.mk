@@ -129,23 +129,23 @@ EXTRACT_RESTART_SOURCES := tests/unit/run_extract_restart.sh tests/unit/extract_
 extract-restart: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv
 	@tests/unit/run_extract_restart.sh $(EXTRACT_RESTART_DIR)/rtl
 
-# The same bench must reject mutant 91 of the second draw, which lets the restart word start a sequence
-extract-restart-fails: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv tests/cases/mutant_91_restart_start.sed
-	@mkdir -p $(EXTRACT_RESTART_DIR)/mutant_91
-	@sed -f tests/cases/mutant_91_restart_start.sed rtl/dfr_extract.sv > $(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv
-	@changed=$$(diff rtl/dfr_extract.sv $(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv | grep -c '^>' || true); \
+# The same bench must reject an extraction whose restart word no longer cuts short a sequence in progress
+extract-restart-fails: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv tests/cases/restart_keeps_open_sequence.sed
+	@mkdir -p $(EXTRACT_RESTART_DIR)/open_sequence
+	@sed -f tests/cases/restart_keeps_open_sequence.sed rtl/dfr_extract.sv > $(EXTRACT_RESTART_DIR)/open_sequence/dfr_extract.sv
+	@changed=$$(diff rtl/dfr_extract.sv $(EXTRACT_RESTART_DIR)/open_sequence/dfr_extract.sv | grep -c '^>' || true); \
 	if [ "$$changed" -ne 1 ]; then \
 	  echo "extract-restart-fails: the case changed $$changed lines of rtl/dfr_extract.sv, not one"; exit 1; fi
-	@status=0; tests/unit/run_extract_restart.sh $(EXTRACT_RESTART_DIR)/mutant_91/run $(CURDIR)/$(EXTRACT_RESTART_DIR)/mutant_91/dfr_extract.sv \
-	  > $(EXTRACT_RESTART_DIR)/mutant_91/run.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|extract_restart:)' $(EXTRACT_RESTART_DIR)/mutant_91/run.log || true; \
-	if [ $$status -eq 1 ] && ! grep -q '^FAIL build' $(EXTRACT_RESTART_DIR)/mutant_91/run.log \
-	  && grep -q 'BENCH ERROR' $(EXTRACT_RESTART_DIR)/mutant_91/run.log; then \
-	  echo "extract-restart-fails: mutant 91 was rejected, as it must be"; \
+	@status=0; tests/unit/run_extract_restart.sh $(EXTRACT_RESTART_DIR)/open_sequence/run $(CURDIR)/$(EXTRACT_RESTART_DIR)/open_sequence/dfr_extract.sv \
+	  > $(EXTRACT_RESTART_DIR)/open_sequence/run.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|extract_restart:)' $(EXTRACT_RESTART_DIR)/open_sequence/run.log || true; \
+	if [ $$status -eq 1 ] && ! grep -q '^FAIL build' $(EXTRACT_RESTART_DIR)/open_sequence/run.log \
+	  && grep -q 'BENCH ERROR' $(EXTRACT_RESTART_DIR)/open_sequence/run.log; then \
+	  echo "extract-restart-fails: the sequence left open at the restart word was rejected, as it must be"; \
 	else \
-	  echo "extract-restart-fails: mutant 91 was not rejected by a mismatch (exit $$status)"; exit 1; \
+	  echo "extract-restart-fails: the sequence left open at the restart word was not rejected by a mismatch (exit $$status)"; exit 1; \
 	fi
 
-# Space of released sequences with the estimator stalled. The 1.0 RTL fails this, and CI leaves it out.
+# Space of released sequences with the estimator stalled, and a lost lock. Releases 1.0 and 1.1 fail this, and CI leaves it out.
 extract-restart-space: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv
 	@tests/unit/run_extract_restart.sh --space $(EXTRACT_RESTART_DIR)/space
