@@ -320,7 +320,7 @@ ci-function:
 ci-benches: extract-restart extract-restart-fails
 	tests/run_bench.sh --hunt-only
 	tests/unit/run_clock_buffer_registers.sh
-	sh tests/unit/run_receive.sh build/unit_receive
+	sh tests/unit/run_receive.sh --offsets 32 build/unit_receive
 
 ci-early: $(FLOW_DIR)/stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early

@@ -15,7 +15,8 @@ EQUIV_STAGE ?= stitch
 EQUIV_DIR := $(NETSIM_DIR)/equiv
 
 .PHONY: netlist-checks rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails \
-  equiv-netlists equiv-netlists-fails extract-restart extract-restart-fails extract-restart-space
+  equiv-netlists equiv-netlists-fails extract-restart extract-restart-fails extract-restart-space \
+  receive-fewer-offsets
 
 netlist-checks: rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
 
@@ -149,3 +150,8 @@ extract-restart-fails: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv tests/cases
 # Space of released sequences with the estimator stalled, and a lost lock. Releases 1.0 and 1.1 fail this, and CI leaves it out.
 extract-restart-space: $(EXTRACT_RESTART_SOURCES) rtl/dfr_extract.sv
 	@tests/unit/run_extract_restart.sh --space $(EXTRACT_RESTART_DIR)/space
+
+# Receive unit bench at 16 and 8 hunt offsets. Each width needs its own build of several minutes, so CI
+# runs the bench only at the 32 offsets that the block is built with.
+receive-fewer-offsets: tests/unit/run_receive.sh tests/unit/receive_tb.sv
+	@sh tests/unit/run_receive.sh --offsets "16 8" --no-compact build/unit_receive_fewer

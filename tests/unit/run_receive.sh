@@ -1,8 +1,17 @@
 #!/bin/sh
 # Build and run the unit benches of the receive datapath in the simulator.
-# Usage: tests/unit/run_receive.sh [build folder]
+# Usage: tests/unit/run_receive.sh [--offsets "32 16 8"] [--no-compact] [build folder]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
+widths="32 16 8"
+compact=1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --offsets) widths=$2; shift 2 ;;
+    --no-compact) compact=0; shift ;;
+    *) break ;;
+  esac
+done
 out=${1:-$root/build/unit_receive}
 mkdir -p "$out"
 rtl="$root/tb/kit_cells.sv $root/rtl/dfr_clock_gate.sv $root/rtl/dfr_ingress.sv $root/rtl/dfr_position.sv
@@ -37,24 +46,30 @@ run() {
 }
 
 # Compaction alone, with window flags that the framing never produces
-echo "building compact_tb"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module compact_tb \
-  -Mdir "$out/compact" $root/tb/kit_cells.sv $root/rtl/dfr_clock_gate.sv $root/rtl/dfr_compact.sv \
-  $root/tests/unit/compact_tb.sv > "$out/compact.build.log" 2>&1
-for seed in 1 2 3 4; do
-  log="$out/compact_$seed.log"
-  "$out/compact/Vcompact_tb" +seed=$seed > "$log" 2>&1 || true
-  if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed" "$log"; then
-    echo "PASS compact_tb +seed=$seed"
-    passes=$((passes + 1))
-  else
-    echo "FAIL compact_tb +seed=$seed (see $log)"
-    failures=$((failures + 1))
-  fi
-done
+if [ $compact -eq 1 ]; then
+  echo "building compact_tb"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module compact_tb \
+    -Mdir "$out/compact" $root/tb/kit_cells.sv $root/rtl/dfr_clock_gate.sv $root/rtl/dfr_compact.sv \
+    $root/tests/unit/compact_tb.sv > "$out/compact.build.log" 2>&1
+  for seed in 1 2 3 4; do
+    log="$out/compact_$seed.log"
+    "$out/compact/Vcompact_tb" +seed=$seed > "$log" 2>&1 || true
+    if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed" "$log"; then
+      echo "PASS compact_tb +seed=$seed"
+      passes=$((passes + 1))
+    else
+      echo "FAIL compact_tb +seed=$seed (see $log)"
+      failures=$((failures + 1))
+    fi
+  done
+fi
 
-# Run every case at each number of hunt offsets that the specification allows
-for offsets in 32 16 8; do
+# Run every case at each number of hunt offsets asked for
+for offsets in $widths; do
+  case $offsets in
+    8|16|32) ;;
+    *) echo "FAIL: $offsets hunt offsets is not an allowed value"; exit 1 ;;
+  esac
   build $offsets
   for test in basic gaps lanes misses switch stall tiny reset offsets lock_edges hunt_edges switch_edges lock_reset; do
     for seed in 1 2; do
@@ -65,4 +80,4 @@ for offsets in 32 16 8; do
 done
 
 echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+[ $passes -gt 0 ] && [ $failures -eq 0 ]
