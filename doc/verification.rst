@@ -118,13 +118,26 @@ line is ``BENCH PASS``.
 
 ``tests/unit/run_receive.sh`` builds the unit testbench of the receive
 datapath (``tests/unit/receive_tb.sv``) at 32, 16 and 8 hunt offsets and runs
-its nine cases at each, with two seeds and a third for ``offsets``. CI runs it.
+its thirteen cases at each, with two seeds and a third for ``offsets``, after
+four seeds of the compaction unit testbench. Nearly all of its time goes into
+the builds, one for each width. On a machine shared with other jobs each build
+took about 10 minutes with 4 threads, so the three widths took about half an
+hour, while the 27 runs of one width took 0.5 s of simulation. CI therefore
+runs it at the 32 offsets that the block is built with (``--offsets 32``),
+which keeps every case and both seeds and took 572 s from an empty folder.
+Building with ``-O1`` did not shorten the build. ``make receive-fewer-offsets``
+runs the same cases at 16 and 8 offsets outside CI.
 
 ``tests/unit/run_extract_restart.sh`` builds the unit testbench of training
 extraction at a new setting (``tests/unit/extract_restart_tb.sv``) and runs it at
 T = 8, 12, 16, 24 and 32, then twice with gaps in the input. ``--space`` runs
-its released-space cases instead. ``make extract-restart`` runs it on the RTL
-and ``make extract-restart-fails`` on mutant 91, and CI runs both.
+its released-space cases instead, which include a lost lock and the lock that
+follows. ``make extract-restart`` and ``make extract-restart-space`` run it on the
+RTL. ``make extract-restart-fails`` runs it on a copy of ``rtl/dfr_extract.sv``
+whose restart word no longer cuts short a sequence in progress
+(``tests/cases/restart_keeps_open_sequence.sed``) and must see it fail. CI runs
+``extract-restart`` and ``extract-restart-fails``, and ``make signoff`` runs all
+three.
 
 Runs
 ----
@@ -217,15 +230,15 @@ simulator, without the build. All eleven runs take 2.2 s together in Verilator.
      - flush while a word is written
      - 0.2, 0.7
 
-LOCK writes in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+LOCK writes
+~~~~~~~~~~~
 
-Release 1.1 keeps the lock, the flywheel and the buffer when a write changes only
-``HIT`` or ``MISSES`` of the mode in use (interface, Registers). Its bench changes
-stand in ``eco/bench.patch``, which the ECO build applies to a copy of ``tb/`` and
-``tests/`` together with the RTL patch. The patch sets the model's ID to 0x4446_5202,
-adds the run ``lock_tuning``, adds four cases to the receive unit testbench and checks
-``rx_lock_changed`` in the register unit testbench.
+Since release 1.1 the block keeps the lock, the flywheel and the buffer when a
+write changes only ``HIT`` or ``MISSES`` of the mode in use (interface,
+Registers). Release 1.1 carried its bench changes as a patch. Release 1.2 has
+them in ``tb/`` and ``tests/unit/``: the run ``lock_tuning``, four cases of the
+receive unit testbench and the check of ``rx_lock_changed`` in the register unit
+testbench. The model's ID is 0x4446_5203.
 
 The clk_rx domain takes a written value at an edge that the top-level testbench
 cannot see, because the interface gives the crossing only as about 4 ``pclk`` cycles.
@@ -340,7 +353,7 @@ after it. The receive cases run at 32, 16 and 8 hunt offsets with two seeds each
        mode in use, ``rx_config_changed`` alone when framing changes too (the load of
        the reset values after ``presetn``), neither for the other mode or the same
        value. ``rst_rx_n`` during a write, from its load edge and from the edge after
-       it. ID 0x4446_5202.
+       it. ID 0x4446_5203.
      - flags of a load, same load edge, ``rst_rx_n``
 
 The top-level testbench cannot put a load edge at a given distance from a check or
@@ -622,16 +635,14 @@ also checks that each hunt takes the training it was given and that the lock
 held up to the restart word.
 
 The mutant's sequence is always released, because the output window closes
-before its decision. Its beats, however, keep their space while the estimator
-is stalled, so the first sequence of the new window finds no room and
-``TRAIN_DROPS`` counts one more than the interface allows. On commit 049fea9,
-``make extract-restart`` passed seven runs (1,568 cases, 5,275 sequences
-compared) and ``make extract-restart-fails``, which runs the same bench on a
-copy of ``rtl/dfr_extract.sv`` with the mutation of
-``tests/cases/mutant_91_restart_start.sed``, failed in each of its 448 cases
-with a framing write or a rate switch and the estimator stalled. ``make
-ci-benches`` runs both. The sign-off command's mutant check runs only the
-top-level testbench, so it still counts mutant 91 as a survivor.
+before its decision. On releases 1.0 and 1.1 its beats kept their space while
+the estimator was stalled, so the first sequence of the new window found no room
+and ``TRAIN_DROPS`` counted one more than the interface allows. On commit
+049fea9, ``make extract-restart`` passed seven runs (1,568 cases, 5,275
+sequences compared), and the bench failed on mutant 91 in each of its 448 cases
+with a framing write or a rate switch and the estimator stalled. In release 1.2
+a released sequence frees its space at once, and mutant 91 changes no port
+(Release 1.2 below).
 
 The same testbench found that the 1.0 RTL frees the space of a released sequence
 late. When a younger sequence is pending behind it, the released sequence's
@@ -659,28 +670,21 @@ The testbench's cases with the estimator always ready lost no sequence. CI
 leaves the stalled cases above out, and the restart cases that it runs make the
 new N 141 longer than the old, which avoids the second and third ones.
 
-A fix is prepared in ``eco/deferred/training_space.patch`` (run U-1, which
-gives the cause of each case). The position unit flags no boundary on a word
-whose position does not yet follow the framing of the lock machine, and the
-training FIFO releases a sequence in the cycle of its decision. Applied to a
-copy of the checkout with ``patch -p1``, it makes ``make extract-restart-space``
-and ``make extract-restart`` pass. It is not part of release 1.1. The equivalence check of the netlists
-synthesized with and without it finds 3,517 points that differ, against 5 for
-the 1.1 change. The boundary flag selects the extraction's rotation, so an
-endpoint comparison by proof (``make eco-endpoints``, which gives an upper
-bound) leaves 1,247 register and clock gate inputs not proved equal, 1,024 of
-them the symbol registers of the training FIFO, against 132 for the 1.1 change.
-That is a new implementation of three units, not a functional ECO on the frozen
-layout, and it is left for the next release built from the RTL. With the patch, mutant 91's sequence is released alone and
-frees its space at once, so the mutant changes no port, and ``make
-extract-restart-fails`` fails on the patched RTL.
+Release 1.2 contains the fix of run U-1, which gives the cause of each case.
+The position unit flags no boundary on a word whose position does not yet follow
+the framing of the lock machine, and the training FIFO releases a sequence in
+the cycle of its decision. Release 1.1 left it out, because the synthesized
+netlist differs from the frozen one in 3,517 points, which is a new
+implementation of three units rather than a functional ECO. On release 1.2
+``make extract-restart-space`` passes all seven runs (2,912 cases with the
+lost-lock cases below, 10,816 sequences compared).
 
 With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
 in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
 draw, whose survivors are still mutants 30 and 108. Coverage stayed at 99.7% of
 lines and 97.7% of branches.
 
-On release 1.1 (``signoff/dharwad_dfr_eco.toml``) the default draw caught 29 of
+On release 1.1 (its own sign-off configuration) the default draw caught 29 of
 30 mutants over all modules and 19 of 20 in control logic. The survivors are
 mutant 108, the same as in 1.0, and mutant 24. Mutant 24 sits in the 8 and 16
 lane steps of the compaction network (``dfr_compact``, the present flag of a lane
@@ -724,6 +728,148 @@ a copy of ``dfr_compact.sv``:
 
 No test can therefore kill mutant 24, and the design and the draw are left as
 they are.
+
+Release 1.2
+~~~~~~~~~~~
+
+The function checks of release 1.2 were run on commit 233c7a5, before the bench
+changes of this section, each with ``-j 4``. They are working runs, not the
+release's sign-off. The bench passed in both, and their folders are
+``build/signoff/mut_default`` and ``build/signoff/mut_seed2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - run
+     - command
+     - result
+   * - ``mut_default``
+     - ``signoff run signoff/dharwad_dfr.toml --only
+       lock,design,bench,coverage,mutants``
+     - 19 of 19 bench items. 99.7% of lines (790 of 792) and 97.7% of branches
+       (257 of 263). 29 of 30 mutants over all modules and 18 of 20 in control
+       logic.
+   * - ``mut_seed2``
+     - ``signoff run signoff/dharwad_dfr.toml --only bench,mutants --seed 2``
+     - 26 of 30 over all modules, with one more set aside by rule and redrawn,
+       and 18 of 20 in control logic, with one more proved equivalent.
+
+Most survivors are earlier ones under the same or a new number. A verdict was
+carried over only where the mutant's text in ``mutants.csv`` names the same
+change and the file has not changed since the earlier draw, and the mutated
+constant was read from the sign-off's mutated netlist where the text leaves the
+lane open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 46
+
+   * - mutant
+     - change
+     - verdict
+   * - 25 (default)
+     - in ``dfr_compact``, the present flag of lane 23 kept in the 8 lane step
+     - Mutant 24 of the 1.1 draw on unchanged code. No port changes (above).
+   * - 109 (default)
+     - the clock-gate enable of pilot FIFO entry 13 held on at the write
+       pointer
+     - Mutant 108 of 1.0 on unchanged code. No port changes (above).
+   * - 93 (default)
+     - in ``dfr_position``, the boundary flag of the word at extraction no
+       longer masked in the rebase cycle
+     - New in 1.2. Changes a port, and ``make extract-restart-space`` catches it.
+       The top-level testbench does not.
+   * - 7 (second)
+     - the read enable of SRAM macro 1 held at 1
+     - The same as before, on unchanged code. No port changes (above).
+   * - 15 (second)
+     - the functional select of the B root multiplexer held at 1
+     - The same as before. No port changes under the operating conditions
+       (above).
+   * - 24 (second)
+     - in ``dfr_compact``, lane 15 compared with the boundary lane as lane 13
+     - Mutant 23 of the earlier second draw. No port changes (above). A flag
+       that 1.2 masks gives a limit of 32, which both compares pass.
+   * - 23 (second)
+     - in ``dfr_train_fifo``, the keep flag of the younger pending sequence
+       held at 0 after the decisions
+     - New in 1.2. No port changes for N of 128 and more (below).
+   * - 91 (second)
+     - the restart word starts a training sequence
+     - No port changes in 1.2 (below).
+   * - 94 (second)
+     - the rebase target left unreduced between N and 2N
+     - Changes a port in 1.2, and ``make extract-restart-space`` catches it. The
+       top-level testbench does not.
+
+Every survivor was applied by hand to a copy of the RTL outside the checkout,
+each behind its own plusarg in one build. The twelve top-level runs were then
+simulated with every output port recorded whenever it changed, sampled on the
+falling edges of its clock, and each record matched the unmutated RTL's. The
+mutated conditions are rare there. The restart word never held an old boundary
+in lock (91), the rebase-cycle word held a flag once, at N = 64 or 96 in
+``framing_ends`` (93), the keep flag of a younger pending sequence was never set
+(23), and a rebase target between N and 2N came twice each in ``training`` and
+``framing_ends`` (94). The fourteen runs of the extraction unit testbench were
+recorded the same way for mutants 91, 93, 94 and 23. Mutants 91, 93 and 23
+matched in all of them, mutant 91 with 128 restart words of that kind in every
+plain run and 64 in every ``--space`` run. Mutant 94 differed in the ``close``
+cases of all seven ``--space`` runs.
+
+Mutant 91 changes no port in 1.2. The restart clears the tracking of the
+position unit, so after the restart word no boundary is flagged until a rebase
+has taken effect, and the first sequence that can start lies at least N symbols
+after the hit, four words or more. The mutant's own sequence is decided by then,
+because a decision comes three cycles after its word or, on lanes 25 to 31, with
+the next valid word. It is released in the cycle of its decision with no
+younger sequence behind it, so the FIFO rolls back and its beats are free at
+once. The output window is closed from the restart word, so none of it is
+offered, and a released sequence is never counted as a drop. An older sequence
+is released behind it only when its boundary lies within three words of the
+restart word, which needs N below 128.
+
+Mutant 23 changes no port for N of 128 and more. The keep flag of the second
+pending sequence is only read when a decision reaches the younger of two pending
+sequences, so the older one must still be pending with its own decision made. A
+released sequence leaves in the cycle of its decision, and a kept one commits in
+the next cycle once its second part is written with the next valid word. A
+younger sequence starts at least four words after the older one and is decided
+three cycles later or more, when the older one has left.
+
+Mutants 93 and 94 each start a speculative sequence that the design does not.
+Mutant 93 does it on the old framing's boundary in the rebase cycle, which is
+flagged only in a hunt after a lost lock, when the position unit still tracks a
+framing. Mutant 94 does it on the first rebased word, which sits one superframe
+ahead and sees a wrap. At N near 128 the first boundary of the new framing
+starts a sequence before the speculative one is decided, so the speculative
+sequence is released behind it and its beats stay as dead beats while a beat
+waits at the port. With the estimator stalled, the FIFO then keeps 7 beats
+instead of 8 at T = 8, and one more sequence is dropped and counted. The
+argument given earlier for mutant 94 covered the position and the offered beats
+but not that space, which decides a port in 1.2.
+
+The ``--space`` runs therefore lose the lock to a training that moves without a
+new setting, at N from 128 to 164 in steps of 4 and every lane, and relock on it
+with the estimator stalled. The FIFO must end full, with whole sequences of
+either framing in stream order, after one loss and four misses. The RTL passes
+all seven runs (416 cases at each T). Mutant 93 fails 10 of the lost-lock cases
+at T = 8, and mutant 94 fails 13 of them at T = 8 and the ``close`` cases of
+every run. The
+top-level testbench keeps the training in place when it loses a lock, and it
+allows a sequence missing whole when ``TRAIN_DROPS`` counts it, so the sign-off's
+mutant check still counts 93 and 94 as survivors.
+
+``make extract-restart-fails`` no longer runs mutant 91. It runs the bench on an
+extraction whose restart word no longer cuts short a sequence in progress, the
+other half of the rule that mutant 91 broke: nothing from the restart word on
+is offered, and a sequence whose last symbol is not written before it is
+released. Such a sequence then stays pending, decided but never complete, and
+blocks the FIFO. The bench rejects it in six of its seven runs, in 84
+``spanning`` cases with the estimator ready (4 at T = 12 and up to 24 at
+T = 32, none at T = 8), where ``TRAIN_DROPS`` reads 0 against 2. On the RTL
+``make extract-restart`` passes all seven runs (1,568 cases, 5,275 sequences
+compared).
 
 Fewer hunt correlators
 ----------------------
@@ -860,10 +1006,9 @@ its own simulation.
 Open items
 ----------
 
-One own check stands in ``signoff/pending``: ``make extract-restart-space``,
-which fails on releases 1.0 and 1.1 (the row on released training space below).
-The other weaknesses remain, each with its reason, and none of them is a
-sign-off item.
+``make extract-restart-space``, which failed on releases 1.0 and 1.1, passes on
+release 1.2, so its entry in ``signoff/pending`` is out of date. The weaknesses
+below remain, each with its reason, and none of them is a sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -871,32 +1016,24 @@ sign-off item.
 
    * - item
      - reason
-   * - mutants 30 and 108 survive
-     - Neither changes any port (Coverage and mutants). The design and the draw
-       of mutants are left as they are.
-   * - mutant 24 of the 1.1 draw survives
-     - A stale copy in the compaction network can only land above the payload
-       of its word, so no port changes (Coverage and mutants). The design and
-       the draw of mutants are left as they are.
-   * - mutant 91 of a second draw (``--seed 2``) is caught only by a unit
-       testbench
-     - ``make extract-restart-fails`` catches it. The top-level testbench, which
-       the sign-off command runs, cannot place a framing write on a given word,
-       so the sign-off's mutant check still counts it as a survivor (Coverage
-       and mutants). With the deferred training space patch the mutant
-       changes no port.
-   * - a released training sequence keeps its space while the estimator is
-       stalled
-     - A fault of the 1.0 RTL, and ``make extract-restart-space`` fails on it.
-       A sequence that the interface admits is dropped and counted when the
-       estimator is stalled from before a new setting until the new window, and
-       at T = 32 with a new N of 128 to 134 also with the estimator ready
-       (Coverage and mutants). Releases 1.0 and 1.1 keep this behaviour. A
-       fix is prepared for the next release built from the RTL (run U-1), and
-       the miss stands in ``signoff/pending``.
-   * - mutants 7, 15, 23 and 94 of the second draw survive
+   * - mutants 25 and 109 of the default draw survive
+     - Neither changes any port (Coverage and mutants, Release 1.2). The design
+       and the draw of mutants are left as they are.
+   * - mutants 7, 15, 23, 24 and 91 of the second draw (``--seed 2``) survive
      - None changes any port under the documented operating conditions
-       (Coverage and mutants).
+       (Coverage and mutants, Release 1.2). That draw catches 26 of 30, just
+       over the bar of 85%.
+   * - mutants 93 of the default draw and 94 of the second draw are caught only
+       by a unit testbench
+     - ``make extract-restart-space`` catches both. The top-level testbench
+       never moves the training when it loses a lock and allows a dropped
+       sequence that ``TRAIN_DROPS`` counts, so the sign-off's mutant check
+       still counts them as survivors (Release 1.2).
+   * - the receive unit testbench runs at 16 and 8 hunt offsets only on
+       request
+     - CI runs it at 32 offsets (Running the benches), and that build alone
+       takes about 10 minutes of the CI time. ``make receive-fewer-offsets``
+       runs the other two widths, and ``make signoff`` does not call it yet.
    * - the kill of mutant 93 of the second draw needs N below 128
      - At N of 128 and more the extra flush ends before the first window
        writes, and no port changes (Coverage and mutants).
