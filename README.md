@@ -83,7 +83,7 @@ checks.
 | cells | planned 50,000, corrected to 32,000 | 31,334 synthesized, 40,591 routed | S-11 |
 | scan | 16 chains | 16 chains of 540 to 541 flops, all shift | S-11 |
 | router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-11 |
-| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught | S-11 |
+| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | S-11 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power (95.8 mW, 70.7 mW of it in the SRAMs) and the IR drop are
@@ -96,6 +96,17 @@ No item of the sign-off command is open, and `signoff/pending` is empty. The
 weaknesses below are listed with their reasons in the verification plan (Open
 items).
 
+- Mutants 25 and 109 of the default draw and 7, 15, 23, 24 and 91 of a second
+  draw (`--seed 2`) survive the mutant check and change no port under the
+  documented operating conditions. The second draw catches 26 of 30, just over
+  the bar of 85%.
+- Mutants 93 of the default draw and 94 of the second draw can change a port.
+  The extraction unit bench catches both (`make extract-restart-space`), but the
+  top-level bench that the sign-off runs does not, so the mutant check counts
+  them as survivors.
+- The receive unit bench runs at 32 hunt offsets in CI, and at 16 and 8 only in
+  `make signoff` (`make receive-fewer-offsets`), since each width takes about
+  ten minutes to build.
 - The DRC check samples 36 of the die's 154 windows, its default.
 - Scan capture is not timed, since only shift is a sign-off mode.
 - Hold at the west, APB and scan inputs is small at FF with a minimum input
