@@ -324,31 +324,31 @@ by a glitch-free switch from ``clk_a`` or ``clk_b``, so the ports on
    * - ``clk_a``
      - 1,062.5 MHz, clocks ``clk_rx``
      - 1,062.5 MHz, switch only
-     - 184.6 to 224.7 (A), 193.5 to 200.2 (B)
-     - 116.0 to 144.8 (A), 123.9 to 127.2 (B)
+     - 182.0 to 226.9 (A), 195.0 to 201.3 (B)
+     - 112.5 to 149.2 (A), 125.7 to 129.0 (B)
    * - ``clk_b``
      - 875 MHz, switch only
      - 875 MHz, clocks ``clk_rx``
-     - 189.1 to 206.4 (A), 185.6 to 225.7 (B)
-     - 118.9 to 127.6 (A), 116.4 to 145.2 (B)
+     - 194.6 to 212.6 (A), 182.8 to 227.6 (B)
+     - 123.7 to 133.7 (A), 112.6 to 149.1 (B)
    * - ``clk_fec``
      - 1,041.25 MHz
      - 857.5 MHz
-     - 156.4 to 174.5
-     - 95.8 to 108.6
+     - 163.1 to 181.6
+     - 99.0 to 110.9
    * - ``pclk``
      - 100 MHz
      - 100 MHz
-     - 112.1 to 129.2
-     - 70.9 to 83.0
+     - 123.8 to 140.0
+     - 78.2 to 89.3
    * - ``scan_clk``
      - held low
      - held low
-     - 191.6 to 232.1 (shift)
-     - 120.0 to 148.1 (shift)
+     - 189.0 to 233.0 (shift)
+     - 116.3 to 152.2 (shift)
 
-The insertion is the models' shortest and longest clock tree path (runs S-5 and S-7) at zero input
-slew, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
+The insertion is the models' shortest and longest clock tree path of release 1.2 (run S-11) at the
+smallest input slew of their tables, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
 closes its gate on its own clock and the new side opens its gate on its own.
 ``clk_fec`` comes from the FEC clock neighbour at 49/50 of the selected rate.
 Its fractional divider removes one ``clk_rx`` pulse in 50, and the block is
@@ -557,7 +557,8 @@ Rate switch sequence
 ``rate_sel`` selects mode A at 0 and mode B at 1. You may change it at any
 time, from any clock, and no reset is needed for a switch. Follow these steps
 for a switch from mode A to mode B, and swap A and B for the way back. The
-times are those of the routed netlist in the simulation of runs S-5 and S-7 (``make
+times are those of the routed netlist in the simulation of runs S-5 and S-7, and
+the same in release 1.2 (run S-13) (``make
 rate-switch GATE_NETLIST=build/flow/final.v``), counted from the change of
 ``rate_sel``. In that run the upstream data stops 40 ``clk_rx`` cycles before
 the change and resumes 100 cycles after it, with the default framing.
