@@ -752,7 +752,10 @@ Release 1.2
 The function checks of release 1.2 were run on commit 233c7a5, before the bench
 changes of this section, each with ``-j 4``. They are working runs, not the
 release's sign-off. The bench passed in both, and their folders are
-``build/signoff/mut_default`` and ``build/signoff/mut_seed2``.
+``build/signoff/mut_default`` and ``build/signoff/mut_seed2``. The default draw of
+the release's own runs, S-13 on commit 553b0bd with the bench changes below,
+left the same survivors (25, 93 and 109), with 99.7% of lines and 97.7% of
+branches.
 
 .. list-table::
    :header-rows: 1

@@ -191,6 +191,16 @@ without the SRAMs.
      - 0
      - 40,591
      - 6,352
+   * - S-14
+     - 553b0bd
+     - release 1.2 sign-off, PASS
+     - +58.7
+     - 0
+     - +6.8
+     - 0.3% of the die over 100%
+     - 0
+     - 40,591
+     - 6,352
    * - E-2
      - 26a330e
      - trial ECO on the 1.2 layout
@@ -269,7 +279,7 @@ F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
 under the corrected limits), S-5 (the same after the hunt fix), S-6 (first release sign-off), S-7 (``make signoff`` on the commit of release
 1.0), S-8 (release 1.0), E-1 (the ECO of release 1.1), S-9 (``make signoff`` on the
-commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), E-2 (the ECO stages on the 1.2 layout), H-1 (hunt at 8,
+commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), S-14 (release 1.2), E-2 (the ECO stages on the 1.2 layout), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL

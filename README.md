@@ -21,9 +21,13 @@ the east edge, the estimator outputs `est_` on the north edge, and the clocks,
 scan and APB pins on the south edge. `make doc-picture` writes it, with the
 routed layout in `doc/layout_routed.png`.
 
-**Release 1.2: in sign-off.** The layout of release 1.2 passed every check of
-the sign-off command but the two that compare with committed files, which were
-then renewed (run S-11). The release runs are listed in `runs/`.
+**Release 1.2: signed off.** `signoff run signoff/dharwad_dfr.toml --release`
+gave SIGNOFF PASS with nothing open on commit 553b0bd (run S-14), on the layout
+that `make signoff` had just rebuilt from a clean checkout of the same commit
+(run S-13), in which every own check passed. `signoff/pending` is empty. The
+commits after 553b0bd change documents and run records only. CI (`.ci/run`)
+passed from a fresh clone with an empty HOME in 20 minutes 26 seconds (commit
+ae0db1b).
 
 ## What changed from 1.1
 
@@ -62,28 +66,28 @@ checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at 941.18 ps | +58.7 / +258.1 ps | S-11 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +182.8 / +373.1 ps | S-11 |
-| setup, shift at SS | >= 0 at 10 ns | +4,541.9 ps | S-11 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +19.6 / +6.8 ps | S-11 |
+| setup, func_a at SS / FF | >= 0 at 941.18 ps | +58.7 / +258.1 ps | S-11, S-13, S-14 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +182.8 / +373.1 ps | S-11, S-13, S-14 |
+| setup, shift at SS | >= 0 at 10 ns | +4,541.9 ps | S-11, S-13, S-14 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +19.6 / +6.8 ps | S-11, S-13, S-14 |
 | training release path, SS | >= 0 | +92.6 ps func_a, +288.3 ps func_b, +8,879.7 ps shift (routed) | S-11 |
-| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-11 |
-| clock insertion, port to register, switch included | <= 350 ps | 255.7 ps at most (scan_clk), 250.3 ps clk_rx | S-11 |
-| skew within each domain, every mode | <= 80 ps | 33.2 ps at most (scan_clk over all registers) | S-11 |
-| static IR drop per rail | <= 2% | 0.95% (6.6 mV) | S-11 |
-| starting utilization | 48% | 48.0% of the frozen core at the floorplan, 59.3% routed | S-11 |
-| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | S-11 |
-| SLVT cells | <= 35% | 1.7% of the synthesized, 3.0% of the routed netlist | S-11 |
-| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-11 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-11 |
-| training admission | by the rule of the interface | extraction unit bench: every admission and drop as predicted | S-11 |
-| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.8 ps less | S-11 |
-| hand-off constraints | read in a plain timer, sign-off's slack within 1 ps | every mode and corner within 0.8 ps | S-11 |
-| equivalence | routed netlist equal to the RTL | proved | S-11 |
-| cells | planned 50,000, corrected to 32,000 | 31,334 synthesized, 40,591 routed | S-11 |
-| scan | 16 chains | 16 chains of 540 to 541 flops, all shift | S-11 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-11 |
-| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | S-11 |
+| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-11, S-13, S-14 |
+| clock insertion, port to register, switch included | <= 350 ps | 255.7 ps at most (scan_clk), 250.3 ps clk_rx | S-11, S-13 |
+| skew within each domain, every mode | <= 80 ps | 33.2 ps at most (scan_clk over all registers) | S-11, S-13 |
+| static IR drop per rail | <= 2% | 0.95% (6.6 mV) | S-11, S-13, S-14 |
+| starting utilization | 48% | 48.0% of the frozen core at the floorplan, 59.3% routed | S-11, S-13, S-14 |
+| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | S-11, S-13, S-14 |
+| SLVT cells | <= 35% | 1.7% of the synthesized, 3.0% of the routed netlist | S-11, S-13 |
+| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-11, S-13, S-14 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-11, S-13, S-14 |
+| training admission | by the rule of the interface | extraction unit bench: every admission and drop as predicted | S-11, S-13 |
+| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.8 ps less | S-11, S-13 |
+| hand-off constraints | read in a plain timer, sign-off's slack within 1 ps | every mode and corner within 0.8 ps | S-11, S-13 |
+| equivalence | routed netlist equal to the RTL | proved | S-11, S-13, S-14 |
+| cells | planned 50,000, corrected to 32,000 | 31,334 synthesized, 40,591 routed | S-11, S-13, S-14 |
+| scan | 16 chains | 16 chains of 540 to 541 flops, all shift | S-11, S-13 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-11, S-13, S-14 |
+| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | S-11, S-13, S-14 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power (95.8 mW, 70.7 mW of it in the SRAMs) and the IR drop are
