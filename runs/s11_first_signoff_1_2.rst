@@ -34,8 +34,10 @@ frozen check kept ports, pins, pin order and outline against the 1.0 DEF:
 
    PASS  frozen       4 of 4 items passed, 144 s
 
-The abstract written from the new layout equals the committed one of release
-1.1 byte for byte, so chip integration swaps only the timing models.
+``make footprint FOOTPRINT_COMMIT=`` with a commit that the clone does not hold
+stops with ``footprint: commit ... is not in this clone``, so no frozen check
+can run on a start that was not built. The abstract written from the new layout
+equals the committed one of release 1.1 byte for byte, so chip integration swaps only the timing models.
 
 Implementation
 --------------
