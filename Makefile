@@ -8,6 +8,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 DESIGN_JSON ?= design.json
+# Speed grade that synthesis and the layout are implemented against (constraints/grade.tcl). Both grades are
+# judged on the one layout; GRADE picks the grade of the own reports that depend on it.
+IMPL_GRADE ?= fast
+GRADE ?= $(IMPL_GRADE)
 SYNTH_SDC ?= constraints/func_a.sdc
 LAYOUT_SDC ?= constraints/flow.sdc
 # The trees are built in mode A, where the test multiplexers pass the functional clocks alone. Under the
@@ -64,7 +68,7 @@ endef
 define layout_stage
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@echo "layout stage $(1)"
-	@PREVIOUS_ODB=$(3) STAGE_ODB=$(FLOW_DIR)/$(1).odb STAGE_DEF=$(FLOW_DIR)/$(1).def MODE=$(1) \
+	@DFR_GRADE=$(IMPL_GRADE) PREVIOUS_ODB=$(3) STAGE_ODB=$(FLOW_DIR)/$(1).odb STAGE_DEF=$(FLOW_DIR)/$(1).def MODE=$(1) \
 	  NETLIST=$(NETLIST) SDC_FILE=$(or $(4),$(LAYOUT_SDC)) REPORT_DIR=$(REPORT_DIR) \
 	  SHIFT_SDC=$(SHIFT_SDC) FINAL_NETLIST=$(FLOW_DIR)/final.v FINAL_SPEF=$(FLOW_DIR)/final.spef \
 	  $(LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
@@ -76,39 +80,39 @@ FORCE:
 
 # Synthesis
 $(SYNTH_DIR)/synth.stamp: $(RTL_FILES) $(SYNTH_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
-	$(call content_stamp,$(SYNTHESIS_VERSION))
+	$(call content_stamp,$(SYNTHESIS_VERSION) grade $(IMPL_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/synth.stamp scripts/cell_counts.py
 	@echo "synthesis of $(words $(RTL_FILES)) files"
-	@$(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@DFR_GRADE=$(IMPL_GRADE) $(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E $(SYNTHESIS_LOG_FAULTS) $(SYNTH_DIR)/synth.log; then echo "synthesis: the constraints did not apply"; exit 1; fi
 	@python3 scripts/cell_counts.py $@ $(SYNTH_DIR)/cells_by_unit.txt
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # Floorplan: outline, SRAMs, pins, keep-out, rows and taps
 $(FLOW_DIR)/floorplan.stamp: $(NETLIST) $(LAYOUT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/floorplan.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/floorplan.stamp
 	$(call layout_stage,floorplan,flow/floorplan.tcl,)
 
 # Scan flops in place of the plain ones
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def &: $(FLOW_DIR)/scan.stamp
 	$(call layout_stage,scan,flow/scan_swap.tcl,$(FLOW_DIR)/floorplan.odb)
 
 # Power grid
 $(FLOW_DIR)/grid.stamp: $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) flow/power_grid.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/grid.odb $(FLOW_DIR)/grid.def &: $(FLOW_DIR)/grid.stamp
 	$(call layout_stage,grid,flow/power_grid.tcl,$(FLOW_DIR)/scan.odb)
 
 # Placement
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/grid.odb $(LAYOUT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/place.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/place.stamp
 	$(call layout_stage,place,flow/place.tcl,$(FLOW_DIR)/grid.odb)
@@ -116,7 +120,7 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/place.stamp
 
 # Scan chains stitched by location
 $(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.odb $(LAYOUT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/scan_stitch.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/stitch.odb $(FLOW_DIR)/stitch.def $(REPORT_DIR)/scan_chains.tsv &: $(FLOW_DIR)/stitch.stamp
 	$(call layout_stage,stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/place.odb)
@@ -124,21 +128,21 @@ $(FLOW_DIR)/stitch.odb $(FLOW_DIR)/stitch.def $(REPORT_DIR)/scan_chains.tsv &: $
 
 # Clock trees
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/stitch.odb $(TREE_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/clock_tree.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.stamp
 	$(call layout_stage,cts,flow/clock_tree.tcl,$(FLOW_DIR)/stitch.odb,$(TREE_SDC))
 
 # scan_clk branches into the smaller trees matched to the clk_rx tree in shift
 $(FLOW_DIR)/balance.stamp: $(FLOW_DIR)/cts.odb $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/shift_balance.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/balance.odb $(FLOW_DIR)/balance.def &: $(FLOW_DIR)/balance.stamp
 	$(call layout_stage,balance,flow/shift_balance.tcl,$(FLOW_DIR)/cts.odb,$(SHIFT_SDC))
 
 # Setup and hold repair at both corners behind the trees
 $(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/balance.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/tree_repair.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/repair.odb $(FLOW_DIR)/repair.def &: $(FLOW_DIR)/repair.stamp
 	$(call layout_stage,repair,flow/tree_repair.tcl,$(FLOW_DIR)/balance.odb)
@@ -146,7 +150,7 @@ $(FLOW_DIR)/repair.odb $(FLOW_DIR)/repair.def &: $(FLOW_DIR)/repair.stamp
 
 # Global routing
 $(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/repair.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/global_route.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute.def &: $(FLOW_DIR)/groute.stamp
 	$(call layout_stage,groute,flow/global_route.tcl,$(FLOW_DIR)/repair.odb)
@@ -155,7 +159,7 @@ $(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute.def &: $(FLOW_DIR)/groute.stamp
 
 # Detailed routing
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/detail_route.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.stamp
 	$(call layout_stage,route,flow/detail_route.tcl,$(FLOW_DIR)/groute.odb)
@@ -165,7 +169,7 @@ $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.stamp
 FINAL_VIEWS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(FLOW_SETTINGS) flow/finish.tcl FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
+	$(call content_stamp,$(LAYOUT_VERSION) grade $(IMPL_GRADE))
 
 $(FINAL_VIEWS) &: $(FLOW_DIR)/final.stamp
 	$(call layout_stage,final,flow/finish.tcl,$(FLOW_DIR)/route.odb)
@@ -218,10 +222,11 @@ doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture_marks.py $(FLOW
 	$(call picture,routed,doc/layout_routed.png,800)
 
 # Clock insertion and skew in every mode at both corners, on the extracted final block
+# The report is made at each speed grade: make clock-report GRADE=standard, and GRADE=fast.
 clock-report: $(FINAL_VIEWS) scripts/clock_report.tcl FORCE
-	@mkdir -p $(REPORT_DIR)/clock
-	@DATABASE=$(FLOW_DIR)/final.odb PARASITICS=$(FLOW_DIR)/final.spef REPORT_DIR=$(REPORT_DIR)/clock \
-	  LAYOUT_TOOL="$(LAYOUT)" tclsh scripts/clock_report.tcl | tee $(REPORT_DIR)/clock_report.txt
+	@mkdir -p $(REPORT_DIR)/clock_$(GRADE)
+	@DFR_GRADE=$(GRADE) DATABASE=$(FLOW_DIR)/final.odb PARASITICS=$(FLOW_DIR)/final.spef REPORT_DIR=$(REPORT_DIR)/clock_$(GRADE) \
+	  LAYOUT_TOOL="$(LAYOUT)" tclsh scripts/clock_report.tcl | tee $(REPORT_DIR)/clock_report_$(GRADE).txt
 
 # The same report must reject a tree with one register clocked late, and a mode that lacks a domain or has one too many
 clock-report-fails: $(FLOW_DIR)/final.odb tests/cases/clock_skew_break.tcl scripts/clock_report.tcl
@@ -334,7 +339,8 @@ vt-share-fails:
 
 # Slack of the training release path at the slow corner in every mode, stage by stage: placement before the
 # trees, repair behind them, global route on estimated wires and the routed block on its parasitics
-RELEASE_PATH_DIR := $(REPORT_DIR)/release_path
+# At each speed grade: make release-path GRADE=standard, and GRADE=fast
+RELEASE_PATH_DIR := $(REPORT_DIR)/release_path_$(GRADE)
 RELEASE_PATH_STAGES := place repair groute final
 
 .PHONY: release-path release-path-fails
@@ -344,14 +350,14 @@ release-path: $(RELEASE_PATH_STAGES:%=$(RELEASE_PATH_DIR)/%.txt)
 
 $(RELEASE_PATH_DIR)/%.txt: $(FLOW_DIR)/%.odb flow/release_path.tcl $(SDC_SOURCES) $(MODES:%=constraints/%.sdc)
 	@mkdir -p $(@D) $(LOG_DIR)
-	@STAGE=$* PREVIOUS_ODB=$< REPORT_FILE=$@ CLOCKS_BUILT=$(if $(filter place,$*),0,1) \
+	@DFR_GRADE=$(GRADE) STAGE=$* PREVIOUS_ODB=$< REPORT_FILE=$@ CLOCKS_BUILT=$(if $(filter place,$*),0,1) \
 	  PARASITICS=$(if $(filter final,$*),$(FLOW_DIR)/final.spef) $(LAYOUT) flow/release_path.tcl \
-	  > $(LOG_DIR)/release_path_$*.log 2>&1 || { tail -n 20 $(LOG_DIR)/release_path_$*.log; rm -f $@; exit 1; }
+	  > $(LOG_DIR)/release_path_$(GRADE)_$*.log 2>&1 || { tail -n 20 $(LOG_DIR)/release_path_$(GRADE)_$*.log; rm -f $@; exit 1; }
 
 # The same report must stop when the path's start flags are not in the block
 release-path-fails: $(FLOW_DIR)/final.odb flow/release_path.tcl
 	@mkdir -p $(RELEASE_PATH_DIR)/fails
-	@status=0; STAGE=final PREVIOUS_ODB=$< REPORT_FILE=$(RELEASE_PATH_DIR)/fails/final.txt CLOCKS_BUILT=1 \
+	@status=0; DFR_GRADE=$(GRADE) STAGE=final PREVIOUS_ODB=$< REPORT_FILE=$(RELEASE_PATH_DIR)/fails/final.txt CLOCKS_BUILT=1 \
 	  PATH_FROM='u_train_fifo.no_such_flag*' $(LAYOUT) flow/release_path.tcl > $(RELEASE_PATH_DIR)/fails/run.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'release path: 0 truncated flags' $(RELEASE_PATH_DIR)/fails/run.log; then \
 	  echo "release-path-fails: the block without the flags was refused, as it must be"; \

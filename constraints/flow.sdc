@@ -2,9 +2,10 @@
 
 set here [file dirname [info script]]
 
+# Take the speed grade's periods
+source $here/grade.tcl
+
 # Define the source clocks, scan_clk included
-set a_period 941.18
-set b_period 1142.86
 create_clock -name clk_a -period $a_period [get_ports clk_a]
 create_clock -name clk_b -period $b_period [get_ports clk_b]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -22,10 +23,11 @@ create_generated_clock -name clk_rx -source [get_ports $rx_source] -master_clock
 create_clock -name clk_fec -period $rx_period [get_ports clk_fec]
 
 # Set uncertainty as in mode A
-set fec_nominal 960.38
-set_clock_uncertainty -setup 28.3 [get_clocks {clk_a clk_rx}]
-set_clock_uncertainty -setup 34.3 [get_clocks clk_b]
-set_clock_uncertainty -setup 28.9 [get_clocks clk_fec]
+set fec_nominal $fec_nominal_a
+set fec_budget $fec_budget_a
+set_clock_uncertainty -setup $a_uncertainty [get_clocks {clk_a clk_rx}]
+set_clock_uncertainty -setup $b_uncertainty [get_clocks clk_b]
+set_clock_uncertainty -setup $fec_uncertainty_a [get_clocks clk_fec]
 set_clock_uncertainty -setup 300 [get_clocks {pclk scan_clk}]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -2,9 +2,10 @@
 
 set here [file dirname [info script]]
 
+# Take the speed grade's periods
+source $here/grade.tcl
+
 # Define the source clocks
-set a_period 941.18
-set b_period 1142.86
 create_clock -name clk_a -period $a_period [get_ports clk_a]
 create_clock -name clk_b -period $b_period [get_ports clk_b]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -22,10 +23,11 @@ create_clock -name clk_fec -period $rx_period [get_ports clk_fec]
 
 # Set uncertainty to 3% of each period, rounded up to 0.1 ps
 # clk_fec takes 3% of its nominal period.
-set fec_nominal 1166.18
-set_clock_uncertainty -setup 28.3 [get_clocks clk_a]
-set_clock_uncertainty -setup 34.3 [get_clocks {clk_b clk_rx}]
-set_clock_uncertainty -setup 35.0 [get_clocks clk_fec]
+set fec_nominal $fec_nominal_b
+set fec_budget $fec_budget_b
+set_clock_uncertainty -setup $a_uncertainty [get_clocks clk_a]
+set_clock_uncertainty -setup $b_uncertainty [get_clocks {clk_b clk_rx}]
+set_clock_uncertainty -setup $fec_uncertainty_b [get_clocks clk_fec]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 

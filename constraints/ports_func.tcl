@@ -19,11 +19,11 @@ set_output_delay {*}$outside -max [expr {0.40 * $rx_period}] $estimator_outputs
 set_output_delay {*}$outside -min 0 $estimator_outputs
 
 # Budget the FEC decoder outputs, east edge
-# The output delay is half the nominal clk_fec period, which is longer than the
-# period that clk_fec is timed at.
+# The output delay is half the nominal clk_fec period (fec_budget, from the
+# grade), which is longer than the period that clk_fec is timed at.
 set outside [at_mean_arrival clk_fec]
 set fec_outputs [get_ports {fec_data* fec_valid}]
-set_output_delay {*}$outside -max [expr {0.50 * $fec_nominal}] $fec_outputs
+set_output_delay {*}$outside -max $fec_budget $fec_outputs
 set_output_delay {*}$outside -min 0 $fec_outputs
 
 # Budget the APB ports, south edge

@@ -1,0 +1,90 @@
+# The faster speed grade of mode A: the same netlist, DEF and GDS as signoff/dharwad_dfr.toml, judged against
+# the faster grade's limits.
+
+include = "signoff/dharwad_dfr_fast.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/dharwad_dfr.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Release 1.2 is built from the RTL on the footprint of release 1.0, which the 1.1 ECO kept. make footprint
+# builds that routed DEF from the release's commit.
+[frozen]
+start = "build/footprint/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a respin keeps the block's outline and pins, so that chip integration only swaps the views"
+
+# Committed hand-off views, held to the ones that make views rebuilds from the layout
+[[rebuilt]]
+committed = "views/dharwad_dfr.lef"
+built = "build/views/dharwad_dfr.lef"
+
+[[rebuilt]]
+committed = "views/dharwad_dfr_fast_*.lib"
+built = "build/views/dharwad_dfr_fast_*.lib"
+
+# The same constraint files as the standard grade, with the grade as a variable
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+vars = { DFR_GRADE = "fast" }
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+vars = { DFR_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.write_gray", "u_elastic.read_gray", "u_elastic.request", "u_elastic.acknowledge", "u_elastic.read_now", "u_apb_regs.config_toggle", "u_apb_regs.u_*_count.count_gray", "u_lock.state", "u_rate_sync.second_stage"]
+reason = "Gray pointers and event counts, handshake toggles and status bits, each into a two-stage dfr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_rate_sync.first_stage"]
+reason = "the clk_rx domain takes the rate select through its own dfr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_fec_n", "presetn"]
+reason = "each domain reset clears only the stages of dfr_reset_sync and is released through them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.g_mode[*].*", "u_apb_regs.start"]
+to = ["u_apb_regs.shadow", "u_apb_regs.rx_config_changed", "u_apb_regs.rx_lock_changed", "u_apb_regs.fec_start"]
+reason = "configuration held for two pclk cycles after the toggle and loaded through clock gates enabled from the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel", "u_clock_switch.active_a", "u_clock_switch.active_b"]
+to = ["u_clock_switch.request_a", "u_clock_switch.request_b", "u_clock_switch.active_a", "u_clock_switch.active_b"]
+reason = "glitch-free clock switch handshake: each side samples rate_sel and the other side's flag that covers every stage of its request, and dfr_sync resynchronizes the request before the gate; the clock switch unit bench checks that no phase of clk_rx is shorter than half a clk_a period"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open on the low phase of the launching clock"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word-aligned, so address bits 1 and 0 are ignored, and the block grants every protection type, as the interface states"
