@@ -316,19 +316,22 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: ci ci-function ci-benches ci-early vt-share vt-share-fails signoff
 
+SIGNOFF_FAST_CONFIG := signoff/dharwad_dfr_fast.toml
+
 ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
 	@echo "ci: every check passed"
 
 ci-function:
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock --out build/signoff/ci_lock_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-benches: extract-restart extract-restart-fails
+ci-benches: extract-restart extract-restart-fails clock-switch-fails
 	tests/run_bench.sh --hunt-only
 	tests/unit/run_clock_buffer_registers.sh
 	sh tests/unit/run_receive.sh --offsets 32 build/unit_receive
 
 ci-early: $(FLOW_DIR)/stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early_fast
 
 vt-share: $(NETLIST)
 	python3 scripts/vt_share.py $(NETLIST)
@@ -336,6 +339,29 @@ vt-share: $(NETLIST)
 vt-share-fails:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; then echo "vt-share-fails: the bad netlist passed"; exit 1; fi
 	@echo "vt-share-fails: the netlist with too many SLVT cells was rejected, as it must be"
+
+# The clock switch unit bench at the faster clk_a must reject a switch whose clk_b gate is held open
+CLOCK_SWITCH_FAILS := build/unit_clock_switch_fails
+
+.PHONY: clock-switch-fails
+
+clock-switch-fails: tests/unit/clock_switch_tb.sv tests/cases/switch_gate_b_open_rtl.sed rtl/dfr_clock_switch.sv
+	@mkdir -p $(CLOCK_SWITCH_FAILS)
+	@sed -f tests/cases/switch_gate_b_open_rtl.sed rtl/dfr_clock_switch.sv > $(CLOCK_SWITCH_FAILS)/dfr_clock_switch.sv
+	@if cmp -s rtl/dfr_clock_switch.sv $(CLOCK_SWITCH_FAILS)/dfr_clock_switch.sv; then \
+	  echo "clock-switch-fails: the case changed nothing"; exit 1; fi
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --top-module clock_switch_tb -Mdir $(CLOCK_SWITCH_FAILS)/obj tests/unit/clock_switch_tb.sv \
+	  $(CLOCK_SWITCH_FAILS)/dfr_clock_switch.sv rtl/dfr_clock_mux.sv rtl/dfr_clock_gate.sv rtl/dfr_sync.sv \
+	  tb/kit_cells.sv > $(CLOCK_SWITCH_FAILS)/build.log 2>&1 || { tail -n 20 $(CLOCK_SWITCH_FAILS)/build.log; exit 1; }
+	@$(CLOCK_SWITCH_FAILS)/obj/Vclock_switch_tb +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_a=855.615 \
+	  > $(CLOCK_SWITCH_FAILS)/run.log 2>&1 || true
+	@grep -m 3 '^FAIL' $(CLOCK_SWITCH_FAILS)/run.log || true
+	@if grep -q '^FAIL .* phase of' $(CLOCK_SWITCH_FAILS)/run.log && ! grep -q '^PASS$$' $(CLOCK_SWITCH_FAILS)/run.log; then \
+	  echo "clock-switch-fails: the open gate was rejected for its short clk_rx phases, as it must be"; \
+	else \
+	  echo "clock-switch-fails: the open gate was not rejected"; exit 1; \
+	fi
 
 # Slack of the training release path at the slow corner in every mode, stage by stage: placement before the
 # trees, repair behind them, global route on estimated wires and the routed block on its parasitics
@@ -402,3 +428,19 @@ signoff:
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
+
+# Endpoints under a slack (SLACK_BELOW_PS, 0 by default) of a stage, grouped by start and end register, in every
+# mode at the grade GRADE: make endpoint-classes STAGE=groute GRADE=fast
+ENDPOINT_STAGE ?= groute
+SLACK_BELOW_PS ?= 0
+
+.PHONY: endpoint-classes
+
+endpoint-classes: $(FLOW_DIR)/$(ENDPOINT_STAGE).odb flow/endpoint_classes.tcl FORCE
+	@mkdir -p $(REPORT_DIR)/endpoints
+	@DFR_GRADE=$(GRADE) STAGE=$(ENDPOINT_STAGE) PREVIOUS_ODB=$< CLOCKS_BUILT=$(if $(filter place stitch,$(ENDPOINT_STAGE)),0,1) \
+	  SLACK_BELOW_PS=$(SLACK_BELOW_PS) PARASITICS=$(if $(filter final,$(ENDPOINT_STAGE)),$(FLOW_DIR)/final.spef) \
+	  REPORT_FILE=$(REPORT_DIR)/endpoints/$(ENDPOINT_STAGE)_$(GRADE).tsv $(LAYOUT) flow/endpoint_classes.tcl \
+	  > $(LOG_DIR)/endpoints_$(ENDPOINT_STAGE)_$(GRADE).log 2>&1 || { tail -n 20 $(LOG_DIR)/endpoints_$(ENDPOINT_STAGE)_$(GRADE).log; exit 1; }
+	@grep '^endpoint_classes:' $(LOG_DIR)/endpoints_$(ENDPOINT_STAGE)_$(GRADE).log
+	@grep -v '^#' $(REPORT_DIR)/endpoints/$(ENDPOINT_STAGE)_$(GRADE).tsv | sort -t$$'\t' -k4,4g | awk 'NR <= 25'

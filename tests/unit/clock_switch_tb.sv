@@ -4,10 +4,14 @@
 
 module clock_switch_tb;
 
-  localparam real PERIOD_A    = 941.18;
   localparam real PERIOD_B    = 1142.86;
   localparam real PERIOD_SCAN = 10000.0;
-  localparam real SHORTEST    = PERIOD_A / 2.0 - 1.0;
+
+  // Take clk_a at the standard grade, or at +period_a=PS
+  // No phase of clk_rx may be shorter than half the clk_a period. The simulator
+  // rounds each half period to its 1 ps step, so half a step is allowed.
+  real  period_a = 941.18;
+  real  shortest = 941.18 / 2.0 - 0.5;
 
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
@@ -38,8 +42,11 @@ module clock_switch_tb;
 
   // Source clocks, each from its own random phase
   initial begin
+    if ($value$plusargs("period_a=%f", period_a)) begin
+      shortest = period_a / 2.0 - 0.5;
+    end
     #(real'($urandom_range(900)));
-    forever #(PERIOD_A / 2.0) clk_a = ~clk_a & run_a;
+    forever #(period_a / 2.0) clk_a = ~clk_a & run_a;
   end
 
   initial begin
@@ -56,7 +63,7 @@ module clock_switch_tb;
   always @(clk_rx) begin
     real phase;
     phase = $realtime - last_edge;
-    if (last_edge > 0.0 && phase < SHORTEST) begin
+    if (last_edge > 0.0 && phase < shortest) begin
       last_short = $realtime;
       if (checking) begin
         errors++;
@@ -93,7 +100,7 @@ module clock_switch_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    $display("clock_switch_tb: seed %0d", seed);
+    $display("clock_switch_tb: seed %0d, clk_a %0.3f ps, shortest phase allowed %0.2f ps", seed, period_a, shortest);
 
     // Random start: allow the switch 20 cycles of clk_b to settle
     #(20 * PERIOD_B);
@@ -103,14 +110,14 @@ module clock_switch_tb;
       $display("  power-up settled; no short phase seen");
     end
     checking = 1'b1;
-    expect_period(PERIOD_A, "clk_a");
+    expect_period(period_a, "clk_a");
 
     // A to B to A, several times
     for (int i = 0; i < 6; i++) begin
       switch_to(1'b1);
       expect_period(PERIOD_B, "clk_b");
       switch_to(1'b0);
-      expect_period(PERIOD_A, "clk_a");
+      expect_period(period_a, "clk_a");
     end
     $display("  six A-B-A switches done");
 
@@ -121,7 +128,7 @@ module clock_switch_tb;
       #(real'($urandom_range(4000)) + 1.0);
       rate_sel = ~rate_sel;
     end
-    expect_period(rate_sel ? PERIOD_B : PERIOD_A, rate_sel ? "clk_b" : "clk_a");
+    expect_period(rate_sel ? PERIOD_B : period_a, rate_sel ? "clk_b" : "clk_a");
     $display("  200 short select pulses done");
 
     // Test mode with both PLL clocks stopped, as in shift
@@ -136,7 +143,7 @@ module clock_switch_tb;
     run_a = 1'b1;
     run_b = 1'b1;
     #(20 * PERIOD_B);
-    expect_period(rate_sel ? PERIOD_B : PERIOD_A, rate_sel ? "clk_b" : "clk_a");
+    expect_period(rate_sel ? PERIOD_B : period_a, rate_sel ? "clk_b" : "clk_a");
     $display("  test mode in and out done");
 
     if (errors == 0) begin

@@ -38,6 +38,11 @@ for seed in 1 2 3 4 5 6 7 8; do
   run clock_switch_tb $seed
 done
 
+# clk_a of the faster grade, 1,168.75 MHz
+for seed in 1 2 3 4 5 6 7 8; do
+  run clock_switch_tb $seed +period_a=855.615
+done
+
 build elastic_tb "$rtl/dfr_elastic.sv" "$rtl/dfr_egress.sv" "$rtl/dfr_sync.sv" "$rtl/dfr_reset_sync.sv" \
   "$rtl/dfr_clock_gate.sv" "$rtl/dfr_sram_64x64.sv" "$rtl/models/fakeregfile_64x64.sv"
 for seed in 1 2 3 4; do
