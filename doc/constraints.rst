@@ -21,6 +21,8 @@ the ASAP7 libraries.
      - sign-off in scan shift
    * - ``flow.sdc``
      - placement, clock tree and repair
+   * - ``grade.tcl``
+     - periods, uncertainties and east budget of the speed grade
    * - ``environment.tcl``
      - drivers, loads and derates, sourced by all four
    * - ``ports_func.tcl``
@@ -28,11 +30,77 @@ the ASAP7 libraries.
    * - ``crossings_func.tcl``
      - crossings between the functional clocks
 
-Each mode file sets the periods of its mode (``a_period``, ``b_period``,
-``rx_source``, ``rx_period`` and ``fec_nominal``) and then sources the shared
-files from its own folder, so you can read an SDC from any working folder. The
+Each mode file takes the periods of the speed grade from ``grade.tcl``, sets
+those of its mode (``rx_source``, ``rx_period``, ``fec_nominal`` and
+``fec_budget``) and then sources the shared files from its own folder, so you
+can read an SDC from any working folder. The
 SDCs name ports and leaf pins of the flat netlist only. Synthesis joins the
 hierarchy with a dot, so the switch output is ``u_clock_switch.u_or/Y``.
+
+Speed grades
+------------
+
+The block is sold in two grades of mode A, built from one netlist and one
+layout. The grade is the variable ``DFR_GRADE`` (``standard`` or ``fast``),
+read by ``grade.tcl`` as a Tcl or an environment variable. The standard grade
+is taken when it is not set. The faster grade's sign-off configuration sets it
+in its ``func_a`` and ``func_b`` modes, and the layout flow is implemented at
+the faster grade (``IMPL_GRADE`` in the Makefile).
+
+In the faster grade mode A runs at 37.4 GBd, 10% above the standard 34 GBd.
+PLL A then gives 1,168.75 MHz in both functional modes, so ``clk_a`` takes the
+faster period in mode B as well, while mode B's own clocks and scan shift keep
+their standard values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard
+     - faster
+     - derivation of the faster figure
+   * - ``clk_a``, ``clk_rx`` in mode A
+     - 941.18
+     - 855.615
+     - 1 / 1,168.75 MHz
+   * - ``clk_a`` in mode B
+     - 941.18
+     - 855.615
+     - PLL A keeps its rate
+   * - ``clk_fec`` nominal, mode A
+     - 960.38
+     - 873.077
+     - 50/49 of the ``clk_rx`` period (1,145.375 MHz)
+   * - ``clk_a``, ``clk_rx`` setup uncertainty
+     - 28.3
+     - 25.7
+     - 3% of 855.615 is 25.67, rounded up
+   * - ``clk_fec`` setup uncertainty, mode A
+     - 28.9
+     - 26.2
+     - 3% of 873.077 is 26.19, rounded up
+   * - west input budget, mode A
+     - 423.53
+     - 385.03
+     - 45% of 855.615
+   * - north budget, mode A
+     - 376.47
+     - 342.25
+     - 40% of 855.615
+   * - east output budget, mode A
+     - 480.19
+     - 436.6
+     - half of 873.077 is 436.54, rounded up to 0.1 ps
+   * - crossing bounds on ``clk_a`` (switch handshake, ``rate_sel``)
+     - 941.18
+     - 855.615
+     - one ``clk_a`` period, in both modes
+
+The specification's limits for the faster grade round the periods up to
+0.01 ps (855.62 and 873.08 ps). The SDC uses the exact periods, which lie below
+those bars. ``clk_fec`` is timed at one ``clk_rx`` period in every grade, as
+described below. Mode B's figures are those of the standard grade in the tables
+that follow, except ``clk_a``.
 
 Clocks
 ------
@@ -83,8 +151,9 @@ Clocks
      - 10,000
      - 300
 
-Setup uncertainty is 3% of each period, rounded up to 0.1 ps so that it is never
-below the specification's limit, and hold uncertainty is 8 ps for every clock.
+The table gives the standard grade. Setup uncertainty is 3% of each period,
+rounded up to 0.1 ps so that it is never below the specification's limit, and
+hold uncertainty is 8 ps for every clock.
 
 ``clk_rx`` is a generated clock on the output of the OR3 cell that joins the
 three gates of the glitch-free switch, with the running source clock as its
@@ -163,7 +232,9 @@ Liberty. If you time shift in your own session with the kit's files, about
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the port registers.
+Every budget counts from the mean clock arrival at the port registers. The
+table gives the standard grade; the faster grade's mode A budgets are in
+Speed grades.
 ``ports_func.tcl`` and ``shift.sdc`` source the sign-off helper and take
 ``-clock`` and ``-reference_pin`` from ``at_mean_arrival``. Before the clock
 tree is built the helper gives the clock alone. After the tree, the flow sets
