@@ -325,7 +325,7 @@ ci-function:
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock --out build/signoff/ci_lock_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-benches: extract-restart extract-restart-fails clock-switch-fails
+ci-benches: extract-restart extract-restart-fails clock-switch-fails latency latency-fails
 	tests/run_bench.sh --hunt-only
 	tests/unit/run_clock_buffer_registers.sh
 	sh tests/unit/run_receive.sh --offsets 32 build/unit_receive
@@ -410,8 +410,9 @@ $(FOOTPRINT_DIR)/final.def:
 	@cp $(FOOTPRINT_DIR)/source/build/flow/final.def $@
 	@grep -E '^(DIEAREA|PINS) ' $@
 
-# Whole sign-off from a clean build: the footprint, the block with its own checks, the unit benches and
-# the views that the sign-off holds the committed ones to, then the sign-off command
+# Whole sign-off from a clean build: the footprint, the block at the faster grade with its own checks at
+# both grades, the unit benches and the views that the sign-off holds the committed ones to, then the
+# sign-off command on the standard and the faster configuration
 signoff:
 	rm -rf build/synth build/flow build/views build/eco build/signoff build/footprint build/netsim
 	$(MAKE) footprint
@@ -422,10 +423,15 @@ signoff:
 	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
 	$(MAKE) ci-benches extract-restart-space receive-fewer-offsets
+	$(MAKE) clock-report GRADE=standard
+	$(MAKE) release-path release-path-fails GRADE=fast
+	$(MAKE) release-path GRADE=standard
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_THREADS)
 
 include scripts/checks.mk
+include tests/latency.mk
 include flow/views.mk
 include flow/eco.mk
 
