@@ -284,3 +284,72 @@ check of that bench.
        (Training) states what the block still does there, this loss included.
        The design is not changed.
      - none; listed in the verification plan (Open items)
+
+Release 1.3: faster speed grade
+-------------------------------
+
+Release 1.3 adds a faster grade of mode A, with ``clk_a`` and ``clk_rx`` at
+1,168.75 MHz, on the netlist and layout that also serve the standard grade. Its
+RTL is that of release 1.2, unchanged (ID 0x4446_5203). Every failing class of
+release 1.2's layout at the faster grade came from the netlist's mapping and
+sizing for the standard period, and synthesis and layout against the faster
+constraints closed them (runs G-1 and G-2), so no RTL change was made and none
+needed a change review.
+
+The plan for the faster grade was reviewed against the requirements, the
+standard limits and the released project before the work. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FG-01
+     - A second list of open items beside ``signoff/pending`` (a project
+       ``tb/pending``) stops every sign-off run.
+     - medium
+     - Open items stay in ``signoff/pending`` alone, and the project has no
+       ``tb/pending``.
+     - CI's lock check of both configurations (``make ci-function``)
+   * - FG-02
+     - A period bar rounded down (0.8556 ns) would reject an SDC at the exact
+       855.615 ps.
+     - medium
+     - The faster grade's limits round periods up to 0.01 ps and uncertainties
+       and the east budget up. The SDC uses the exact periods and the rounded-up
+       east budget (Timing constraints, Speed grades).
+     - the sign-off ``sdc`` check of the faster configuration, S-15
+   * - FG-03
+     - The limits bind ``clk_a`` to the faster period in mode B too. A mode B
+       kept at the standard SDC would fail that check, and the crossings bounded
+       on ``clk_a`` would be 85.6 ps loose.
+     - high
+     - PLL A runs at the faster rate in both modes, so the faster ``func_b``
+       takes the faster ``clk_a`` from the same constraint files, with its own
+       hand-off SDC and timing models.
+     - the sign-off ``sdc`` and ``slack`` checks of the faster ``func_b``, S-15
+   * - FG-04
+     - The 11-edge latency from input register to SRAM write is used in full,
+       and only the packing wait was asserted. A stage added for speed would
+       make 12 edges while every check passes.
+     - high
+     - A latency bench measures every payload symbol from the input register to
+       the SRAM write, requires the longest to be exactly 11 edges, and rejects
+       a build with one more stage in front of the SRAMs. Release 1.3 adds no
+       stage. The locked top-level bench cannot carry the check, so it runs as
+       a unit bench of the whole block.
+     - ``make latency`` and ``make latency-fails``, in CI and ``make signoff``
+   * - FG-05
+     - Two expected failure classes would not fail: ``est_pilot_ready`` keeps
+       about +19 ps at the faster period, and hold does not scale with the
+       period. The release path fails by about 24 ps.
+     - low
+     - The first placement at the faster grade recorded the classes. On release
+       1.2's layout the release path failed by 24.3 ps and ten other
+       ``clk_rx`` classes by up to 24.0 ps, while ``est_pilot_ready`` and hold
+       passed. The SRAM read kept +497.6 ps.
+     - run G-1

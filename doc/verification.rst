@@ -952,6 +952,17 @@ the ``clk_a`` period or on an unknown ``clk_rx`` after that edge. Set
 ``GATE_NETLIST=build/flow/final.v`` to run the routed netlist, in which the
 testbench holds ``scan_en`` and ``test_mode`` low.
 
+The top-level testbench runs ``clk_a`` at the standard grade, and the netlist
+runs have no cell delays, so the rate switch test is the same for both speed
+grades. The switch's phases at the faster grade's ``clk_a`` (855.615 ps) are
+measured by the clock switch unit bench, which
+``tests/unit/run_clock_buffer_registers.sh`` runs at both periods with eight
+seeds each. It fails on a ``clk_rx`` phase shorter than half the ``clk_a``
+period less half the simulator's 1 ps step (427.3 ps at the faster grade, where
+the specification's bound is 427.8 ps and the simulated phases are 428 ps), and
+``make clock-switch-fails`` shows it rejecting a switch whose ``clk_b`` gate is
+held open at the faster period.
+
 ``make reset-x`` starts the netlist with every register unknown, releases each
 reset in turn and checks each control output of a domain in every cycle from the
 end of its reset: ``fec_valid``, ``est_pilot_valid``, ``est_pilot_pair``,
@@ -1011,6 +1022,69 @@ twelve buffers ahead of one register, and on the real layout with ``clk_a``
 left out of the list for ``func_a`` and a ``clk_c`` added, and must see all
 three rejected.
 
+Latency bench
+-------------
+
+``tests/unit/latency_tb.sv`` drives the whole block in mode A with input words
+back to back and gives every payload symbol a unique value. It notes the
+``clk_rx`` edge at which each symbol is captured from ``rx_data`` and the edge
+at which the SRAM macros write it, counting both, so a symbol that never waits
+takes 8 edges. A run fails when a symbol takes more than 11 edges, when a
+written symbol matches no captured one, when a symbol is lost or out of order
+while the block stays locked, when fewer symbols are measured than its
+superframes should give, and when the longest latency is not exactly 11. The
+worst case needs T = 32 and two pilots in the two words after a symbol, so the
+five runs use T = 32 with P = 16 or 20 at N = 128, 129, 161 and 198, each with
+the training on a lane that reaches 11 edges. Run it with ``make latency``
+(about 20 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N, T, P, training distance, superframes
+     - 8 edges
+     - 9
+     - 10
+     - 11
+     - symbols
+   * - 128, 32, 16, 34, 40
+     - 1,542
+     - 1,266
+     - 518
+     - 2
+     - 3,328
+   * - 128, 32, 16, 53, 40
+     - 1,330
+     - 1,623
+     - 340
+     - 3
+     - 3,296
+   * - 161, 32, 16, 38, 60
+     - 3,106
+     - 3,070
+     - 696
+     - 8
+     - 6,880
+   * - 129, 32, 16, 42, 60
+     - 2,260
+     - 2,264
+     - 624
+     - 4
+     - 5,152
+   * - 198, 32, 20, 150, 60
+     - 4,049
+     - 4,383
+     - 525
+     - 3
+     - 8,960
+
+``make latency-fails`` adds a second buffer write stage in front of the SRAMs
+to a copy of the RTL, and every run must then be rejected at 12 edges. The
+top-level bench and the packing wait assertion both pass on that build, which
+is why the latency bench exists. The runs use fixed framings, and the seeds
+change only the data. Gaps in the input (where the wait counts words), mode B,
+rate switches, flushes and netlists are not measured by it.
+
 Not covered
 -----------
 
@@ -1019,9 +1093,10 @@ left to a netlist simulation of the switch. A rate switch during a flush and a
 counter event in the cycle of a read are not set up on purpose. The hunt bench
 starts every hunt from a reset. A hunt that starts after a failed boundary is
 tested by the ``misses`` runs, at every width in the unit testbench and at 32 in
-the top-level testbench. The 11-edge latency of every written word is checked by
-the assertion in the compaction unit, not by the bench. Scan shift is covered by
-its own simulation.
+the top-level testbench. The 11-edge latency from input register to SRAM write
+is measured by the latency bench in mode A with input words back to back, and
+the packing wait by the assertion in the compaction unit in every run. Scan
+shift is covered by its own simulation.
 
 Open items
 ----------
