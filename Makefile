@@ -391,6 +391,26 @@ release-path-fails: $(FLOW_DIR)/final.odb flow/release_path.tcl
 	  echo "release-path-fails: the report ran without its start flags (exit $$status)"; exit 1; \
 	fi
 
+# Power and IR drop of the faster grade, bounded from the standard grade's sign-off of the same layout
+# The top-level testbench clocks clk_a at the standard period only, so no workload runs at the faster one.
+STANDARD_REPORT ?= build/signoff/dharwad_dfr/report.json
+FAST_REPORT ?= build/signoff/dharwad_dfr_fast/report.json
+
+.PHONY: fast-power-bound fast-power-bound-fails
+
+fast-power-bound: scripts/fast_power_bound.py constraints/grade.tcl
+	@python3 scripts/fast_power_bound.py $(STANDARD_REPORT) --fast $(FAST_REPORT)
+
+# The same bound must reject a layout whose standard drop leaves no room for the faster grade
+fast-power-bound-fails: scripts/fast_power_bound.py tests/cases/power_bound_high_drop.json
+	@status=0; python3 scripts/fast_power_bound.py tests/cases/power_bound_high_drop.json > build/power_bound_fails.txt 2>&1 \
+	  || status=$$?; grep -E 'FAIL|FIGURE' build/power_bound_fails.txt || true; \
+	if [ $$status -eq 1 ] && grep -q '^fast_power_bound: FAIL' build/power_bound_fails.txt; then \
+	  echo "fast-power-bound-fails: the high drop was rejected, as it must be"; \
+	else \
+	  echo "fast-power-bound-fails: the high drop was not rejected (exit $$status)"; exit 1; \
+	fi
+
 # Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
 # The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
 FOOTPRINT_COMMIT := 415e2ecce0beafcd49d3eeac4b6872473925168e
@@ -429,6 +449,7 @@ signoff:
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) fast-power-bound fast-power-bound-fails
 
 include scripts/checks.mk
 include tests/latency.mk

@@ -12,6 +12,58 @@ off. Figures that rest on the SRAM (``fakeregfile_64x64``) are estimates,
 because the kit gives it a typical Liberty view only. No port arc passes
 through an SRAM, so only the power and IR figures below are affected.
 
+Speed grades
+------------
+
+From release 1.3 the same netlist and layout serve two speed grades, so a part
+can be binned to either after test without a second block. They differ in the
+rate of PLL A alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - 
+     - standard grade
+     - faster grade
+   * - ``clk_a``, mode A and mode B
+     - 1,062.5 MHz (941.18 ps)
+     - 1,168.75 MHz (855.615 ps)
+   * - ``clk_rx``, mode A
+     - as ``clk_a``
+     - as ``clk_a``
+   * - ``clk_fec``, mode A, nominal
+     - 1,041.25 MHz (960.38 ps)
+     - 1,145.375 MHz (873.077 ps)
+   * - ``clk_b``, ``clk_rx`` and ``clk_fec`` in mode B, ``pclk``, ``scan_clk``
+     - as in the interface
+     - the same as the standard grade
+   * - sign-off configuration
+     - ``signoff/dharwad_dfr.toml``
+     - ``signoff/dharwad_dfr_fast.toml``
+   * - constraints (``DFR_GRADE``)
+     - ``standard``, or unset
+     - ``fast``
+   * - hand-off constraints
+     - ``dharwad_dfr_<mode>.sdc``
+     - ``dharwad_dfr_fast_<mode>.sdc``
+   * - timing models
+     - ``dharwad_dfr_<mode>_<corner>.lib`` for ``func_a``, ``func_b``, ``shift``
+     - ``dharwad_dfr_fast_<mode>_<corner>.lib`` for ``func_a`` and ``func_b``;
+       shift uses the standard models
+   * - abstract, GDS, netlist, parasitics
+     - shared
+     - shared
+
+Use the views of the grade that the part is sold at. In the faster grade
+``clk_a`` also runs faster in mode B, where it clocks only the switch, so its
+handshake crossings and ``rate_sel`` are bounded at 855.615 ps there. The
+rate switch sequence is the same in both grades. Its step times below were
+measured with the standard grade's clocks, and steps that count ``clk_a`` or
+``clk_rx`` cycles in mode A take proportionally less time in the faster grade. The port budgets of the faster grade in mode A
+are 385.0 ps at the west inputs, 342.2 ps at the north ports and 436.6 ps at
+the east outputs (Timing constraints, Speed grades).
+
 Views
 -----
 
