@@ -10,8 +10,8 @@ synth = "build/synth/dharwad_dfr.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 1.2 is built from the RTL on the footprint of release 1.0, which the 1.1 ECO kept. make footprint
-# builds that routed DEF from the release's commit.
+# The block is built from the RTL on the footprint of release 1.0, which every later release kept. make
+# footprint builds that routed DEF from the release's commit.
 [frozen]
 start = "build/footprint/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
