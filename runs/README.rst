@@ -211,6 +211,46 @@ without the SRAMs.
      - not run
      - 40,631
      - 
+   * - G-1
+     - acfd00f
+     - release 1.2 timed and placed at the faster grade
+     - -24.3 (faster)
+     - -533.6
+     - +6.8
+     - 0.3% of the die over 100%
+     - not run
+     - 31,718 synthesized
+     - 4,865 synthesized
+   * - G-2
+     - 2e88374
+     - routed at the faster grade, GDS
+     - +46.3 (faster)
+     - 0
+     - +6.5
+     - 0.3% of the die over 100%
+     - 0
+     - 41,702
+     - 6,434
+   * - S-15
+     - 2e88374
+     - whole sign-off, faster grade
+     - +46.3
+     - 0
+     - +6.5
+     - 0.3% of the die over 100%
+     - 0
+     - 41,702
+     - 6,434
+   * - S-16
+     - 2e88374
+     - whole sign-off, standard grade
+     - +95.1
+     - 0
+     - +6.5
+     - 0.3% of the die over 100%
+     - 0
+     - 41,702
+     - 6,434
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -279,7 +319,8 @@ F-1 (function checks on the RTL), S-1 (first whole sign-off run), S-2 (sign-off
 pass), S-3 (sign-off on the final bench), S-4 (``make signoff`` from a clean checkout
 under the corrected limits), S-5 (the same after the hunt fix), S-6 (first release sign-off), S-7 (``make signoff`` on the commit of release
 1.0), S-8 (release 1.0), E-1 (the ECO of release 1.1), S-9 (``make signoff`` on the
-commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), S-14 (release 1.2), E-2 (the ECO stages on the 1.2 layout), H-1 (hunt at 8,
+commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), S-14 (release 1.2), E-2 (the ECO stages on the 1.2 layout), G-1 (release 1.2 at the faster grade, by failing class), G-2
+(the block implemented at the faster grade), S-15 and S-16 (release 1.3 at both grades), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL

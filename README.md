@@ -10,9 +10,9 @@ ASAP7 as the block `dharwad_dfr`, at 1,062.5 MHz in mode A (34 GBd 16QAM) and
 875 MHz in mode B (28 GBd QPSK), with scan shift as the third mode, on one
 netlist and one layout.
 
-![Placement of dharwad_dfr, release 1.2](doc/layout.png)
+![Placement of dharwad_dfr, release 1.3](doc/layout.png)
 
-The picture shows the placed cells of the routed block of release 1.2 with the
+The picture shows the placed cells of the routed block of release 1.3 with the
 wires left out. The eight SRAMs stand in three columns (yellow), the PLL B
 keep-out is the empty square in the south-west corner (orange), and the blue
 outlines are the placement guides of the clock switch and the APB registers.
@@ -21,85 +21,103 @@ the east edge, the estimator outputs `est_` on the north edge, and the clocks,
 scan and APB pins on the south edge. `make doc-picture` writes it, with the
 routed layout in `doc/layout_routed.png`.
 
-**Release 1.2: signed off.** `signoff run signoff/dharwad_dfr.toml --release`
-gave SIGNOFF PASS with nothing open on commit 553b0bd (run S-14), on the layout
-that `make signoff` had just rebuilt from a clean checkout of the same commit
-(run S-13), in which every own check passed. `signoff/pending` is empty. The
-commits after 553b0bd change documents and run records only. CI (`.ci/run`)
-passed from a fresh clone with an empty HOME in 20 minutes 26 seconds (commit
-ae0db1b).
+**Release 1.3: in sign-off.** The block is built at the faster speed grade and
+judged at both grades on one netlist and one layout. The standard grade passes
+every check (run S-16) apart from the recorded figures, which the new layout
+moved. The faster grade passes every check but power and IR drop, which stay
+open (see Open items).
 
-## What changed from 1.1
+## Speed grades
 
-Release 1.1 (commit a63c948, `ID` 0x4446_5202) kept the lock through a `LOCK`
-write. It was made as a functional ECO on the routed 1.0 layout, and its RTL
-and bench stood as patches applied to a copy. Both releases had a training FIFO
-fault that a unit bench of the extraction path found: a training sequence that
-the block started and then released kept its FIFO space until the read side
-passed it, so with the estimator stalled, and after a framing write to N = 128
-to 134 at T = 32 even with it ready, a sequence that the specification admits
-was dropped and counted in `TRAIN_DROPS` (run U-1).
+Release 1.3 adds a faster grade of mode A, 37.4 GBd, 10% above the standard
+34 GBd. One netlist and one layout sign off at both, so a part can be binned to
+either without a second block.
 
-Release 1.2 (`ID` 0x4446_5203) fixes it. The position unit flags no boundary
-until the rebase after a hunt hit has taken effect, and the training FIFO
-releases a sequence in the cycle its lock decision arrives, so its space is
-free at once. The fix changes 3,517 points of the synthesized netlist, which is
-a new implementation rather than an ECO, so 1.2 is built from the RTL by the
-whole flow. The 1.1 patches are folded into `rtl/` and `tb/`. The
-specification (Training) and the interface (Estimator interfaces) now state
-exactly when a sequence is admitted, dropped and released, and the extraction
-unit bench checks every admission and drop against that text. The design
-review (Release 1.2) records the review of the fix.
+| clock | standard grade | faster grade |
+|---|---|---|
+| `clk_a`, mode A and B | 1,062.5 MHz, 941.18 ps | 1,168.75 MHz, 855.615 ps |
+| `clk_rx`, mode A | as `clk_a` | as `clk_a` |
+| `clk_fec`, mode A, nominal 49/50 | 1,041.25 MHz, 960.38 ps | 1,145.375 MHz, 873.077 ps |
+| mode B's own clocks, `pclk`, `scan_clk` | as the interface states | the same |
+| sign-off configuration | `signoff/dharwad_dfr.toml` | `signoff/dharwad_dfr_fast.toml` |
 
-Release 1.2 keeps the footprint of 1.0 and 1.1: the floorplan script takes the
-die, the core and the SRAM places as fixed figures instead of sizing the core
-from the netlist, so the outline and every pin stay, and the abstract is the
-same file. The sign-off configuration holds ports, pins, pin order and outline
-to the routed DEF of release 1.0, which `make footprint` builds from commit
-415e2ec.
+The grade is a variable of the constraints (`DFR_GRADE`, read by
+`constraints/grade.tcl`), so both grades come from the same constraint files.
+The faster configuration sets it in its `func_a` and `func_b` modes. Synthesis
+and the layout are implemented at the faster grade (`IMPL_GRADE = fast` in the
+Makefile), and the standard grade is judged on the same layout. The function
+does not change, and `ID` reads 0x4446_5203.
 
-## Targets and results of release 1.2
+## What changed from 1.2
+
+Release 1.2 (commit 553b0bd) was built for the standard grade only. Timed at
+the faster grade, its layout misses 53 endpoints in 11 classes inside
+`clk_rx`, by up to 24.3 ps, the training release path into a slot's clock gate
+first (run G-1). Every class came from the netlist's mapping and sizing for the
+standard period, not from the depth of its logic: the same RTL synthesized and
+laid out against the faster constraints fails nowhere (run G-2). Release 1.3
+therefore keeps the RTL of 1.2 and builds the whole flow at the faster grade.
+The floorplan is the frozen one, and the new netlist fills it to 48.1%.
+
+Around that:
+
+- The constraints take the grade as a variable, and
+  `signoff/dharwad_dfr_fast.toml` judges the same netlist, DEF and GDS against
+  the faster grade's limits.
+- A latency bench measures every payload symbol from the input register to the
+  SRAM write, requires the longest to be exactly the specified 11 `clk_rx`
+  edges, and rejects a build with one more stage (`make latency`,
+  `make latency-fails`).
+- The clock switch unit bench also runs at the faster `clk_a`.
+- The clock report and the training release path report run at each grade.
+- `views/` holds the timing models and hand-off constraints of both grades.
+
+## Targets and results of release 1.3
 
 Figures name the run that made them (see the run table in `runs/`). Sign-off
 figures come from the `signoff` command, the others from the project's own
-checks.
+checks. Where the two grades share a figure, it is given once.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at 941.18 ps | +58.7 / +258.1 ps | S-11, S-13, S-14 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +182.8 / +373.1 ps | S-11, S-13, S-14 |
-| setup, shift at SS | >= 0 at 10 ns | +4,541.9 ps | S-11, S-13, S-14 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +19.6 / +6.8 ps | S-11, S-13, S-14 |
-| training release path, SS | >= 0 | +92.6 ps func_a, +288.3 ps func_b, +8,879.7 ps shift (routed) | S-11 |
-| east output budget | at least half the nominal clk_fec period | 480.2 ps in A, 583.1 ps in B, met | S-11, S-13, S-14 |
-| clock insertion, port to register, switch included | <= 350 ps | 255.7 ps at most (scan_clk), 250.3 ps clk_rx | S-11, S-13 |
-| skew within each domain, every mode | <= 80 ps | 33.2 ps at most (scan_clk over all registers) | S-11, S-13 |
-| static IR drop per rail | <= 2% | 0.95% (6.6 mV) | S-11, S-13, S-14 |
-| starting utilization | 48% | 48.0% of the frozen core at the floorplan, 59.3% routed | S-11, S-13, S-14 |
-| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | S-11, S-13, S-14 |
-| SLVT cells | <= 35% | 1.7% of the synthesized, 3.0% of the routed netlist | S-11, S-13 |
-| latency, input to SRAM write | <= 11 clk_rx edges | assertion holds in every bench run | S-11, S-13, S-14 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | S-11, S-13, S-14 |
-| training admission | by the rule of the interface | extraction unit bench: every admission and drop as predicted | S-11, S-13 |
-| timing models | never more slack than the block | 0.0 ps more at every port group, up to 18.8 ps less | S-11, S-13 |
-| hand-off constraints | read in a plain timer, sign-off's slack within 1 ps | every mode and corner within 0.8 ps | S-11, S-13 |
-| equivalence | routed netlist equal to the RTL | proved | S-11, S-13, S-14 |
-| cells | planned 50,000, corrected to 32,000 | 31,334 synthesized, 40,591 routed | S-11, S-13, S-14 |
-| scan | 16 chains | 16 chains of 540 to 541 flops, all shift | S-11, S-13 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers beyond stock rules | S-11, S-13, S-14 |
-| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | S-11, S-13, S-14 |
+| target | limit | standard grade | faster grade | run |
+|---|---|---|---|---|
+| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-16, S-15 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +388.9 ps | +210.1 / +364.1 ps | S-16, S-15 |
+| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-16, S-15 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-16, S-15 |
+| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-15 |
+| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-16, S-15 |
+| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-15 |
+| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-15 |
+| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | at most 1.07%, own bound (open) | S-16 |
+| power | estimate | 96.3 mW at TT | at most 105.8 mW, own bound (open) | S-16 |
+| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-15, S-16 |
+| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-15, S-16 |
+| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-15 |
+| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest 11 edges in all five runs, a 12-edge build rejected; packing wait asserted in every bench run | the same netlist | S-15 |
+| clk_rx phase at the switch | >= half the clk_a period | 470.588 ps in the netlist runs | clock switch unit bench at 855.615 ps passes, 8 seeds | S-15 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | the same RTL | S-16, S-15 |
+| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-16, S-15 |
+| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-16 |
+| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-15 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-16, S-15 |
+| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | the same RTL | S-16, S-15 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
-slack, the power (95.8 mW, 70.7 mW of it in the SRAMs) and the IR drop are
-estimates. The worst paths of each mode and a table of 1.1 against 1.2 are in
-the record of run S-11.
+slack, the power and the IR drop are estimates. The worst paths of each mode
+and grade and a table of 1.2 against 1.3 are in the record of runs S-15 and
+S-16.
 
 ## Open items
 
-No item of the sign-off command is open, and `signoff/pending` is empty. The
-weaknesses below are listed with their reasons in the verification plan (Open
-items).
-
+- **Power and IR drop of the faster grade** (`signoff/pending`, rows
+  `dharwad_dfr_fast:power:period/clk_a` and `dharwad_dfr_fast:ir`). The
+  top-level testbench is locked for this release and clocks `clk_a` at the
+  standard 941.18 ps, so the faster configuration's power check has no workload
+  at 855.62 ps and its IR check no power. `make fast-power-bound` stands in: it
+  scales the standard grade's dynamic power and drop on the same layout by the
+  period ratio of 1.1, an upper bound on a linear grid, and gives at most
+  105.8 mW and 1.07% against the 2% limit (run S-16). The faster configuration
+  therefore ends in SIGNOFF OPEN, not PASS.
 - Mutants 25 and 109 of the default draw and 7, 15, 23, 24 and 91 of a second
   draw (`--seed 2`) survive the mutant check and change no port under the
   documented operating conditions. The second draw catches 26 of 30, just over
@@ -108,6 +126,10 @@ items).
   The extraction unit bench catches both (`make extract-restart-space`), but the
   top-level bench that the sign-off runs does not, so the mutant check counts
   them as survivors.
+- The latency bench measures mode A with input words back to back at fixed
+  framings. Gaps in the input, mode B, rate switches and flushes are not
+  measured end to end; the packing wait assertion covers the wait in every
+  bench run.
 - The receive unit bench runs at 32 hunt offsets in CI, and at 16 and 8 only in
   `make signoff` (`make receive-fewer-offsets`), since each width takes about
   ten minutes to build.
@@ -115,19 +137,21 @@ items).
 - Scan capture is not timed, since only shift is a sign-off mode.
 - Hold at the west, APB and scan inputs is small at FF with a minimum input
   delay of 0.
-- The timing models are up to 18.8 ps pessimistic at their outputs, because a
-  model cannot carry the block's clock reconvergence credit.
+- The timing models are pessimistic at their outputs, because a model cannot
+  carry the block's clock reconvergence credit.
 - Below N = 128, outside the range of `LENGTH`, a training sequence can be lost
   without a count in `TRAIN_DROPS` (design review, T-04).
 - At 8 and 16 hunt offsets the top-level `misses` run fails in its last part,
   which needs a candidate that only 32 offsets check. The block is built with
   32 (run H-1).
 
-## Building releases 1.0 and 1.1
+## Building earlier releases
 
-Release 1.0 is commit 415e2ec and release 1.1 commit a63c948. Check out the
-commit and run `make signoff` there: at 415e2ec it builds and signs off 1.0,
-and at a63c948 it builds 1.0, makes the 1.1 ECO on it and signs off both.
+Release 1.0 is commit 415e2ec, release 1.1 commit a63c948 and release 1.2
+commit 553b0bd. Check out the commit and run `make signoff` there: at 415e2ec
+it builds and signs off 1.0, at a63c948 it builds 1.0, makes the 1.1 ECO on it
+and signs off both, and at 553b0bd it builds the 1.0 footprint and 1.2 and
+signs 1.2 off at the standard grade.
 `make footprint` in this checkout builds 1.0's routed DEF from its commit into
 `build/footprint` without touching the rest of the build.
 
