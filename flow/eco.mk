@@ -58,7 +58,7 @@ $(ECO_DIR)/synth.stamp: $(ECO_RTL_FILES) $(SYNTH_SDC) $(SDC_SOURCES) tools/synth
 $(ECO_NETLIST): $(ECO_DIR)/synth.stamp scripts/cell_counts.py
 	@mkdir -p $(@D)
 	@echo "synthesis of the patched RTL"
-	@$(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@DFR_GRADE=$(IMPL_GRADE) $(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@if grep -E $(SYNTHESIS_LOG_FAULTS) $(@D)/synth.log; then echo "synthesis: the constraints did not apply"; exit 1; fi
 	@python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt > /dev/null
 
@@ -78,7 +78,7 @@ $(ECO_DIR)/patch.tsv: $(ECO_DIR)/points.txt $(ECO_BASE_NETLIST) $(ECO_NETLIST) $
 define eco_stage
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	@echo "ECO stage $(1)"
-	@PREVIOUS_ODB=$(3) STAGE_ODB=$(ECO_LAYOUT)/$(1).odb STAGE_DEF=$(ECO_LAYOUT)/$(1).def MODE=$(1) \
+	@DFR_GRADE=$(IMPL_GRADE) PREVIOUS_ODB=$(3) STAGE_ODB=$(ECO_LAYOUT)/$(1).odb STAGE_DEF=$(ECO_LAYOUT)/$(1).def MODE=$(1) \
 	  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=$(ECO_DIR)/patch.tsv \
 	  SCAN_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.tsv SCAN_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.tsv \
 	  SCAN_SWAP=$(ECO_BASE_REPORTS)/scan_swap.txt \
@@ -129,7 +129,7 @@ $(ECO_EQUIV)/synth/dharwad_dfr.v: $(ECO_NETLIST) tools/synth_stages.tcl
 	@echo "synthesis of the patched RTL with stages for the equivalence check"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@FLOW_THREADS=$(CHECK_THREADS) $(SYNTHESIZE_WITH_STAGES) $(@D)/stages $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) \
+	@DFR_GRADE=$(IMPL_GRADE) FLOW_THREADS=$(CHECK_THREADS) $(SYNTHESIZE_WITH_STAGES) $(@D)/stages $(@D) $(SYNTH_SDC) $(ECO_RTL_FILES) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@if ! cmp -s $@ $(ECO_NETLIST); then echo "eco-equiv: the synthesis with stages differs from $(ECO_NETLIST)"; exit 1; fi
 
@@ -156,7 +156,7 @@ eco-scan-shift: $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.tsv scripts/sca
 
 eco-clock-report: $(ECO_FINAL) scripts/clock_report.tcl
 	@mkdir -p $(ECO_REPORTS)/clock
-	@DATABASE=$(ECO_LAYOUT)/final.odb PARASITICS=$(ECO_LAYOUT)/final.spef REPORT_DIR=$(ECO_REPORTS)/clock \
+	@DFR_GRADE=$(IMPL_GRADE) DATABASE=$(ECO_LAYOUT)/final.odb PARASITICS=$(ECO_LAYOUT)/final.spef REPORT_DIR=$(ECO_REPORTS)/clock \
 	  LAYOUT_TOOL="$(LAYOUT)" tclsh scripts/clock_report.tcl | tee $(ECO_REPORTS)/clock_report.txt
 
 eco-vt-share: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v

@@ -68,7 +68,7 @@ $(EQUIV_DIR)/synth/dharwad_dfr.v: $(NETLIST) tools/synth_stages.tcl
 	@echo "synthesis with stages for the equivalence check"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@FLOW_THREADS=$(CHECK_THREADS) $(SYNTHESIZE_WITH_STAGES) $(@D)/stages $(@D) $(SYNTH_SDC) $(RTL_FILES) \
+	@DFR_GRADE=$(IMPL_GRADE) FLOW_THREADS=$(CHECK_THREADS) $(SYNTHESIZE_WITH_STAGES) $(@D)/stages $(@D) $(SYNTH_SDC) $(RTL_FILES) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@if ! cmp -s $@ $(NETLIST); then echo "equiv: the synthesis with stages differs from $(NETLIST)"; exit 1; fi
 
