@@ -1102,7 +1102,8 @@ Open items
 ----------
 
 ``make extract-restart-space``, which failed on releases 1.0 and 1.1, passes on
-release 1.2, and ``signoff/pending`` is empty. The weaknesses below remain,
+release 1.2 and 1.3. In release 1.3 ``signoff/pending`` holds the faster
+grade's power and IR drop, the first row below. The other weaknesses remain,
 each with its reason, and none of them is a sign-off item.
 
 .. list-table::
@@ -1111,6 +1112,22 @@ each with its reason, and none of them is a sign-off item.
 
    * - item
      - reason
+   * - the faster grade's power and IR drop are not measured by the sign-off
+     - The top-level testbench clocks ``clk_a`` at 941.18 ps from a constant and
+       cannot change in release 1.3, so no workload runs at 855.62 ps.
+       ``make fast-power-bound`` bounds both from the standard grade's sign-off
+       of the same layout (at most 105.8 mW and 1.07%, run S-16).
+   * - the end-to-end latency is measured only in mode A, with input words back
+       to back, at fixed framings
+     - The latency bench needs framings that reach the worst case of 11 edges.
+       Gaps in the input, mode B, rate switches and flushes are covered by the
+       packing wait assertion alone (Latency bench).
+   * - the layout depends on the flow's thread count
+     - The flow is run with 8 threads (``FLOW_THREADS``). A 4-thread build of
+       the same RTL came out with most of the training FIFO's lane clock gates
+       upsized to ``ICGx8DC`` (about 90 ps of enable setup) and less margin on
+       the paths into them, still passing in the flow's own timing. Runs repeat
+       exactly at a fixed count.
    * - mutants 25 and 109 of the default draw survive
      - Neither changes any port (Coverage and mutants, Release 1.2). The design
        and the draw of mutants are left as they are.
