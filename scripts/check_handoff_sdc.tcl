@@ -2,8 +2,10 @@
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "standard"}]
 set sdc_file $::env(HANDOFF_SDC)
-set mode_corner "$mode $corner"
+set mode_corner [expr {$grade eq "standard" ? "$mode $corner" : "$grade $mode $corner"}]
+set figure_prefix [expr {$grade eq "standard" ? "handoff_sdc" : "handoff_sdc_$grade"}]
 set failures 0
 proc fail {message} {
   puts "check_handoff_sdc: FAIL $::mode_corner: $message"
@@ -114,11 +116,13 @@ set slacks [dict create \
   output_setup [worst_output max] \
   output_hold [worst_output min]]
 
-# Read the sign-off figures of this mode and corner
+# Read the sign-off figures of this mode and corner, which must come from a run at the same grade
 set channel [open $::env(SIGNOFF_FIGURES)]
 set signoff {}
+set figures_grade ""
 foreach line [split [read $channel] \n] {
   if {[regexp {^# run: (.*)} $line -> run]} { puts "check_handoff_sdc: $mode_corner sign-off figures of $run" }
+  regexp {^# grade: (\S+)} $line -> figures_grade
   set fields [split $line \t]
   if {[lindex $fields 0] eq "mode"} { set columns $fields }
   if {[lrange $fields 0 1] eq [list $mode $corner]} {
@@ -126,6 +130,10 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+if {$figures_grade ne $grade} {
+  fail "$::env(SIGNOFF_FIGURES) holds figures of grade '$figures_grade', not $grade"
+  set signoff {}
+}
 
 # Compare each slack with sign-off within 1 ps
 set allowance 1.0
@@ -142,8 +150,8 @@ dict for {check slack} $slacks {
   set difference [expr {$slack - $expected}]
   puts [format "check_handoff_sdc: %s %-12s %+9.3f ps, sign-off %+9.3f ps, difference %+6.3f ps" \
     $mode_corner $check $slack $expected $difference]
-  puts [format "FIGURE handoff_sdc_%s_%s_%s_ps %.3f" $mode $corner $check $slack]
-  puts [format "FIGURE handoff_sdc_%s_%s_%s_difference_ps %.3f" $mode $corner $check $difference]
+  puts [format "FIGURE %s_%s_%s_%s_ps %.3f" $figure_prefix $mode $corner $check $slack]
+  puts [format "FIGURE %s_%s_%s_%s_difference_ps %.3f" $figure_prefix $mode $corner $check $difference]
   if {abs($difference) > $allowance} { fail "$check differs from sign-off by [format %+.3f $difference] ps" }
 }
 

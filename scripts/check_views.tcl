@@ -1,8 +1,8 @@
 # Hand-off view check of dharwad_dfr
 
 set lib_file $::env(VIEW_LIB)
-if {![regexp {^dharwad_dfr_(\w+)_(ss|ff)\.lib$} [file tail $lib_file] -> mode corner]} {
-  error "check_views: $lib_file is not named dharwad_dfr_MODE_CORNER.lib"
+if {![regexp {^dharwad_dfr_((?:fast_)?(func_a|func_b|shift))_(ss|ff)\.lib$} [file tail $lib_file] -> view mode corner]} {
+  error "check_views: $lib_file is not named dharwad_dfr_\[fast_\]MODE_CORNER.lib"
 }
 set failures 0
 proc fail {message} {
@@ -106,7 +106,7 @@ puts [format "check_views: lef block %.3f x %.3f um, %d signal pins" [expr {$wid
 
 # Check the model's pins against the netlist ports
 read_liberty $lib_file
-set library dharwad_dfr_${mode}_$corner
+set library dharwad_dfr_${view}_$corner
 set cell [get_lib_cells $library/dharwad_dfr]
 if {[llength $cell] == 0} { error "check_views: $lib_file holds no cell $library/dharwad_dfr" }
 set lib_pins {}
@@ -116,13 +116,13 @@ foreach pin [get_lib_pins $library/dharwad_dfr/*] {
 }
 dict for {name direction} $ports {
   if {![dict exists $lib_pins $name]} {
-    fail "liberty $mode $corner: no pin $name"
+    fail "liberty $view $corner: no pin $name"
   } elseif {[dict get $lib_pins $name] ne $direction} {
-    fail "liberty $mode $corner: $name is [dict get $lib_pins $name], the netlist has $direction"
+    fail "liberty $view $corner: $name is [dict get $lib_pins $name], the netlist has $direction"
   }
 }
 dict for {name direction} $lib_pins {
-  if {![dict exists $ports $name]} { fail "liberty $mode $corner: pin $name is no port of the netlist" }
+  if {![dict exists $ports $name]} { fail "liberty $view $corner: pin $name is no port of the netlist" }
 }
 
 # Sort each pin's arcs into clock, checked input, asynchronous input and clocked output
@@ -179,18 +179,18 @@ dict for {name direction} $ports {
   lassign [expected $mode $rx_clock $name] kind clocks
   lassign [pin_kind $arcs $name] found found_clocks
   if {$kind eq "unknown"} {
-    fail "liberty $mode $corner: no rule for port $name"
+    fail "liberty $view $corner: no rule for port $name"
     continue
   }
   if {$found ne $kind || ($clocks ne "any" && $found_clocks ne $clocks)} {
-    fail "liberty $mode $corner: $name shows $found [join $found_clocks ,] in place of $kind [join $clocks ,]"
+    fail "liberty $view $corner: $name shows $found [join $found_clocks ,] in place of $kind [join $clocks ,]"
     continue
   }
   regsub {\[\d+\]$} $name {} family
   dict set summary "$kind [join $found_clocks ,]" $family 1
 }
 foreach key [lsort [dict keys $summary]] {
-  puts "check_views: liberty $mode $corner [format %-22s $key] [join [lsort [dict keys [dict get $summary $key]]] {, }]"
+  puts "check_views: liberty $view $corner [format %-22s $key] [join [lsort [dict keys [dict get $summary $key]]] {, }]"
 }
 
 # Wrap the block in a top of its own ports
@@ -218,21 +218,52 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Take each clock's uncertainty from the mode's constraints, as the block was timed with it
+# Take the periods, uncertainties, port budgets and loads from the mode's hand-off constraints
+# Every value there is resolved, so the check needs no figure of its own for either grade.
+set periods {}
+set masters {}
 set uncertainties {}
+set budgets {}
+set loads {}
 set channel [open $::env(VIEW_SDC)]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_clock_uncertainty -(setup|hold) ([0-9.]+) \[(all_clocks|get_clocks \{?([^\]\}]*)\}?)\]} $line \
-    -> check value target names]} {
-    foreach name [expr {$target eq "all_clocks" ? "all" : $names}] { dict set uncertainties $check $name $value }
+  if {[regexp {^create_clock -name (\S+) -period ([0-9.]+)} $line -> name period]} {
+    dict set periods $name $period
+  } elseif {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\] -divide_by 1 } $line \
+    -> name master]} {
+    dict set masters $name $master
+  } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (?:\[get_clocks \{)?([^\s\}\]]+)} $line \
+    -> check value name]} {
+    dict set uncertainties $check $name $value
+  } elseif {[regexp {^set_(?:input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\S+)\}\] .*-max .*\[get_ports \{(\S+)\}\]$} $line \
+    -> value clock port]} {
+    dict set budgets [regsub {\[\d+\]$} $port {}] $port [list $clock $value]
+  } elseif {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
+    dict set loads [regsub {\[\d+\]$} $port {}] $port $value
   }
 }
 close $channel
+foreach {kind table} [list periods $periods "setup uncertainties" [dict get $uncertainties setup] \
+  budgets $budgets loads $loads] {
+  if {[dict size $table] == 0} { error "check_views: $::env(VIEW_SDC) gives no $kind" }
+}
 proc uncertainty {uncertainties check clock} {
-  foreach name [list $clock all] {
-    if {[dict exists $uncertainties $check $name]} { return [dict get $uncertainties $check $name] }
-  }
-  error "check_views: $::env(VIEW_SDC) gives $clock no $check uncertainty"
+  if {![dict exists $uncertainties $check $clock]} { error "check_views: $::env(VIEW_SDC) gives $clock no $check uncertainty" }
+  return [dict get $uncertainties $check $clock]
+}
+proc period {periods clock} {
+  if {![dict exists $periods $clock]} { error "check_views: $::env(VIEW_SDC) defines no clock $clock" }
+  return [dict get $periods $clock]
+}
+
+# One value of an interface's port groups, which every port of them must share
+proc shared_value {table groups what} {
+  set values [lsort -unique [concat {*}[lmap group $groups {
+    if {![dict exists $table $group]} { error "check_views: $::env(VIEW_SDC) gives $group no $what" }
+    dict values [dict get $table $group]
+  }]]]
+  if {[llength $values] != 1} { error "check_views: the ports of [join $groups {, }] have $what [join $values {, }]" }
+  return [lindex $values 0]
 }
 
 # Clock the wrapper with the periods, port budgets and loads of the constraints
@@ -245,26 +276,27 @@ set north_outputs {est_pilot_valid est_pilot_data est_pilot_pair est_pilot_index
 set apb_inputs {apb_psel apb_penable apb_pwrite apb_pwdata apb_pstrb apb_paddr}
 set apb_outputs {apb_prdata apb_pready apb_pslverr}
 if {$mode eq "shift"} {
-  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  create_clock -name scan_clk -period [period $periods scan_clk] [get_ports scan_clk]
   set stands_for {scan_clk scan_clk}
   set interfaces [list \
-    scan in scan_clk scan_clk 4000 [concat scan_in $west_inputs $north_inputs $apb_inputs] \
-    scan out scan_clk scan_clk 4000 [concat scan_out $north_outputs fec_data fec_valid $apb_outputs]]
+    scan in scan_clk scan_clk [concat scan_in $west_inputs $north_inputs $apb_inputs] \
+    scan out scan_clk scan_clk [concat scan_out $north_outputs fec_data fec_valid $apb_outputs]]
 } else {
-  lassign [dict get {func_a {941.18 960.38} func_b {1142.86 1166.18}} $mode] rx_period fec_nominal
-  create_clock -name clk_a -period 941.18 [get_ports clk_a]
-  create_clock -name clk_b -period 1142.86 [get_ports clk_b]
-  create_clock -name clk_fec -period $rx_period [get_ports clk_fec]
-  create_clock -name pclk -period 10000 [get_ports pclk]
+  foreach clock {clk_a clk_b clk_fec pclk} {
+    create_clock -name $clock -period [period $periods $clock] [get_ports $clock]
+  }
+  if {![dict exists $masters clk_rx] || [dict get $masters clk_rx] ne $rx_clock} {
+    error "check_views: $::env(VIEW_SDC) does not derive clk_rx from $rx_clock alone"
+  }
   set_clock_groups -asynchronous -group clk_a -group clk_b -group clk_fec -group pclk
   set stands_for [list $rx_clock clk_rx clk_fec clk_fec pclk pclk]
   set interfaces [list \
-    west in $rx_clock clk_rx [expr {0.45 * $rx_period}] $west_inputs \
-    north in $rx_clock clk_rx [expr {0.40 * $rx_period}] $north_inputs \
-    north out $rx_clock clk_rx [expr {0.40 * $rx_period}] $north_outputs \
-    east out clk_fec clk_fec [expr {0.50 * $fec_nominal}] {fec_data fec_valid} \
-    south in pclk pclk 4000 $apb_inputs \
-    south out pclk pclk 4000 $apb_outputs]
+    west in $rx_clock clk_rx $west_inputs \
+    north in $rx_clock clk_rx $north_inputs \
+    north out $rx_clock clk_rx $north_outputs \
+    east out clk_fec clk_fec {fec_data fec_valid} \
+    south in pclk pclk $apb_inputs \
+    south out pclk pclk $apb_outputs]
 }
 foreach {clock block_clock} $stands_for {
   foreach check {setup hold} {
@@ -275,7 +307,13 @@ set_propagated_clock [all_clocks]
 proc group_ports {ports group} {
   get_ports [lsearch -all -inline -regexp [dict keys $ports] "^${group}(\\\[\\d+\\\])?\$"]
 }
-foreach {interface side clock reference budget groups} $interfaces {
+set interface_budgets {}
+foreach {interface side clock reference groups} $interfaces {
+  lassign [shared_value $budgets $groups budget] budget_clock budget
+  if {$budget_clock ne $reference} {
+    error "check_views: the $interface $side ports are budgeted on $budget_clock, not $reference"
+  }
+  lappend interface_budgets $budget
   lassign [dict get $arrivals $reference] early late
   set members [concat {*}[lmap group $groups {group_ports $ports $group}]]
   if {$side eq "in"} {
@@ -284,7 +322,7 @@ foreach {interface side clock reference budget groups} $interfaces {
   } else {
     set_output_delay -clock $clock -max [expr {$budget - $early}] $members
     set_output_delay -clock $clock -min [expr {-$late}] $members
-    set_load 5 $members
+    set_load [shared_value $loads $groups load] $members
   }
 }
 
@@ -298,7 +336,7 @@ proc worst {delay side ports} {
 }
 set pessimism -inf
 set excess -inf
-foreach {interface side clock reference budget groups} $interfaces {
+foreach {interface side clock reference groups} $interfaces budget $interface_budgets {
   set through [expr {$side eq "in" ? "-from" : "-to"}]
   set count 0
   set model {inf inf}
@@ -314,7 +352,7 @@ foreach {interface side clock reference budget groups} $interfaces {
       set model_slack [lindex $found $index]
       set block_slack [lindex $expected $index]
       if {$model_slack eq "none" || $block_slack eq "none"} {
-        if {$model_slack ne $block_slack} { fail "top $mode $corner: $group $check is $model_slack in the model, $block_slack in the block" }
+        if {$model_slack ne $block_slack} { fail "top $view $corner: $group $check is $model_slack in the model, $block_slack in the block" }
         continue
       }
       lset model $index [expr {min([lindex $model $index], $model_slack)}]
@@ -324,26 +362,26 @@ foreach {interface side clock reference budget groups} $interfaces {
       set under [expr {max($under, -$difference)}]
       if {$difference > $allowance} {
         fail [format "top %s %s: %s %s is %+.1f ps in the model, %+.1f ps in the block, %.1f ps more" \
-          $mode $corner $group $check $model_slack $block_slack $difference]
+          $view $corner $group $check $model_slack $block_slack $difference]
       }
-      if {$model_slack < 0} { fail "top $mode $corner: $group misses its budget for $check" }
+      if {$model_slack < 0} { fail "top $view $corner: $group misses its budget for $check" }
     }
   }
   set pessimism [expr {max($pessimism, $under)}]
   set excess [expr {max($excess, $over)}]
   puts [format "check_views: top %s %s %-5s %-3s %4d pins, budget %6.1f ps on %-8s setup %+7.1f (block %+7.1f) hold %+6.1f (block %+6.1f) ps, model %+.1f to %+.1f ps" \
-    $mode $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] \
+    $view $corner $interface $side $count $budget $clock [lindex $model 0] [lindex $block 0] [lindex $model 1] [lindex $block 1] \
     [expr {-$under}] $over]
 }
 if {$excess == -inf} {
-  fail "top $mode $corner: no port group was timed"
+  fail "top $view $corner: no port group was timed"
 } else {
-  puts [format "FIGURE views_%s_%s_pessimism_ps %.1f" $mode $corner $pessimism]
-  puts [format "FIGURE views_%s_%s_excess_ps %.1f" $mode $corner $excess]
+  puts [format "FIGURE views_%s_%s_pessimism_ps %.1f" $view $corner $pessimism]
+  puts [format "FIGURE views_%s_%s_excess_ps %.1f" $view $corner $excess]
 }
 
 if {$failures > 0} {
-  puts "check_views: $mode $corner FAIL, $failures findings"
+  puts "check_views: $view $corner FAIL, $failures findings"
   exit 1
 }
-puts "check_views: $mode $corner PASS"
+puts "check_views: $view $corner PASS"

@@ -4,10 +4,19 @@ import json
 import re
 import sys
 
-if len(sys.argv) != 4:
-    raise SystemExit("usage: signoff_slack.py REPORT_JSON RUN_NAME OUTPUT_TSV")
-report_path, run_name, output_path = sys.argv[1:]
+GRADES = ("standard", "fast")
+
+if len(sys.argv) != 5 or sys.argv[3] not in GRADES:
+    raise SystemExit("usage: signoff_slack.py REPORT_JSON RUN_NAME standard|fast OUTPUT_TSV")
+report_path, run_name, grade, output_path = sys.argv[1:]
 report = json.load(open(report_path))
+
+# Refuse a run of the other grade's configuration, whose name ends in _fast for the faster grade
+configuration = report.get("name", "")
+if configuration.endswith("_fast") != (grade == "fast"):
+    raise SystemExit(f"signoff_slack: {report_path} is a run of {configuration}, not of the {grade} grade")
+if "slack" not in report.get("checks", {}):
+    raise SystemExit(f"signoff_slack: {report_path} holds no slack check")
 figures = report["figures"]
 items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
 
@@ -36,7 +45,9 @@ if not rows:
 with open(output_path, "w") as handle:
     handle.write("# Worst slack of dharwad_dfr at sign-off, in ps, written by 'make handoff-sdc-figures'\n")
     handle.write(f"# run: {run_name}\n")
+    handle.write(f"# grade: {grade}\n")
+    handle.write(f"# configuration: {configuration}\n")
     handle.write("\t".join(["mode", "corner", "setup", "hold", "output_setup", "output_hold"]) + "\n")
     for row in rows:
         handle.write("\t".join(row) + "\n")
-print(f"signoff_slack: wrote {len(rows)} modes and corners to {output_path}")
+print(f"signoff_slack: wrote {len(rows)} modes and corners of the {grade} grade to {output_path}")
