@@ -29,7 +29,8 @@ VIEW_DERATED := $(patsubst $(VIEWS_DIR)/dharwad_dfr_%.lib,$(VIEW_WORK)/%_derated
 HANDOFF_DIR := views
 
 .SECONDARY: $(VIEW_WRITTEN) $(VIEW_DERATED) $(VIEW_WORK)/written.lef $(VIEW_PROJECT_SDCS) \
-  $(VIEW_STEMS:%=$(VIEW_WORK)/%_written.sdc) $(VIEW_STEMS:%=$(VIEW_WORK)/%_atoms.txt)
+  $(VIEW_STEMS:%=$(VIEW_WORK)/%_written.sdc) $(VIEW_STEMS:%=$(VIEW_WORK)/%_atoms.txt) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(mode)_$(corner)_arrivals.tsv))
 
 .PHONY: views views-fails handoff-views handoff-sdc handoff-sdc-fails handoff-sdc-figures
 
@@ -92,14 +93,14 @@ $(MENDED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/clock_gate_liberty.awk
 	@mkdir -p $(@D)
 	@awk -f flow/clock_gate_liberty.awk $< > $@
 
-# $(call view_session,VIEW,OUTPUT,LOG[,STEM,CORNER[,SETTINGS]]) runs one session of flow/views.tcl on the final
-# block, with SETTINGS added to or replacing its environment. The constraints of the functional modes print
-# their grade, which must be the stem's.
+# $(call view_session,VIEW,OUTPUT,LOG[,STEM,CORNER[,SETTINGS[,PROGRAM]]]) runs one session of flow/views.tcl on
+# the final block, with SETTINGS added to or replacing its environment, in the layout tool unless PROGRAM
+# names another. The constraints of the functional modes print their grade, which must be the stem's.
 define view_session
 	@mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	@VIEW=$(1) VIEW_FILE=$(2) MODE=$(4) CORNER=$(5) FLOW_THREADS=$(VIEW_THREADS) \
 	  PREVIOUS_ODB=$(VIEW_SOURCE)/final.odb FINAL_SPEF=$(VIEW_SOURCE)/final.spef SDC_FILE=$(VIEW_WORK)/$(4)_model.sdc \
-	  REPORT_DIR=$(VIEW_WORK) $(6) $(LAYOUT) flow/views.tcl > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	  REPORT_DIR=$(VIEW_WORK) $(6) $(or $(7),$(LAYOUT)) flow/views.tcl > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 	@if grep -E $(LAYOUT_LOG_FAULTS) $(3); then echo "views: the constraints name missing objects"; exit 1; fi
 	@if grep '^constraints: speed grade' $(3) | grep -qv '^constraints: speed grade $(call stem_grade,$(4)),' \
 	  || { [ -n "$(filter-out shift,$(call stem_mode,$(4)))" ] && ! grep -q '^constraints: speed grade $(call stem_grade,$(4)),' $(3); }; then \
@@ -114,12 +115,35 @@ $(VIEW_WORK)/written.lef: $(VIEW_SOURCE)/final.odb flow/views.tcl $(FLOW_SETTING
 $(VIEWS_DIR)/dharwad_dfr.lef: $(VIEW_WORK)/written.lef flow/view_header.py
 	@python3 flow/view_header.py lef $< $@ "Abstract"
 
-# Constraints of each mode with every value resolved, written in a session with both corners loaded
-$(VIEW_WORK)/%_written.sdc $(VIEW_WORK)/%_atoms.txt: $(VIEW_SOURCE)/final.odb $(VIEWS_DIR)/dharwad_dfr.spef \
-  $(VIEW_WORK)/%_project.sdc $(MENDED_LIBS) flow/views.tcl scripts/constraint_atoms.tcl $(FLOW_SETTINGS)
-	$(call view_session,sdc,$(VIEW_WORK)/$*_written.sdc,$(VIEW_LOGS)/$*_sdc.log,$*,,SDC_FILE=$(VIEW_WORK)/$*_project.sdc \
-	  VIEW_SPEF=$(VIEWS_DIR)/dharwad_dfr.spef ATOMS_FILE=$(VIEW_WORK)/$*_atoms.txt \
+# Each budgeted clock's reference register at one corner as sign-off picks it, and the arrival at every
+# register of the clock, in sign-off's timer. The stem is STEM_CORNER.
+$(VIEW_WORK)/%_arrivals.tsv: $(VIEW_SOURCE)/final.def $(VIEWS_DIR)/dharwad_dfr.spef $(VIEW_PROJECT_SDCS) $(MENDED_LIBS) \
+  flow/views.tcl $(FLOW_SETTINGS)
+	$(call view_session,arrivals,$@,$(VIEW_LOGS)/$*_arrivals.log,$(call view_mode,$*),$(call view_corner,$*), \
+	  SDC_FILE=$(VIEW_WORK)/$(call view_mode,$*)_project.sdc VIEW_SPEF=$(VIEWS_DIR)/dharwad_dfr.spef \
+	  FINAL_DEF=$(VIEW_SOURCE)/final.def LIBERTY="$(call kit_libs,$(call upper_corner,$(call view_corner,$*)))", \
+	  openroad -no_init -no_splash -exit)
+
+# Constraints of each mode with every value resolved, written in a session with both corners loaded, with
+# each budget counted from the register nearest sign-off's picks at both corners
+# $(call written_sdc,STEM,MODE) writes them. Clock arrivals do not depend on the grade, so both grades take
+# the arrivals of the standard one.
+define written_sdc
+	$(call view_session,sdc,$(VIEW_WORK)/$(1)_written.sdc,$(VIEW_LOGS)/$(1)_sdc.log,$(1),,SDC_FILE=$(VIEW_WORK)/$(1)_project.sdc \
+	  VIEW_SPEF=$(VIEWS_DIR)/dharwad_dfr.spef ATOMS_FILE=$(VIEW_WORK)/$(1)_atoms.txt \
+	  ARRIVALS_SS=$(VIEW_WORK)/$(2)_ss_arrivals.tsv ARRIVALS_FF=$(VIEW_WORK)/$(2)_ff_arrivals.tsv \
 	  LIBERTY_SS="$(call kit_libs,SS)" LIBERTY_FF="$(call kit_libs,FF)")
+endef
+WRITTEN_SDC_INPUTS := $(VIEW_SOURCE)/final.odb $(VIEWS_DIR)/dharwad_dfr.spef $(MENDED_LIBS) flow/views.tcl \
+  scripts/constraint_atoms.tcl $(FLOW_SETTINGS)
+
+$(VIEW_WORK)/%_written.sdc $(VIEW_WORK)/%_atoms.txt: $(VIEW_WORK)/%_project.sdc $(VIEW_WORK)/%_ss_arrivals.tsv \
+  $(VIEW_WORK)/%_ff_arrivals.tsv $(WRITTEN_SDC_INPUTS)
+	$(call written_sdc,$*,$*)
+
+$(VIEW_WORK)/fast_%_written.sdc $(VIEW_WORK)/fast_%_atoms.txt: $(VIEW_WORK)/fast_%_project.sdc $(VIEW_WORK)/%_ss_arrivals.tsv \
+  $(VIEW_WORK)/%_ff_arrivals.tsv $(WRITTEN_SDC_INPUTS)
+	$(call written_sdc,fast_$*,$*)
 
 $(VIEWS_DIR)/dharwad_dfr_%.sdc: $(VIEW_WORK)/%_written.sdc flow/view_header.py
 	@python3 flow/view_header.py sdc $< $@ "$(call view_title,Constraints,$*)"

@@ -8,11 +8,70 @@ set start [clock milliseconds]
 # Read the kit's cell abstracts
 foreach lef $lef_files { read_lef $lef }
 
+# Note the reference register of each budgeted clock and the arrival at every register of it, at one corner
+# Sign-off reads the constraints with one corner loaded, and the helper that they source picks the register
+# nearest the mean clock arrival at that corner. This session does the same in the timer that sign-off uses,
+# on the routed DEF and the hand-off parasitics, and writes that register and the early and late arrival of
+# each register that the helper could pick. The layout tool's timer differs from it by up to 0.2 ps a
+# register, enough to pick another register.
+if {$view eq "arrivals"} {
+  foreach lib $::env(LIBERTY) { read_liberty $lib }
+  read_def $::env(FINAL_DEF)
+  read_spef $::env(VIEW_SPEF)
+
+  # Take each clock's reference from the budgets as they are set
+  set references {}
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::timer_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set at [lsearch -exact $args -reference_pin]
+      if {$at >= 0} {
+        set clock [get_name [get_clocks [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]]]
+        set reference [get_full_name [lindex $args $at+1]]
+        if {[dict exists $::references $clock] && [dict get $::references $clock] ne $reference} {
+          error "views: the budgets on $clock count from more than one register"
+        }
+        dict set ::references $clock $reference
+      }
+      uplevel 1 [list ::timer_COMMAND {*}$args]
+    }]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[dict size $references] == 0} { error "views: $::env(MODE) sets no budget against a reference register" }
+
+  # Write the early and late arrival of the rising edge at every register that the helper ranks
+  # Macros and clock gates are no sinks of the tree, as for the helper.
+  set channel [open $::env(VIEW_FILE) w]
+  dict for {clock reference} $references {
+    puts $channel [join [list reference $clock $reference] \t]
+    set head "($clock ^) r "
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell is_macro]} continue
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+      with_output_to_variable text [list report_arrival -digits 4 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+      puts $channel [join [list arrival $clock [get_full_name $pin] $early $late] \t]
+      incr count
+    }
+    if {$count == 0} { error "views: no register of $clock has an arrival" }
+    puts "views: $::env(MODE) $::env(CORNER) $clock references $reference, $count registers"
+  }
+  close $channel
+  exit 0
+}
+
 # Write one mode's constraints with every value resolved
-# Each port budget counts from the register nearest the mean clock arrival, which the sign-off helper
-# sourced by the constraints picks. One file serves both corners, so both are loaded and the helper
-# picks the register nearest the mean at both. The wires are read first, as sign-off reads them, and
-# the Liberty is the one that sign-off times with.
+# Sign-off picks the reference register of each budget at each corner alone, and the registers that it picks
+# at the slow and the fast corner differ. One file serves both corners, so every budget of a clock counts
+# from the one register whose early and late arrivals at both corners lie nearest those of sign-off's own
+# picks. A register nearest the mean at both corners is not enough, because the port checks take its early
+# or its late arrival and not their mean. The wires are read first, as sign-off reads them, and the Liberty
+# is the one that sign-off times with.
 if {$view eq "sdc"} {
   define_corners ss ff
   foreach corner {ss ff} {
@@ -21,13 +80,55 @@ if {$view eq "sdc"} {
   read_db $::env(PREVIOUS_ODB)
   foreach corner {ss ff} { read_spef -corner $corner $::env(VIEW_SPEF) }
 
+  # Rank each clock's registers by their largest distance from sign-off's picks at both corners
+  # Ties go to the first name, as in the helper.
+  set arrivals {}
+  set picks {}
+  foreach corner {ss ff} {
+    set channel [open $::env(ARRIVALS_[string toupper $corner])]
+    foreach line [split [string trim [read $channel]] \n] {
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        reference { dict set picks [lindex $fields 1] $corner [lindex $fields 2] }
+        arrival { dict set arrivals [lindex $fields 1] [lindex $fields 2] $corner [lrange $fields 3 4] }
+      }
+    }
+    close $channel
+  }
+  set chosen {}
+  dict for {clock corners} $picks {
+    if {[dict size $corners] != 2} { error "views: $clock has a reference at one corner only" }
+    set targets [dict map {corner pin} $corners { dict get $arrivals $clock $pin $corner }]
+    set ranked {}
+    dict for {pin times} [dict get $arrivals $clock] {
+      if {[dict size $times] != 2} continue
+      set distance 0.0
+      dict for {corner pair} $times {
+        foreach time $pair target [dict get $targets $corner] { set distance [expr {max($distance, abs($time - $target))}] }
+      }
+      lappend ranked [list $distance $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance pin
+    dict set chosen $clock [get_pins $pin]
+    if {[llength [dict get $chosen $clock]] != 1} { error "views: no single pin is named $pin" }
+    puts [format "views: %s budgets on %s count from %s, %.3f ps from sign-off's %s (ss) and %s (ff)" $::env(MODE) \
+      $clock $pin $distance [dict get $corners ss] [dict get $corners ff]]
+  }
+
   # Note every setting as the mode's files make it, for the hand-off check to hold the written file to
+  # Each budget's reference register is replaced by its clock's chosen one before the timer takes it.
   source [file join [file dirname [info script]] .. scripts constraint_atoms.tcl]
   set atoms {}
   foreach command $constraint_commands {
     if {[info commands ::$command] eq ""} { continue }
     rename ::$command ::timer_$command
     proc ::$command {args} [string map [list COMMAND $command] {
+      set at [lsearch -exact $args -reference_pin]
+      if {$at >= 0} {
+        set clock [get_name [get_clocks [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]]]
+        if {![dict exists $::chosen $clock]} { error "views: no reference register was chosen for $clock" }
+        lset args $at+1 [dict get $::chosen $clock]
+      }
       lappend ::atoms {*}[constraint_atoms COMMAND $args]
       uplevel 1 [list ::timer_COMMAND {*}$args]
     }]
