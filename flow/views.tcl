@@ -70,8 +70,9 @@ if {$view eq "arrivals"} {
 # at the slow and the fast corner differ. One file serves both corners, so every budget of a clock counts
 # from the one register whose early and late arrivals at both corners lie nearest those of sign-off's own
 # picks. A register nearest the mean at both corners is not enough, because the port checks take its early
-# or its late arrival and not their mean. The wires are read first, as sign-off reads them, and the Liberty
-# is the one that sign-off times with.
+# or its late arrival and not their mean. The budgets then move by that register's mean offset from the
+# picks, so that what remains is half the spread of its four offsets. The wires are read first, as sign-off
+# reads them, and the Liberty is the one that sign-off times with.
 if {$view eq "sdc"} {
   define_corners ss ff
   foreach corner {ss ff} {
@@ -96,23 +97,43 @@ if {$view eq "sdc"} {
     close $channel
   }
   set chosen {}
+  set offsets {}
   dict for {clock corners} $picks {
     if {[dict size $corners] != 2} { error "views: $clock has a reference at one corner only" }
     set targets [dict map {corner pin} $corners { dict get $arrivals $clock $pin $corner }]
     set ranked {}
     dict for {pin times} [dict get $arrivals $clock] {
       if {[dict size $times] != 2} continue
-      set distance 0.0
+      set errors {}
       dict for {corner pair} $times {
-        foreach time $pair target [dict get $targets $corner] { set distance [expr {max($distance, abs($time - $target))}] }
+        foreach time $pair target [dict get $targets $corner] { lappend errors [expr {$time - $target}] }
       }
-      lappend ranked [list $distance $pin]
+      set low [tcl::mathfunc::min {*}$errors]
+      set high [tcl::mathfunc::max {*}$errors]
+      lappend ranked [list [expr {($high - $low) / 2.0}] $pin [expr {($high + $low) / 2.0}]]
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance pin
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance pin offset
     dict set chosen $clock [get_pins $pin]
+    dict set offsets $clock $offset
     if {[llength [dict get $chosen $clock]] != 1} { error "views: no single pin is named $pin" }
-    puts [format "views: %s budgets on %s count from %s, %.3f ps from sign-off's %s (ss) and %s (ff)" $::env(MODE) \
-      $clock $pin $distance [dict get $corners ss] [dict get $corners ff]]
+    puts [format "views: %s budgets on %s count from %s, %+.3f ps from sign-off's %s (ss) and %s (ff) on average, %.3f ps at most after that offset" \
+      $::env(MODE) $clock $pin $offset [dict get $corners ss] [dict get $corners ff] $distance]
+  }
+
+  # Move a budget by its register's mean offset from sign-off's picks
+  # An input's external arrival counts forward from the register, and an output's required time back.
+  proc shift_budget {command clock arguments} {
+    set offset [dict get $::offsets $clock]
+    set valued {-clock -reference_pin}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      if {$word in $valued} { incr index; continue }
+      if {[string is double -strict $word]} {
+        set moved [expr {$command eq "set_input_delay" ? $word - $offset : $word + $offset}]
+        return [lreplace $arguments $index $index [format %.4f $moved]]
+      }
+    }
+    error "views: $command on $clock gives no delay"
   }
 
   # Note every setting as the mode's files make it, for the hand-off check to hold the written file to
@@ -128,6 +149,7 @@ if {$view eq "sdc"} {
         set clock [get_name [get_clocks [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]]]
         if {![dict exists $::chosen $clock]} { error "views: no reference register was chosen for $clock" }
         lset args $at+1 [dict get $::chosen $clock]
+        set args [shift_budget COMMAND $clock $args]
       }
       lappend ::atoms {*}[constraint_atoms COMMAND $args]
       uplevel 1 [list ::timer_COMMAND {*}$args]

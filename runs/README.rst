@@ -325,5 +325,6 @@ commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen foot
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
-``signoff.csv`` holds the main figures of release 1.2, written by the sign-off
-command's ``--record`` in S-12.
+``signoff.csv`` holds the main figures of release 1.3 for both configurations,
+written by the sign-off command's ``--record`` with the checks that give them,
+on the layout of S-15 and S-16.
