@@ -174,7 +174,9 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 # The hand-off constraints are checked against the slack of the ECO's own sign-off run, recorded by
 # make eco-handoff-figures
 ECO_HANDOFF_FIGURES ?= $(ECO_DIR)/signoff_slack.tsv
-ECO_VIEW_SETTINGS := VIEW_SOURCE=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_FIGURES=$(ECO_HANDOFF_FIGURES)
+ECO_HANDOFF_FAST_FIGURES ?= $(ECO_DIR)/signoff_slack_fast.tsv
+ECO_VIEW_SETTINGS := VIEW_SOURCE=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_FIGURES=$(ECO_HANDOFF_FIGURES) \
+  HANDOFF_FAST_FIGURES=$(ECO_HANDOFF_FAST_FIGURES)
 
 eco-views: $(ECO_FINAL) $(ECO_LAYOUT)/final.gds
 	$(MAKE) views $(ECO_VIEW_SETTINGS)
