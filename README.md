@@ -164,7 +164,8 @@ eight SRAMs (1,872.6 um2) filled 48% of the core. The run records derive it
 (RTL freeze, Outline of the frozen floorplan). From release 1.2 these figures,
 the SRAM origins and orientations are fixed in `flow/settings.tcl`, and the
 floorplan check holds the layout to them. The 1.2 netlist fills the same core
-to 48.0%.
+to 48.0%, and the 1.3 netlist, synthesized at the faster grade, to 48.1%
+(4,865.2 um2 of cells).
 
 ## Building and testing
 
@@ -172,28 +173,35 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the benches of the project, the flow from synthesis through scan stitching with
-its floorplan, chain and constraint checks, the equivalence check of the placed
-netlist against the RTL, and the sign-off command's early check on the placed
+It runs the sign-off command's lock check of both configurations and its
+design, bench, coverage and mutant checks, the benches of the project (the
+latency bench and the clock switch bench at both grades among them), the flow
+from synthesis through scan stitching with its floorplan, chain and constraint
+checks, the equivalence check of the placed netlist against the RTL, and the
+sign-off command's early check of the faster configuration on the placed
 design. `make all` builds the routed layout, the GDS and the clock and scan
 reports. `make views` writes the hand-off views to `build/views`: GDS, LEF,
-netlist, SPEF, the SDC of each mode with every value resolved, and a timing
-model for each mode at the slow and fast corners, each written in a session
-with one corner loaded. It checks that no model shows more slack than the block
-at any port, and that each mode's SDC, read in a plain timer without the
-sign-off helper, gives sign-off's worst slack within 1 ps. `make handoff-views`
-copies the abstract and the six timing models to `views/`, where they are
-committed, and the sign-off holds them to the ones rebuilt from the layout.
-`make release-path` times the training release path stage by stage. The
+netlist, SPEF, the SDC of each mode and grade with every value resolved, and a
+timing model for each mode at the slow and fast corners (`func_a`, `func_b`
+and `shift` at the standard grade, `func_a` and `func_b` at the faster one),
+each written in a session with one corner loaded. It checks that no model shows
+more slack than the block at any port, and that each SDC, read in a plain timer
+without the sign-off helper, gives sign-off's worst slack of its grade within
+1 ps. `make handoff-views` copies the abstract and the ten timing models to
+`views/`, where they are committed, and the sign-off holds them to the ones
+rebuilt from the layout. `make release-path GRADE=fast` (or `standard`) times
+the training release path stage by stage. The
 integration notes tell the chip team how to use the views, how to switch modes
 and how to tune the lock in traffic.
 
 `make signoff` builds the footprint start, the block with its own checks
 (equivalence of the RTL with the stitched and the routed netlists, the rate
 switch on both netlists, the four-state reset check, scan shift through every
-chain, the clock report, the SLVT share, the floorplan and chain checks, the
-unit benches) and the views, and runs the whole sign-off. Build results go to
+chain, the clock and release path reports at both grades, the SLVT share, the
+floorplan and chain checks, the unit benches) and the views, runs the whole
+sign-off of the standard and then of the faster configuration, and bounds the
+faster grade's power and IR drop from the standard run (`make
+fast-power-bound`). Build results go to
 `build/`, which you should make a link to a folder outside the checkout.
 
 The functional ECO stages stay in `flow/eco.mk` for the next ECO on the 1.2
@@ -206,7 +214,11 @@ Required tools: the `signoff` command (version 1.6d), the synthesis, layout,
 simulation and equivalence tools named in the tool notes in `tools/`, OpenROAD,
 Verilator, KLayout, git, ImageMagick with a DejaVu font (for the pictures) and
 the ASAP7 kit with the OpenROAD flow platform in `$FLOW_HOME`. Only a SIGNOFF
-PASS of `signoff run signoff/dharwad_dfr.toml` counts as signed off.
+PASS of `signoff run` on a configuration counts as signed off: on
+`signoff/dharwad_dfr.toml` for the standard grade and on
+`signoff/dharwad_dfr_fast.toml` for the faster one. The flow is run with
+8 threads (`FLOW_THREADS`), and its results repeat exactly only at a fixed
+count.
 
 ## Where things are
 
@@ -216,10 +228,10 @@ PASS of `signoff run signoff/dharwad_dfr.toml` counts as signed off.
 | `rtl/` | the RTL, one module per file; `rtl/models/` the SRAM model |
 | `eco/` | the design description that a functional ECO's sign-off configuration names |
 | `tb/`, `tests/` | top-level testbench and reference model; unit, hunt, scan and netlist benches; test inputs in `tests/cases/` |
-| `constraints/` | one SDC per mode (`func_a`, `func_b`, `shift`) and the layout flow's |
+| `constraints/` | one SDC per mode (`func_a`, `func_b`, `shift`) and the layout flow's, the speed grade in `grade.tcl` |
 | `flow/` | layout stages: floorplan, power grid, scan, placement, clock trees, routing, GDS; the ECO stages |
 | `tools/` | tool command lines, synthesis script, tool versions |
 | `scripts/` | the project's own checks (floorplan, clocks, scan, SLVT share) |
-| `views/` | hand-off abstract and timing models of release 1.2, generated by `make views` and `make handoff-views` |
-| `signoff/` | sign-off configuration, the locked limits, open items |
+| `views/` | hand-off abstract and the timing models of both grades of release 1.3, generated by `make views` and `make handoff-views` |
+| `signoff/` | sign-off configurations of both grades, the locked limits, open items |
 | `runs/` | run table and run records |
