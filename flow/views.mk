@@ -167,6 +167,7 @@ $(VIEWS_DIR)/dharwad_dfr_%.lib: $(VIEW_WORK)/%_derated.lib flow/view_header.py
 # it in a wrapper against the routed block's port slacks, at the periods and budgets of its hand-off constraints
 check_view = VIEW_LIB=$(1) VIEW_LEF=$(VIEWS_DIR)/dharwad_dfr.lef VIEW_NETLIST=$(VIEWS_DIR)/dharwad_dfr.v WORK_DIR=$(3) \
   PORT_SLACKS=$(VIEW_WORK)/$(2)_ports.tsv VIEW_SDC=$(VIEWS_DIR)/dharwad_dfr_$(call view_mode,$(2)).sdc \
+  BUDGET_OFFSETS=$(VIEW_WORK)/$(call view_mode,$(2))_written_offsets.tsv \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(4) 2>&1
 

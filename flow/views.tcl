@@ -164,6 +164,11 @@ if {$view eq "sdc"} {
   close $channel
 
   write_sdc -no_timestamp -digits 3 $::env(VIEW_FILE)
+
+  # Write each clock's offset, which the model check takes out of the budgets again
+  set channel [open [file rootname $::env(VIEW_FILE)]_offsets.tsv w]
+  dict for {clock offset} $offsets { puts $channel [format "%s\t%.4f" $clock $offset] }
+  close $channel
   puts [format "views: %s constraints written in %.1f s, %d settings" $::env(MODE) \
     [expr {([clock milliseconds] - $start) / 1000.0}] [llength [lsort -unique $atoms]]]
   exit 0

@@ -225,6 +225,17 @@ set masters {}
 set uncertainties {}
 set budgets {}
 set loads {}
+
+# Take out the offset by which the hand-off file moved each clock's budgets to its one reference register
+# The wrapper has no such register, so it takes the specification's budgets as they stand.
+set offsets {}
+set channel [open $::env(BUDGET_OFFSETS)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[scan $line "%s %f" clock offset] != 2} { error "check_views: unread line in $::env(BUDGET_OFFSETS): $line" }
+  dict set offsets $clock $offset
+}
+close $channel
+
 set channel [open $::env(VIEW_SDC)]
 foreach line [split [read $channel] \n] {
   if {[regexp {^create_clock -name (\S+) -period ([0-9.]+)} $line -> name period]} {
@@ -235,8 +246,11 @@ foreach line [split [read $channel] \n] {
   } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (?:\[get_clocks \{)?([^\s\}\]]+)} $line \
     -> check value name]} {
     dict set uncertainties $check $name $value
-  } elseif {[regexp {^set_(?:input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\S+)\}\] .*-max .*\[get_ports \{(\S+)\}\]$} $line \
-    -> value clock port]} {
+  } elseif {[regexp {^set_(input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\S+)\}\] .*-max .*\[get_ports \{(\S+)\}\]$} $line \
+    -> side value clock port]} {
+    if {[dict exists $offsets $clock]} {
+      set value [expr {$side eq "input" ? $value + [dict get $offsets $clock] : $value - [dict get $offsets $clock]}]
+    }
     dict set budgets [regsub {\[\d+\]$} $port {}] $port [list $clock $value]
   } elseif {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
     dict set loads [regsub {\[\d+\]$} $port {}] $port $value
