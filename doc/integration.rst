@@ -67,8 +67,9 @@ the east outputs (Timing constraints, Speed grades).
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/views`` from the routed
-block of ``make all``. It takes about two minutes with four threads.
+``make views`` writes the hand-off views of both speed grades to
+``build/views`` from the routed block of ``make all``. Run it with ``make -j 6``,
+which takes a few minutes; one session at a time takes about 18.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +91,17 @@ block of ``make all``. It takes about two minutes with four threads.
      - parasitics extracted from the routed wires, with the kit's via
        resistance, exactly as sign-off extracts them
    * - ``dharwad_dfr_<mode>_<corner>.lib``
-     - timing model for ``func_a``, ``func_b`` and ``shift`` at ``ss``
-       (0.63 V, 100 C) and ``ff`` (0.77 V, 0 C)
-   * - ``dharwad_dfr_<mode>.sdc``
-     - constraints of ``func_a``, ``func_b`` and ``shift``, with every value
-       resolved (see Constraints below)
+     - timing model of the standard grade for ``func_a``, ``func_b`` and
+       ``shift`` at ``ss`` (0.63 V, 100 C) and ``ff`` (0.77 V, 0 C)
+   * - ``dharwad_dfr_fast_<mode>_<corner>.lib``
+     - timing model of the faster grade for ``func_a`` and ``func_b`` at
+       ``ss`` and ``ff``
+   * - ``dharwad_dfr_<mode>.sdc``, ``dharwad_dfr_fast_<mode>.sdc``
+     - constraints of ``func_a``, ``func_b`` and ``shift`` at each grade, with
+       every value resolved (see Constraints below). The two ``shift`` files
+       differ only in their title.
 
-The abstract and the six timing models are also committed in ``views/``, where
+The abstract and the ten timing models are also committed in ``views/``, where
 ``make handoff-views`` copies them, and the sign-off compares each with the one
 that ``make views`` rebuilds from the layout that it signs off. The GDS, the
 netlist and the parasitics are not committed: build them with ``make views``.
@@ -209,10 +214,16 @@ timer without the sign-off helper. Times are in ps and capacitances in fF.
      - 0.95 early and 1.05 late on every cell and net, and 0.90 and 1.10 on
        the cells of ``fakeregfile_64x64``
 
-Each budget counts from the register of its clock that lies nearest the mean
-clock arrival at both corners together. Sign-off picks that register at each
-corner on its own, so your port slacks can differ from sign-off's by a fraction
-of a picosecond. The file carries no comments. The reason for each exception is
+Sign-off counts each budget from the register nearest the mean clock arrival,
+which it picks at each corner on its own, and on this layout the slow and the
+fast corner pick different registers. One file serves both corners, so each
+clock's budgets count from one register, the one whose early and late arrivals
+at both corners lie closest to those of sign-off's two picks once a constant
+offset is taken out, and the budgets carry that offset. For example, the
+``pclk`` budgets of 4,000 ps read 3,998.0 ps at the inputs and 4,002.0 ps at
+the outputs, because their register is clocked 2.0 ps after sign-off's picks on
+average. ``make views`` prints each register and offset. Your port slacks can
+then differ from sign-off's by under 1 ps. The file carries no comments. The reason for each exception is
 in Timing constraints, section Exceptions.
 
 To time the block as sign-off does, you must also apply two settings that lie
