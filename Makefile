@@ -446,7 +446,7 @@ signoff:
 	$(MAKE) clock-report GRADE=standard
 	$(MAKE) release-path release-path-fails GRADE=fast
 	$(MAKE) release-path GRADE=standard
-	$(MAKE) views
+	$(MAKE) -j 6 views VIEW_THREADS=2
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) fast-power-bound fast-power-bound-fails
