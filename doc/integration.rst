@@ -136,10 +136,11 @@ more than 1 ps. ``make views`` also runs ``make views-fails``, which must see
 the check reject a model whose ``fec_valid`` arcs were made 20 ps faster and
 whose ``est_train_valid`` arcs were made 20 ps slower.
 
-In run S-11, ``make views`` on the routed layout of release 1.2, no model
-showed more slack than the block in any group. Inputs agree within 0.01 ps.
-Outputs show less slack in the models than in the block, by the amounts below.
-In shift the check takes every output as one group.
+In ``make views`` on the routed layout of release 1.3 (the layout of runs S-15
+and S-16), no model showed more slack than the block in any group, at either
+grade. Inputs agree within 0.05 ps. Outputs show less slack in the models than
+in the block, by the amounts below, which are the same at both grades. In shift
+the check takes every output as one group.
 
 .. list-table::
    :header-rows: 1
@@ -151,25 +152,25 @@ In shift the check takes every output as one group.
      - shift ``ss`` (ps)
      - shift ``ff`` (ps)
    * - ``est_`` outputs (north)
-     - 12.3 to 13.0
-     - 7.3 to 11.9
-     - 2.0 to 18.8
-     - 1.3 to 7.5
+     - 9.6 to 19.9
+     - 6.1 to 9.9
+     - 2.0 to 23.8
+     - 1.3 to 14.2
    * - ``fec_data``, ``fec_valid`` (east)
-     - 9.8 to 16.8
-     - 5.4 to 9.6
-     - 2.0 to 18.8
-     - 1.3 to 7.5
+     - 11.3 to 21.3
+     - 6.9 to 12.4
+     - 2.0 to 23.8
+     - 1.3 to 14.2
    * - APB outputs (south)
-     - 9.7 to 10.1
-     - 5.4 to 5.6
-     - 2.0 to 18.8
-     - 1.3 to 7.5
+     - 9.1 to 9.6
+     - 5.0 to 8.9
+     - 2.0 to 23.8
+     - 1.3 to 14.2
    * - ``scan_out``
      - not compared
      - not compared
-     - 2.0 to 18.8
-     - 1.3 to 7.5
+     - 2.0 to 23.8
+     - 1.3 to 14.2
 
 The difference is the credit for clock reconvergence. The block's output
 budgets count from a reference register, and the block takes back the part of
@@ -254,51 +255,84 @@ and commit the new file with the views. ``make views`` also runs
 ``make handoff-sdc-fails``, which must see the check reject a copy of the
 ``func_a`` file that sources the helper and calls ``at_mean_arrival``.
 
-In ``make views`` on the routed layout of release 1.2 (run S-11), every file
-read without a warning, and all 7,961 settings of ``func_a`` and ``func_b`` and
-8,012 of ``shift`` were found. The table gives the worst slack of the check
-and, in parentheses, its difference from the timing run of sign-off on the
-same layout. Output columns are the worst over the output ports.
+In ``make views`` on the routed layout of release 1.3 (runs S-15 and S-16),
+every file read without a warning, and all 7,961 settings of ``func_a`` and
+``func_b`` and 8,012 of ``shift`` were found at both grades. The table gives
+the worst slack of the check and, in parentheses, its difference from the
+sign-off run of the same grade on the same layout. Output columns are the worst
+over the output ports. The sign-off figures of the faster grade are kept in
+``tests/cases/signoff_slack_fast.tsv`` and written by ``make
+handoff-sdc-figures FIGURES_GRADE=fast``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 24 19 19 19 19
 
-   * - mode, corner
+   * - grade, mode, corner
      - setup (ps)
      - hold (ps)
      - outputs, setup (ps)
      - outputs, hold (ps)
-   * - ``func_a`` ``ss``
-     - +58.656 (0.000)
-     - +19.610 (0.000)
-     - +173.400 (+0.170)
-     - +91.919 (-0.087)
-   * - ``func_a`` ``ff``
-     - +258.753 (+0.619)
-     - +6.795 (0.000)
-     - +297.503 (-0.017)
-     - +43.876 (-0.417)
-   * - ``func_b`` ``ss``
-     - +183.582 (+0.786)
-     - +19.610 (0.000)
-     - +266.080 (+0.170)
-     - +91.919 (-0.087)
-   * - ``func_b`` ``ff``
-     - +373.761 (+0.619)
-     - +6.795 (0.000)
-     - +390.183 (-0.017)
-     - +43.876 (-0.417)
-   * - ``shift`` ``ss``
-     - +4,541.856 (0.000)
-     - +19.610 (0.000)
-     - +5,385.134 (+0.734)
-     - +91.028 (+0.768)
-   * - ``shift`` ``ff``
-     - +4,617.474 (0.000)
-     - +6.795 (0.000)
-     - +5,533.436 (+0.036)
-     - +41.240 (+0.065)
+   * - standard, ``func_a`` ``ss``
+     - +95.329 (+0.260)
+     - +23.043 (0.000)
+     - +158.111 (-0.029)
+     - +81.418 (-0.173)
+   * - standard, ``func_a`` ``ff``
+     - +273.360 (-0.566)
+     - +6.492 (0.000)
+     - +286.667 (+0.027)
+     - +37.937 (+0.567)
+   * - standard, ``func_b`` ``ss``
+     - +210.336 (+0.259)
+     - +23.043 (0.000)
+     - +250.791 (-0.029)
+     - +81.418 (-0.173)
+   * - standard, ``func_b`` ``ff``
+     - +379.347 (+0.023)
+     - +6.492 (0.000)
+     - +379.347 (+0.027)
+     - +37.937 (+0.566)
+   * - standard, ``shift`` ``ss``
+     - +4,521.114 (0.000)
+     - +23.043 (0.000)
+     - +5,256.985 (-0.215)
+     - +79.169 (-0.081)
+   * - standard, ``shift`` ``ff``
+     - +4,600.296 (0.000)
+     - +6.492 (0.000)
+     - +5,475.281 (+0.181)
+     - +37.668 (+0.032)
+   * - faster, ``func_a`` ``ss``
+     - +46.590 (+0.260)
+     - +23.043 (0.000)
+     - +118.836 (-0.024)
+     - +81.418 (-0.173)
+   * - faster, ``func_a`` ``ff``
+     - +224.621 (-0.566)
+     - +6.492 (0.000)
+     - +247.392 (+0.022)
+     - +37.937 (+0.567)
+   * - faster, ``func_b`` ``ss``
+     - +210.336 (+0.259)
+     - +23.043 (0.000)
+     - +250.791 (-0.029)
+     - +81.418 (-0.173)
+   * - faster, ``func_b`` ``ff``
+     - +364.062 (0.000)
+     - +6.492 (0.000)
+     - +379.347 (+0.027)
+     - +37.937 (+0.566)
+   * - faster, ``shift`` ``ss``
+     - +4,521.114 (0.000)
+     - +23.043 (0.000)
+     - +5,256.985 (-0.215)
+     - +79.169 (-0.081)
+   * - faster, ``shift`` ``ff``
+     - +4,600.296 (0.000)
+     - +6.492 (0.000)
+     - +5,475.281 (+0.181)
+     - +37.668 (+0.032)
 
 Placement and pins
 ------------------
@@ -359,14 +393,18 @@ x = 24.208 um, each net at a 7.2 um pitch, so no strap lies over the west
 20 um of the block. Join every strap to the chip grid. The block has one supply
 domain and no power switch.
 
-The static IR drop of the block was 0.95% of the supply (6.6 mV at 0.63 V) in
-the sign-off of release 1.2 (run S-11), with every point of the M9
-straps held at the supply and each SRAM drawing its own Liberty power plus
-3 mW. The block drew 95.8 mW, of which 70.7 mW went into the eight SRAMs. These
+The static IR drop of the block was 0.97% of the supply (6.8 mV at 0.63 V) at
+the standard grade in the sign-off of release 1.3 (run S-16), with every point
+of the M9 straps held at the supply and each SRAM drawing its own Liberty power
+plus 3 mW. The block drew 96.3 mW on the standard grade's workload. The
+sign-off cannot run a workload at the faster grade (README, Open items), so the
+faster grade's figures are a bound from the standard ones on the same layout:
+at most 105.8 mW and 1.07% (7.5 mV). These
 figures are estimates because the SRAM power comes from its typical view. Drops
 of the levels add up, so the 2% limit is shared between the block and the chip
 grid that feeds it. If 2% is your limit from the bump to the cell, the chip
-grid may drop at most 1.05% (6.6 mV) at the block's M9 straps.
+grid may drop at most 0.93% (5.9 mV) at the block's M9 straps for a part of
+the faster grade, and 1.03% (6.5 mV) for one of the standard grade.
 
 Clocks
 ------
@@ -385,32 +423,32 @@ by a glitch-free switch from ``clk_a`` or ``clk_b``, so the ports on
      - insertion ``ss`` (ps)
      - insertion ``ff`` (ps)
    * - ``clk_a``
-     - 1,062.5 MHz, clocks ``clk_rx``
-     - 1,062.5 MHz, switch only
-     - 182.0 to 226.9 (A), 195.0 to 201.3 (B)
-     - 112.5 to 149.2 (A), 125.7 to 129.0 (B)
+     - 1,062.5 MHz (faster grade 1,168.75 MHz), clocks ``clk_rx``
+     - the same, switch only
+     - 182.3 to 220.7 (A), 188.5 to 194.8 (B)
+     - 121.6 to 149.2 (A), 121.6 to 124.9 (B)
    * - ``clk_b``
      - 875 MHz, switch only
      - 875 MHz, clocks ``clk_rx``
-     - 194.6 to 212.6 (A), 182.8 to 227.6 (B)
-     - 123.7 to 133.7 (A), 112.6 to 149.1 (B)
+     - 194.9 to 213.2 (A), 183.5 to 221.9 (B)
+     - 124.2 to 134.3 (A), 122.3 to 149.6 (B)
    * - ``clk_fec``
-     - 1,041.25 MHz
+     - 1,041.25 MHz (faster grade 1,145.375 MHz)
      - 857.5 MHz
-     - 163.1 to 181.6
-     - 99.0 to 110.9
+     - 174.9 to 197.5
+     - 113.4 to 127.9
    * - ``pclk``
      - 100 MHz
      - 100 MHz
-     - 123.8 to 140.0
-     - 78.2 to 89.3
+     - 116.0 to 133.5
+     - 74.5 to 84.8
    * - ``scan_clk``
      - held low
      - held low
-     - 189.0 to 233.0 (shift)
-     - 116.3 to 152.2 (shift)
+     - 189.0 to 232.2 (shift)
+     - 123.5 to 152.4 (shift)
 
-The insertion is the models' shortest and longest clock tree path of release 1.2 (run S-11) at the
+The insertion is the models' shortest and longest clock tree path of release 1.3, the same at both grades, at the
 smallest input slew of their tables, at nominal delays without the derates that the arcs carry. Both PLLs must run while ``rate_sel`` changes, because the old side
 closes its gate on its own clock and the new side opens its gate on its own.
 ``clk_fec`` comes from the FEC clock neighbour at 49/50 of the selected rate.
