@@ -116,7 +116,8 @@ asserted.
      - in
      - 1
      - 
-     - PLL A (1,062.5 MHz) and PLL B (875 MHz)
+     - PLL A (1,062.5 MHz, or 1,168.75 MHz in the faster grade) and PLL B
+       (875 MHz)
    * - ``clk_fec``
      - in
      - 1
@@ -548,3 +549,7 @@ Read ``ID`` to tell the releases apart.
        released one cycle after the admission cycle of the first window
        sequence. Below N = 128, releases 1.1 and 1.2 can drop different
        sequences while the estimator is stalled.
+   * - 1.3
+     - 0x4446_5203
+     - None. The same function, built to run mode A at the faster grade
+       (``clk_a`` at 1,168.75 MHz) as well as at the standard one.

@@ -7,8 +7,9 @@ decoder. It finds the superframe by its training sequence, sends pilots and
 training to the estimators, removes them, packs the payload into 512-bit words
 and hands one word per ``clk_fec`` cycle to the FEC decoder through an elastic
 buffer. Mode A runs 34 GBd dual-polarization 16QAM on ``clk_a`` (1,062.5 MHz) and
-mode B runs 28 GBd QPSK on ``clk_b`` (875 MHz). Both modes, and scan shift, use
-one netlist and one layout in ASAP7.
+mode B runs 28 GBd QPSK on ``clk_b`` (875 MHz). A faster speed grade runs mode
+A at 37.4 GBd, with ``clk_a`` at 1,168.75 MHz in both modes. Both modes of both
+grades, and scan shift, use one netlist and one layout in ASAP7.
 
 The ports and registers are given in the interface description. This document
 gives the function that the reference model and the RTL both follow, then the
