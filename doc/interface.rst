@@ -552,4 +552,5 @@ Read ``ID`` to tell the releases apart.
    * - 1.3
      - 0x4446_5203
      - None. The same function, built to run mode A at the faster grade
-       (``clk_a`` at 1,168.75 MHz) as well as at the standard one.
+       (``clk_a`` at 1,168.75 MHz) as well as at the standard one, so ``ID``
+       stays that of release 1.2.
