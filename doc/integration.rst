@@ -659,7 +659,7 @@ Rate switch sequence
 time, from any clock, and no reset is needed for a switch. Follow these steps
 for a switch from mode A to mode B, and swap A and B for the way back. The
 times are those of the routed netlist in the simulation of runs S-5 and S-7, and
-the same in release 1.2 (run S-13) (``make
+the same in release 1.2 (run S-13) and 1.3 (run S-17) (``make
 rate-switch GATE_NETLIST=build/flow/final.v``), counted from the change of
 ``rate_sel``. In that run the upstream data stops 40 ``clk_rx`` cycles before
 the change and resumes 100 cycles after it, with the default framing.
