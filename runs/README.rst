@@ -261,6 +261,16 @@ without the SRAMs.
      - 0
      - 41,702
      - 6,434
+   * - S-18
+     - 16abb1b
+     - release 1.3: standard PASS, faster FAIL on power and IR
+     - +95.1 / +46.3
+     - 0
+     - +6.5
+     - 0.3% of the die over 100%
+     - 0
+     - 41,702
+     - 6,434
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -331,7 +341,7 @@ under the corrected limits), S-5 (the same after the hunt fix), S-6 (first relea
 1.0), S-8 (release 1.0), E-1 (the ECO of release 1.1), S-9 (``make signoff`` on the
 commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), S-14 (release 1.2), E-2 (the ECO stages on the 1.2 layout), G-1 (release 1.2 at the faster grade, by failing class), G-2
 (the block implemented at the faster grade), S-15 and S-16 (release 1.3 at both grades), S-17 (``make signoff`` on
-the commit of release 1.3), H-1 (hunt at 8,
+the commit of release 1.3), S-18 (release 1.3), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL

@@ -21,11 +21,20 @@ the east edge, the estimator outputs `est_` on the north edge, and the clocks,
 scan and APB pins on the south edge. `make doc-picture` writes it, with the
 routed layout in `doc/layout_routed.png`.
 
-**Release 1.3: in sign-off.** The block is built at the faster speed grade and
-judged at both grades on one netlist and one layout. The standard grade passes
-every check (run S-16) apart from the recorded figures, which the new layout
-moved. The faster grade passes every check but power and IR drop, which stay
-open (see Open items).
+**Release 1.3: signed off at the standard grade; the faster grade is open on
+power and IR drop alone.** On commit 16abb1b, `make signoff` from a clean
+checkout rebuilt the footprint start and the block and ran every own check at
+both grades (run S-17). `signoff run signoff/dharwad_dfr.toml --release` then
+gave SIGNOFF PASS with nothing open (run S-18). The faster configuration passes
+every check but power and IR drop, which the sign-off cannot measure at the
+faster grade because the locked top-level testbench clocks `clk_a` at the
+standard period only. Both stay listed in `signoff/pending`, an own bound
+stands in for them. `signoff run signoff/dharwad_dfr_fast.toml` ends in
+SIGNOFF OPEN (run S-17), and with `--release`, which lets nothing stand open,
+in SIGNOFF FAIL on those two checks (run S-18, see Open items). CI (`.ci/run`)
+passed from a fresh clone with an empty HOME in 22 minutes 21 seconds (commit
+41d6bc3, which differs from 16abb1b in the views and documents only). The
+commits after 16abb1b change documents and run records only.
 
 ## Speed grades
 
@@ -80,32 +89,32 @@ checks. Where the two grades share a figure, it is given once.
 
 | target | limit | standard grade | faster grade | run |
 |---|---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-16, S-15 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +388.9 ps | +210.1 / +364.1 ps | S-16, S-15 |
-| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-16, S-15 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-16, S-15 |
-| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-15 |
-| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-16, S-15 |
-| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-15 |
-| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-15 |
-| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | at most 1.07%, own bound (open) | S-16 |
-| power | estimate | 96.3 mW at TT | at most 105.8 mW, own bound (open) | S-16 |
-| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-15, S-16 |
-| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-15, S-16 |
-| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-15 |
-| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest 11 edges in all five runs, a 12-edge build rejected; packing wait asserted in every bench run | the same netlist | S-15 |
-| clk_rx phase at the switch | >= half the clk_a period | 470.588 ps in the netlist runs | clock switch unit bench at 855.615 ps passes, 8 seeds | S-15 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | the same RTL | S-16, S-15 |
-| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-16, S-15 |
-| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-16 |
-| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-15 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-16, S-15 |
-| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | the same RTL | S-16, S-15 |
+| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-15 to S-18 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +388.9 ps | +210.1 / +364.1 ps | S-15 to S-18 |
+| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-15 to S-18 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-15 to S-18 |
+| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-15, S-17 |
+| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-15 to S-18 |
+| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-15, S-17 |
+| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-15, S-17 |
+| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | at most 1.07%, own bound (open) | S-16 to S-18 |
+| power | estimate | 96.3 mW at TT | at most 105.8 mW, own bound (open) | S-16 to S-18 |
+| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-15 to S-18 |
+| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-15 to S-18 |
+| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-15, S-17 |
+| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest 11 edges in all five runs, a 12-edge build rejected; packing wait asserted in every bench run | the same netlist | S-17 |
+| clk_rx phase at the switch | >= half the clk_a period | 470.588 ps in the netlist runs | clock switch unit bench at 855.615 ps passes, 8 seeds | S-17 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | the same RTL | S-15 to S-18 |
+| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-15 to S-18 |
+| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-16 to S-18 |
+| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-15, S-17 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-15 to S-18 |
+| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | the same RTL | S-15 to S-18 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power and the IR drop are estimates. The worst paths of each mode
 and grade and a table of 1.2 against 1.3 are in the record of runs S-15 and
-S-16.
+S-16. Runs S-17 and S-18 repeated every figure on the release commit.
 
 ## Open items
 
@@ -116,8 +125,10 @@ S-16.
   at 855.62 ps and its IR check no power. `make fast-power-bound` stands in: it
   scales the standard grade's dynamic power and drop on the same layout by the
   period ratio of 1.1, an upper bound on a linear grid, and gives at most
-  105.8 mW and 1.07% against the 2% limit (run S-16). The faster configuration
-  therefore ends in SIGNOFF OPEN, not PASS.
+  105.8 mW and 1.07% against the 2% limit (runs S-16, S-17). The faster
+  configuration therefore ends in SIGNOFF OPEN, and its release run in SIGNOFF
+  FAIL on these two checks alone (run S-18). The limits of the faster grade
+  assume a workload at its period that the locked testbench cannot give.
 - Mutants 25 and 109 of the default draw and 7, 15, 23, 24 and 91 of a second
   draw (`--seed 2`) survive the mutant check and change no port under the
   documented operating conditions. The second draw catches 26 of 30, just over
