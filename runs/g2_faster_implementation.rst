@@ -123,3 +123,17 @@ head register. ``est_pilot_ready`` into the pilot FIFO's output register follows
 +46.8 ps. Both are bounded by the port budget rather than by the logic behind
 it. The new layout passes every timing check at both grades, so no second
 attempt was needed, and no RTL change was made.
+
+Not taken
+---------
+
+Two changes of the RTL were tried beside this attempt, each on the same
+faster constraints with 4 threads, and neither was kept. Computing the slot
+gate enables of the training FIFO for both outcomes of the early release and
+selecting at the gate was proved equal to release 1.2 register by register,
+but the release path report fell from +180.2 to +144.5 ps at placement, the
+worst path into a slot gate routed at +46.7 ps against +54.7 ps without it,
+and the block grew by 307 cells. Registering the 64 lane enables and delaying
+the write data by a cycle cost 576 flops and left the release logic at
++59.7 ps routed. In both, synthesis spent the time gained on area elsewhere,
+and the lane gates' size, not the logic, set what remained.
