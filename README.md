@@ -32,9 +32,8 @@ standard period only. Both stay listed in `signoff/pending`, an own bound
 stands in for them. `signoff run signoff/dharwad_dfr_fast.toml` ends in
 SIGNOFF OPEN (run S-17), and with `--release`, which lets nothing stand open,
 in SIGNOFF FAIL on those two checks (run S-18, see Open items). CI (`.ci/run`)
-passed from a fresh clone with an empty HOME in 22 minutes 21 seconds (commit
-41d6bc3, which differs from 16abb1b in the views and documents only). The
-commits after 16abb1b change documents and run records only.
+passed from a fresh clone with an empty HOME in 20 minutes 48 seconds (commit
+5dcc502). The commits after 16abb1b change documents and run records only.
 
 ## Speed grades
 
