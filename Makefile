@@ -321,7 +321,7 @@ SIGNOFF_FAST_CONFIG := signoff/dharwad_dfr_fast.toml
 ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
 	@echo "ci: every check passed"
 
-ci-function:
+ci-function: design-grades-check design-grades-fails
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock --out build/signoff/ci_lock_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
@@ -411,6 +411,25 @@ fast-power-bound-fails: scripts/fast_power_bound.py tests/cases/power_bound_high
 	  echo "fast-power-bound-fails: the high drop was not rejected (exit $$status)"; exit 1; \
 	fi
 
+# Design description of the faster grade, generated from design.json with the periods of constraints/grade.tcl
+# The faster configuration reads it, so that every bench run, the workload included, clocks clk_a at that grade.
+.PHONY: design-grades design-grades-check design-grades-fails
+
+design-grades:
+	python3 scripts/grade_design.py fast --out design_fast.json
+
+design-grades-check:
+	python3 scripts/grade_design.py fast --out design_fast.json --check
+
+# The check must reject a description left at the standard periods
+design-grades-fails:
+	@mkdir -p build; status=0; python3 scripts/grade_design.py fast --out design.json --check > build/design_grades_fails.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'grade_design: FAIL' build/design_grades_fails.txt; then \
+	  echo "design-grades-fails: the standard description was rejected as the faster one, as it must be"; \
+	else \
+	  echo "design-grades-fails: the standard description passed as the faster one (exit $$status)"; exit 1; \
+	fi
+
 # Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
 # The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
 FOOTPRINT_COMMIT := 415e2ecce0beafcd49d3eeac4b6872473925168e
@@ -449,7 +468,6 @@ signoff:
 	$(MAKE) -j 6 views VIEW_THREADS=2
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) fast-power-bound fast-power-bound-fails
 
 include scripts/checks.mk
 include tests/latency.mk

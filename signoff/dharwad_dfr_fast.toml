@@ -1,8 +1,9 @@
 # The faster speed grade of mode A: the same netlist, DEF and GDS as signoff/dharwad_dfr.toml, judged against
-# the faster grade's limits.
+# the faster grade's limits. Its design description, generated from design.json by make design-grades,
+# gives clk_a and clk_fec the faster periods, so every bench run and the power workload clock at them.
 
 include = "signoff/dharwad_dfr_fast.limits.toml"
-design = "design.json"
+design = "design_fast.json"
 patience = 3
 
 [files]
