@@ -737,6 +737,93 @@ module dharwad_dfr_tb;
     $display("INFO %0t ps: estimators held off for %0d superframes", $realtime, superframes);
   endtask
 
+  // Training sequences that the model has extracted so far
+  function automatic int sequences_extracted();
+    int count;
+    count = 0;
+    foreach (model.beat_q[i]) begin
+      count += int'(model.beat_q[i].first);
+    end
+    return count;
+  endfunction
+
+  // Hold rx_valid low for a while from the middle of a superframe, so that every beat in
+  // flight is offered before the caller changes est_train_ready
+  task automatic pause_mid_superframe(int cycles);
+    while (framer.position < framer.framing.length / 2 ||
+           framer.position >= framer.framing.length / 2 + 32) begin
+      @(rx_tick);
+    end
+    gap_left = cycles;
+    wait_rx(cycles - 4);
+  endtask
+
+  // Lose the lock to a training that moves without a new setting, and lock again on it, with
+  // est_train_ready low from before the move until the new window has overfilled the
+  // training FIFO. At T = 8 a sequence is one beat, and at N of 128 or more a sequence that
+  // is not extracted is released before the next admission, so the FIFO must keep exactly
+  // the first eight sequences extracted in the stall and drop and count every later one
+  // (specification, Training).
+  task automatic stall_across_lost_lock(int length, int distance, int before_move, int move);
+    framing_t  framing;
+    bit [31:0] value;
+    int        drops_before;
+    int        mark;
+    int        first_sequence;
+    int        extracted;
+    int        kept;
+    int        locks;
+    int        losses;
+    framing = make_framing(length, 8, 40, 32'h6B2D_94E7, 30, 3);
+    change_framing(framing, distance);
+    wait_model_state(LOCK);
+    wait_trainings(3);
+    apb_read(ADDR_TRAIN_DROPS, value);
+    drops_before = value;
+
+    // Stall the training port with the FIFO empty
+    pause_mid_superframe(16);
+    train_ready_percent = 0;
+    wait_rx(4);
+    mark           = board.sequences_delivered.size();
+    first_sequence = sequences_extracted();
+    locks          = model.lock_count;
+    losses         = model.loss_count;
+
+    // Move the training, then wait for the loss, the new lock and eight more trainings
+    wait_rx(before_move);
+    rephase_distance = move;
+    rephase_request  = 1;
+    while (model.lock_count == locks || model.loss_count == losses) begin
+      @(rx_tick);
+    end
+    if (model.loss_count != losses + 1 || model.lock_count != locks + 1) begin
+      fail("stimulus: the moved training did not give one loss and one new lock");
+    end
+    wait_trainings(8);
+
+    // Release the port after the admission of every sequence extracted so far
+    pause_mid_superframe(16);
+    extracted = sequences_extracted() - first_sequence;
+    train_ready_percent = 100;
+    wait_rx(4 * length / 32 + 16);
+    if (extracted <= 8) begin
+      fail($sformatf("stimulus: only %0d training sequences extracted across the lost lock", extracted));
+    end
+    kept = board.sequences_kept(mark);
+    wait_pclk(10);
+    apb_read(ADDR_TRAIN_DROPS, value);
+    $display("INFO %0t ps: N = %0d, lost lock with est_train_ready low: %0d sequences extracted, %0d kept, TRAIN_DROPS counted %0d",
+             $realtime, length, extracted, kept, value - drops_before);
+    if (kept != 8) begin
+      fail($sformatf("%0d training sequences kept across a lost lock at N = %0d, expected 8", kept, length));
+    end
+    if (value - drops_before != extracted - 8) begin
+      fail($sformatf("TRAIN_DROPS counted %0d across a lost lock at N = %0d, expected %0d",
+                     value - drops_before, length, extracted - 8));
+    end
+  endtask
+
   // Power-up in one mode with every reset asserted
   task automatic power_up(int mode);
     rate_sel   = mode[0];
@@ -1178,13 +1265,19 @@ module dharwad_dfr_tb;
     late_hits = model.late_first_hits;
     framer.corrupt_lane = 26;
     wait_trainings(12);
-    finish_run();
     if (model.lock_count != 4 || model.loss_count != 3) begin
       fail("stimulus: the training on lane 26 did not end the lock");
     end
     if (model.late_first_hits != late_hits + 1) begin
       fail("stimulus: the hunt after the loss on lane 26 did not take the decoy in its first word");
     end
+
+    // Lose the lock to moved training with the training port stalled, at two settings where
+    // a sequence started on a boundary of the lost framing, or one superframe ahead of the
+    // new one, would keep its beat
+    stall_across_lost_lock(156, 32 + 5, 2, 58);
+    stall_across_lost_lock(128, 32 + 5, 2, 60);
+    finish_run();
   endtask
 
   task automatic run_resets();
