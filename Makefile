@@ -430,6 +430,17 @@ design-grades-fails:
 	  echo "design-grades-fails: the standard description passed as the faster one (exit $$status)"; exit 1; \
 	fi
 
+# Routed DEF and GDS against another build of the block, names of the clock-named scan-in buffers aside:
+# make layout-compare REFERENCE_BUILD=/path/to/build
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: layout-compare
+
+layout-compare: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@test -n "$(REFERENCE_BUILD)" || { echo "layout-compare: set REFERENCE_BUILD to the other build folder"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/compare_layout.py --def $(REFERENCE_BUILD)/flow/final.def $(FLOW_DIR)/final.def \
+	  --gds $(REFERENCE_BUILD)/flow/final.gds $(FLOW_DIR)/final.gds
+
 # Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
 # The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
 FOOTPRINT_COMMIT := 415e2ecce0beafcd49d3eeac4b6872473925168e
