@@ -188,9 +188,12 @@ Compaction
 ----------
 
 The payload symbols of the output window, in stream order, are packed 32 to a
-512-bit word, the first in lane 0. A payload symbol is written into the SRAM at
-most 11 clk_rx edges after the edge that captures it in the input register, the
-SRAM write included.
+512-bit word, the first in lane 0. While input words arrive back to back, a
+payload symbol is written into the SRAM at most 11 clk_rx edges after the edge
+that captures it in the input register, the SRAM write included. A cycle
+without a valid input word adds to the wait in the packing register, so with
+gaps in the input the bound is the 8-edge word path plus three valid input
+words (Latency bound).
 
 When output stops, at a lost lock or a rate switch, the partly filled word is
 discarded. The next output window starts a new word.
@@ -470,5 +473,5 @@ Budgets
        A) plus 3 mW, about 8.8 mW or 12.6 mA, so the macro grid is sized for
        that
    * - latency, input to SRAM write
-     - at most 11 clk_rx edges
-     - 8-edge word path plus at most three cycles of packing wait
+     - at most 11 clk_rx edges with input words back to back
+     - 8-edge word path plus at most three words of packing wait
