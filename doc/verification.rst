@@ -1025,65 +1025,125 @@ three rejected.
 Latency bench
 -------------
 
-``tests/unit/latency_tb.sv`` drives the whole block in mode A with input words
-back to back and gives every payload symbol a unique value. It notes the
-``clk_rx`` edge at which each symbol is captured from ``rx_data`` and the edge
-at which the SRAM macros write it, counting both, so a symbol that never waits
-takes 8 edges. A run fails when a symbol takes more than 11 edges, when a
-written symbol matches no captured one, when a symbol is lost or out of order
-while the block stays locked, when fewer symbols are measured than its
-superframes should give, and when the longest latency is not exactly 11. The
-worst case needs T = 32 and two pilots in the two words after a symbol, so the
-five runs use T = 32 with P = 16 or 20 at N = 128, 129, 161 and 198, each with
-the training on a lane that reaches 11 edges. Run it with ``make latency``
-(about 20 s).
+``tests/unit/latency_tb.sv`` drives the whole block and gives every payload
+symbol a unique value. It notes the ``clk_rx`` edge at which each symbol is
+captured from ``rx_data`` and the edge at which the SRAM macros write it,
+counting both, so a symbol that never waits takes 8 edges. The worst case needs
+T = 32 and two pilots in the two words after a symbol, so every run uses T = 32
+with P = 16 or 20 and N from 128 to 198, with the training on a lane that
+reaches 11 edges. ``make latency`` runs its 14 runs (about 40 s with the build):
+
+* mode A from reset with input words back to back, at five framings
+* mode B from reset, at two framings
+* input with 10 to 30% of the cycles idle, in both modes
+* rate switches from A to B to A and from B to A to B
+* a lost lock and a pattern change, each of which flushes the buffer, in both
+  modes
+* one switch run with ``clk_a`` at the faster grade's 855.615 ps
+
+Each rate switch or flush starts a phase, measured from the first word after
+it. A phase fails when a symbol takes more than 11 edges, when a written symbol
+matches no captured one, when a symbol is lost or out of order while the block
+stays locked, when its window does not start in lane 0 at the first payload
+symbol of a superframe, when more than one partial word of the previous phase
+is lost, when fewer symbols are measured than its superframes should give, and
+when its longest latency is not exactly 11. Every phase of every run reached
+exactly 11.
+
+An idle input cycle holds the packing register, so the runs with gaps count the
+packing wait in input words (``+words``), as the specification's Latency bound
+does, and reach 11 there. Counted in ``clk_rx`` edges, the same input reaches
+13 edges at 20% idle cycles and 15 at 30%. No block that packs whole words can
+bound that wait in cycles, since a symbol waits for the symbols that complete
+its word. ``make latency-gaps`` runs that case in edges and fails, and it is
+kept as a listed miss against the requirement's words (Open items).
 
 .. list-table::
    :header-rows: 1
 
-   * - N, T, P, training distance, superframes
+   * - run
      - 8 edges
      - 9
      - 10
      - 11
-     - symbols
-   * - 128, 32, 16, 34, 40
+   * - mode A, N = 128, 32, 16, training distance 34, 40 superframes
      - 1,542
      - 1,266
      - 518
      - 2
-     - 3,328
-   * - 128, 32, 16, 53, 40
+   * - mode A, N = 128, distance 53
      - 1,330
      - 1,623
      - 340
      - 3
-     - 3,296
-   * - 161, 32, 16, 38, 60
+   * - mode A, N = 161, distance 38, 60 superframes
      - 3,106
      - 3,070
      - 696
      - 8
-     - 6,880
-   * - 129, 32, 16, 42, 60
+   * - mode A, N = 129, distance 42, 60 superframes
      - 2,260
      - 2,264
      - 624
      - 4
-     - 5,152
-   * - 198, 32, 20, 150, 60
+   * - mode A, N = 198, P = 20, distance 150, 60 superframes
      - 4,049
      - 4,383
      - 525
      - 3
-     - 8,960
+   * - mode B, N = 128, distance 34
+     - 1,542
+     - 1,266
+     - 518
+     - 2
+   * - mode B, N = 161, distance 38
+     - 3,106
+     - 3,070
+     - 696
+     - 8
+   * - mode A, N = 128, 20% idle cycles, in words
+     - 1,542
+     - 1,266
+     - 518
+     - 2
+   * - mode B, N = 161, 30% idle cycles, in words
+     - 3,106
+     - 3,070
+     - 696
+     - 8
+   * - A to B to A, N = 128, distance 53, each of three phases
+     - 1,330
+     - 1,623
+     - 340
+     - 3
+   * - B to A to B, N = 161, each of three phases
+     - 2,023
+     - 1,993
+     - 428
+     - 4
+   * - mode A, N = 128, lost lock and pattern change, each phase after a flush
+     - 1,462
+     - 1,257
+     - 511
+     - 2
+   * - mode A at 855.615 ps, A to B to A, each phase
+     - 1,542
+     - 1,266
+     - 518
+     - 2
 
 ``make latency-fails`` adds a second buffer write stage in front of the SRAMs
-to a copy of the RTL, and every run must then be rejected at 12 edges. The
-top-level bench and the packing wait assertion both pass on that build, which
-is why the latency bench exists. The runs use fixed framings, and the seeds
-change only the data. Gaps in the input (where the wait counts words), mode B,
-rate switches, flushes and netlists are not measured by it.
+to a copy of the RTL, and every phase of all 14 runs must then be rejected at
+12 edges, which all 24 phases were. The top-level bench and the packing wait
+assertion both pass on that build, which is why the latency bench exists. The
+phases after an event repeat the first phase's histogram, because each window
+restarts the fill at lane 0, so they test the handling of the event rather
+than new packing patterns. The bench does not measure netlists, a rate switch
+with valid words at the change (the input idles from 8 cycles before it to 64
+after, as the rate switch sequence allows), a flush by overflow, a reset in
+mid-traffic, or the reset framings (N of 8,000 and 4,000, whose runs would be
+long). Mode B's reset training of 16 symbols cannot reach 11 edges, because two
+words then carry at most 18 symbols that are not payload.
 
 Not covered
 -----------
@@ -1094,8 +1154,9 @@ counter event in the cycle of a read are not set up on purpose. The hunt bench
 starts every hunt from a reset. A hunt that starts after a failed boundary is
 tested by the ``misses`` runs, at every width in the unit testbench and at 32 in
 the top-level testbench. The 11-edge latency from input register to SRAM write
-is measured by the latency bench in mode A with input words back to back, and
-the packing wait by the assertion in the compaction unit in every run. Scan
+is measured by the latency bench in both modes, with gaps, and after rate
+switches and flushes, on the RTL only, and the packing wait by the assertion in
+the compaction unit in every run. Scan
 shift is covered by its own simulation.
 
 Open items
@@ -1117,11 +1178,13 @@ each with its reason, and none of them is a sign-off item.
        cannot change in release 1.3, so no workload runs at 855.62 ps.
        ``make fast-power-bound`` bounds both from the standard grade's sign-off
        of the same layout (at most 105.8 mW and 1.07%, run S-16).
-   * - the end-to-end latency is measured only in mode A, with input words back
-       to back, at fixed framings
-     - The latency bench needs framings that reach the worst case of 11 edges.
-       Gaps in the input, mode B, rate switches and flushes are covered by the
-       packing wait assertion alone (Latency bench).
+   * - the latency from input register to SRAM write exceeds 11 ``clk_rx``
+       cycles when the input has gaps
+     - A symbol waits in the packing register until its word is complete, so
+       idle input cycles add to its latency (13 edges at 20% idle cycles, 15 at
+       30%). The specification bounds the wait in input words, and the bench
+       measures that (Latency bench); ``make latency-gaps`` measures the cycles
+       and fails. The latency bench runs on the RTL only.
    * - the layout depends on the flow's thread count
      - The flow is run with 8 threads (``FLOW_THREADS``). A 4-thread build of
        the same RTL came out with most of the training FIFO's lane clock gates
