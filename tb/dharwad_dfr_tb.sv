@@ -6,20 +6,25 @@ module dharwad_dfr_tb;
 
   import dfr_model_pkg::*;
 
-  // Clock periods in ps
-  localparam real CLK_A_PERIOD     = 1.0e6 / 1062.5;
-  localparam real CLK_B_PERIOD     = 1.0e6 / 875.0;
-  localparam real CLK_FEC_A_PERIOD = 1.0e6 / 1041.25;
-  localparam real CLK_FEC_B_PERIOD = 1.0e6 / 857.5;
-  localparam real PCLK_PERIOD      = 10000.0;
+  // Clock periods in ps. clk_a runs at +period_ns, the standard grade without it.
+  localparam real STANDARD_A_PERIOD = 1.0e6 / 1062.5;
+  localparam real FAST_A_PERIOD     = 1.0e6 / 1168.75;
+  localparam real CLK_B_PERIOD      = 1.0e6 / 875.0;
+  localparam real CLK_FEC_B_PERIOD  = 1.0e6 / 857.5;
+  localparam real PCLK_PERIOD       = 10000.0;
+
+  // The derived counts below hold between the two grades, so a clk_a period outside the
+  // faster grade less 1% and the standard grade plus 1% is refused
+  localparam real SHORTEST_A_PERIOD = 0.99 * FAST_A_PERIOD;
+  localparam real LONGEST_A_PERIOD  = 1.01 * STANDARD_A_PERIOD;
 
   // A LOCK write reaches the clk_rx domain within about 4 pclk cycles of its end. Checks
   // are taken as uncertain up to 6 cycles after it.
   localparam int LOCK_SETTLE = 6;
 
-  // Words after a training start at which a check has reached the counters in pclk, at
-  // N = 8000 in mode A (60 ns)
-  localparam int READ_WORDS = 64;
+  // Time after a training start at which a check has reached the counters in pclk, at
+  // N = 8000 in mode A. read_words holds it in words of the clk_a period in use.
+  localparam real READ_TIME = 60000.0;
 
   // Words of a window that a lost lock can take from the output: the buffer's fill, which
   // stays within a few words of START (16 here)
@@ -111,7 +116,10 @@ module dharwad_dfr_tb;
   int            seed;
   int            failures;
   bit            checks_armed;
+  real           a_period     = 0.0;
+  real           fec_a_period = 0.0;
   real           fec_period;
+  int            read_words;
   realtime       watchdog_ps;
 
   // Upstream control, read by the upstream process at each falling edge
@@ -170,7 +178,8 @@ module dharwad_dfr_tb;
   // Clocks
   initial begin
     clk_a = 1'b0;
-    forever #(CLK_A_PERIOD / 2.0) clk_a = ~clk_a;
+    wait (a_period > 0.0);
+    forever #(a_period / 2.0) clk_a = ~clk_a;
   end
 
   initial begin
@@ -181,7 +190,8 @@ module dharwad_dfr_tb;
 
   initial begin
     clk_fec = 1'b0;
-    #(CLK_FEC_A_PERIOD / 3.0);
+    wait (fec_a_period > 0.0);
+    #(fec_a_period / 3.0);
     forever #(fec_period / 2.0) clk_fec = ~clk_fec;
   end
 
@@ -606,10 +616,10 @@ module dharwad_dfr_tb;
     window     = model.window;
     rate_sel   = mode[0];
     upstream_b = mode[0];
-    fec_period = (mode == 0) ? CLK_FEC_A_PERIOD : CLK_FEC_B_PERIOD;
+    fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
     $display("INFO %0t ps: rate_sel set to %0d", $realtime, mode);
     deadline   = $realtime + 8.0 * model.framing[mode].length / 32.0 *
-                 ((mode == 0) ? CLK_A_PERIOD : CLK_B_PERIOD);
+                 ((mode == 0) ? a_period : CLK_B_PERIOD);
     wait_rx(100);
     model.switch_mode(mode);
     pilot_ready_percent = pilot_percent;
@@ -640,12 +650,12 @@ module dharwad_dfr_tb;
         wait_pclk(1);
         rate_sel   = mode[0];
         upstream_b = mode[0];
-        fec_period = (mode == 0) ? CLK_FEC_A_PERIOD : CLK_FEC_B_PERIOD;
+        fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
         $display("INFO %0t ps: rate_sel set to %0d", $realtime, mode);
       end
     join
     deadline = $realtime + 8.0 * model.framing[mode].length / 32.0 *
-               ((mode == 0) ? CLK_A_PERIOD : CLK_B_PERIOD);
+               ((mode == 0) ? a_period : CLK_B_PERIOD);
     write_lock(mode, hit_in, misses_in, 4'b0011);
     wait_pclk(LOCK_SETTLE);
     wait_rx(100);
@@ -741,7 +751,7 @@ module dharwad_dfr_tb;
   task automatic power_up(int mode);
     rate_sel   = mode[0];
     upstream_b = mode[0];
-    fec_period = (mode == 0) ? CLK_FEC_A_PERIOD : CLK_FEC_B_PERIOD;
+    fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
     model.mode = mode;
     wait_pclk(2);
     checks_armed = 1;
@@ -884,7 +894,7 @@ module dharwad_dfr_tb;
   task automatic expect_lock_registers(lock_state_e state, int misses, int losses, string when);
     int        started;
     bit [31:0] value;
-    wait_after_training(READ_WORDS);
+    wait_after_training(read_words);
     if (model.state != state || model.miss_count != misses || model.loss_count != losses) begin
       fail($sformatf("stimulus: the model is in state %0d with %0d misses and %0d losses %s",
                      model.state, model.miss_count, model.loss_count, when));
@@ -1302,9 +1312,9 @@ module dharwad_dfr_tb;
     if (value != 3 || underflows != 3) begin
       fail($sformatf("three input gaps gave UNDERFLOWS %0d and %0d output gaps", value, underflows));
     end
-    fec_period = CLK_FEC_A_PERIOD * 1.25;
+    fec_period = fec_a_period * 1.25;
     wait_rx(1000);
-    fec_period = CLK_FEC_A_PERIOD;
+    fec_period = fec_a_period;
     wait_rx(300);
     wait_words(60);
     $display("INFO %0t ps: %0d overflows seen in the output", $realtime,
@@ -1787,9 +1797,28 @@ module dharwad_dfr_tb;
     finish_run();
   endtask
 
+  // Take the clk_a period from +period_ns, and the clocks and counts that follow it
+  task automatic take_clock_periods();
+    real period_ns;
+    a_period = STANDARD_A_PERIOD;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      a_period = period_ns * 1000.0;
+    end
+    if (a_period < SHORTEST_A_PERIOD || a_period > LONGEST_A_PERIOD) begin
+      $display("ERROR clk_a period %0.3f ps is outside %0.3f to %0.3f ps", a_period,
+               SHORTEST_A_PERIOD, LONGEST_A_PERIOD);
+      $display("BENCH FAIL (1 errors)");
+      $fatal(1, "no clocks at this period");
+    end
+    fec_a_period = a_period / 0.98;
+    read_words   = int'($ceil(READ_TIME / a_period));
+    $display("INFO clock periods in ps: clk_a %0.3f, clk_b %0.3f, clk_fec %0.3f in mode A and %0.3f in mode B, pclk %0.1f, scan_clk held low",
+             a_period, CLK_B_PERIOD, fec_a_period, CLK_FEC_B_PERIOD, PCLK_PERIOD);
+  endtask
+
   // Test selection
   initial begin
-    real period_ns;
+    take_clock_periods();
 
     rx_data             = '0;
     rx_valid            = 1'b0;
@@ -1810,7 +1839,7 @@ module dharwad_dfr_tb;
     test_mode           = 1'b0;
     scan_en             = 1'b0;
     scan_in             = '0;
-    fec_period          = CLK_FEC_A_PERIOD;
+    fec_period          = fec_a_period;
     failures            = 0;
     checks_armed        = 0;
     fec_reset_window    = -1;
@@ -1852,9 +1881,6 @@ module dharwad_dfr_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
-    end
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      $display("INFO period_ns %0.4f given; clocks keep their stated periods", period_ns);
     end
     model  = new();
     board  = new(model);
