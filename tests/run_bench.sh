@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Testbench runner
 #
-# Usage: tests/run_bench.sh [--four-state] [--hunt-offsets N] [--no-hunt | --hunt-only] [RUN ...]
+# Usage: tests/run_bench.sh [--four-state] [--hunt-offsets N] [--period-ns NS] [--no-hunt | --hunt-only] [RUN ...]
 #
 # A RUN is a test name (workload) or a plusargs entry ("+test=workload +seed=2"). Without
 # one, every entry of bench.plusargs in design.json runs. --four-state runs the top-level
 # bench through the hook tools/bench_sim.sh instead of Verilator. --hunt-offsets builds the
-# top-level bench with another HUNT_OFFSETS than the design's 32.
+# top-level bench with another HUNT_OFFSETS than the design's 32. --period-ns clocks clk_a
+# of the top-level runs at another period than design.json's (0.855615 for the faster grade).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -15,6 +16,7 @@ four_state=0
 top_runs=1
 hunt_runs=1
 top_offsets=32
+period_ns=
 requested=()
 while [[ $# -gt 0 ]]; do
     case "$1" in
@@ -22,7 +24,8 @@ while [[ $# -gt 0 ]]; do
         --no-hunt) hunt_runs=0 ;;
         --hunt-only) top_runs=0 ;;
         --hunt-offsets) top_offsets=${2:-}; shift ;;
-        -h|--help) sed -n '3,9p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
+        --period-ns) period_ns=${2:-}; shift ;;
+        -h|--help) sed -n '3,10p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
         +*) requested+=("$1") ;;
         *) requested+=("+test=$1") ;;
     esac
@@ -32,6 +35,10 @@ case "$top_offsets" in
     8|16|32) ;;
     *) echo "--hunt-offsets takes 8, 16 or 32"; exit 1 ;;
 esac
+if [[ -n $period_ns && ! $period_ns =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "--period-ns takes a period in ns, such as 0.855615"
+    exit 1
+fi
 
 build=build/bench
 mkdir -p "$build"
@@ -99,7 +106,9 @@ sources=$build/files.f
     field bench files
 } > "$sources"
 bench_top=$(field bench top)
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+if [[ -z $period_ns ]]; then
+    period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+fi
 if [[ ${#requested[@]} -eq 0 ]]; then
     mapfile -t requested < <(field bench plusargs)
 fi
@@ -119,7 +128,7 @@ if [[ $top_runs -eq 1 ]]; then
             echo "four-state runs need $simulator, which is missing"
             exit 1
         fi
-        echo "Top-level bench $bench_top, four-state, ${#requested[@]} runs"
+        echo "Top-level bench $bench_top, four-state, ${#requested[@]} runs at clk_a $period_ns ns"
     else
         echo "Building $bench_top with Verilator"
         if ! verilate "$build/verilator" --top-module "$bench_top" -f "$sources" -o bench; then
@@ -127,7 +136,7 @@ if [[ $top_runs -eq 1 ]]; then
             grep '%Error' "$build/verilator/build.log" | head -n 5
             exit 1
         fi
-        echo "Top-level bench $bench_top, ${#requested[@]} runs"
+        echo "Top-level bench $bench_top, ${#requested[@]} runs at clk_a $period_ns ns"
     fi
     total=0
     for plusargs in "${requested[@]}"; do
