@@ -10,6 +10,15 @@ export CHECK_THREADS
 GATE_NETLIST ?= $(NETLIST)
 GATE_NAME = $(basename $(notdir $(GATE_NETLIST)))
 
+# Speed grade whose clk_a period the rate switch runs at, standard unless set (make rate-switch BENCH_GRADE=fast).
+# It is apart from GRADE, which follows the grade of the layout.
+BENCH_GRADE ?= standard
+BENCH_DESIGN = $(if $(filter fast,$(BENCH_GRADE)),design_fast.json,design.json)
+BENCH_SUFFIX = $(if $(filter fast,$(BENCH_GRADE)),_fast,)
+ifeq ($(filter standard fast,$(BENCH_GRADE)),)
+$(error BENCH_GRADE is standard or fast, not $(BENCH_GRADE))
+endif
+
 # Layout stage whose netlist is proved equal to the RTL
 EQUIV_STAGE ?= stitch
 EQUIV_DIR := $(NETSIM_DIR)/equiv
@@ -21,22 +30,24 @@ EQUIV_DIR := $(NETSIM_DIR)/equiv
 netlist-checks: rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
 
 # Switch from A to B to A under traffic against the model, and measure every clk_rx phase
-RATE_SWITCH_SOURCES := scripts/rate_switch.sh scripts/netlist_files.sh tb/dfr_model_pkg.sv tb/dharwad_dfr_tb.sv \
+RATE_SWITCH_SOURCES := scripts/rate_switch.sh scripts/netlist_files.sh tb/dfr_model_pkg.sv tb/dharwad_dfr_tb.sv $(BENCH_DESIGN) \
   tests/netlist/clock_phase_monitor.sv tests/netlist/clock_phase_bind.sv tests/netlist/switch_timeline.sv tests/netlist/switch_timeline_bind.sv
 
 rate-switch: $(GATE_NETLIST) $(RATE_SWITCH_SOURCES)
-	@SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(GATE_NETLIST) $(NETSIM_DIR)/rate_switch_$(GATE_NAME)
+	@SIMULATE="$(SIMULATE_NETLIST)" DESIGN_FILE=$(BENCH_DESIGN) scripts/rate_switch.sh $(GATE_NETLIST) \
+	  $(NETSIM_DIR)/rate_switch_$(GATE_NAME)$(BENCH_SUFFIX)
 
 # The same run must reject a switch whose clk_b gate is held open
+RATE_SWITCH_FAILS_DIR = $(NETSIM_DIR)/rate_switch_fails$(BENCH_SUFFIX)
 rate-switch-fails: $(NETLIST) $(RATE_SWITCH_SOURCES) tests/cases/switch_gate_open.sed
-	@mkdir -p $(NETSIM_DIR)/rate_switch_fails
-	@sed -f tests/cases/switch_gate_open.sed $(NETLIST) > $(NETSIM_DIR)/rate_switch_fails/gate_open.v
-	@if cmp -s $(NETLIST) $(NETSIM_DIR)/rate_switch_fails/gate_open.v; then \
+	@mkdir -p $(RATE_SWITCH_FAILS_DIR)
+	@sed -f tests/cases/switch_gate_open.sed $(NETLIST) > $(RATE_SWITCH_FAILS_DIR)/gate_open.v
+	@if cmp -s $(NETLIST) $(RATE_SWITCH_FAILS_DIR)/gate_open.v; then \
 	  echo "rate-switch-fails: the case changed nothing in $(NETLIST)"; exit 1; fi
-	@status=0; SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(NETSIM_DIR)/rate_switch_fails/gate_open.v \
-	  $(NETSIM_DIR)/rate_switch_fails/run > $(NETSIM_DIR)/rate_switch_fails/run.log 2>&1 || status=$$?; \
-	grep -E '^ *clock_phase_monitor: (shortest|FAIL \()|^rate_switch: (the|FAIL)' $(NETSIM_DIR)/rate_switch_fails/run.log || true; \
-	if [ $$status -eq 1 ] && grep -q '^rate_switch: the clk_rx phase monitor did not pass' $(NETSIM_DIR)/rate_switch_fails/run.log; then \
+	@status=0; SIMULATE="$(SIMULATE_NETLIST)" DESIGN_FILE=$(BENCH_DESIGN) scripts/rate_switch.sh $(RATE_SWITCH_FAILS_DIR)/gate_open.v \
+	  $(RATE_SWITCH_FAILS_DIR)/run > $(RATE_SWITCH_FAILS_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^ *clock_phase_monitor: (shortest|FAIL \()|^rate_switch: (the|FAIL)' $(RATE_SWITCH_FAILS_DIR)/run.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^rate_switch: the clk_rx phase monitor did not pass' $(RATE_SWITCH_FAILS_DIR)/run.log; then \
 	  echo "rate-switch-fails: the open gate was rejected for its short clk_rx phases, as it must be"; \
 	else \
 	  echo "rate-switch-fails: the open gate was not rejected by the phase monitor (exit $$status)"; exit 1; \

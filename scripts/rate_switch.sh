@@ -4,12 +4,22 @@
 set -euo pipefail
 
 if [[ $# -ne 2 || -z ${SIMULATE:-} ]]; then
-    echo "usage: SIMULATE='simulator command' rate_switch.sh NETLIST WORK_FOLDER"
+    echo "usage: SIMULATE='simulator command' [DESIGN_FILE=design_fast.json | PERIOD_NS=0.855615] rate_switch.sh NETLIST WORK_FOLDER"
     exit 2
 fi
 netlist=$1
 work=$2
 here=$(cd "$(dirname "$0")/.." && pwd)
+
+# Take the clk_a period of a grade from its design file, or as given
+design=${DESIGN_FILE:-design.json}
+if [[ -n ${PERIOD_NS:-} ]]; then
+    period_ns=$PERIOD_NS
+else
+    period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$here/$design")
+fi
+echo "rate_switch: clk_a at $period_ns ns, no clk_rx phase below $(python3 -c "print(round($period_ns * 500.0, 3))") ps"
+
 # BENCH_DIR names the bench and model of a patched release
 bench=$(realpath "${BENCH_DIR:-$here/tb}")
 
@@ -30,7 +40,6 @@ bench=$(realpath "${BENCH_DIR:-$here/tb}")
 # Run the bench's rate_switch test from an unknown start state
 # SIMULATE takes a file list and the top, and runs the netlist in four states without cell delays.
 log=$work/simulation.log
-period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$here/design.json")
 echo "rate_switch: simulating +test=rate_switch, log in $log"
 start=$(date +%s)
 set +e
@@ -50,6 +59,10 @@ if [[ $status -ne 0 ]]; then
 fi
 if [[ $verdict != "BENCH PASS" ]] || grep -q '^ERROR' "$log"; then
     echo "rate_switch: the bench did not pass (${verdict:-no verdict})"
+    failed=1
+fi
+if ! grep -q "^clock_phase_monitor: shortest high .*, limit $(python3 -c "print('%.3f' % ($period_ns * 500.0))") ps\$" "$log"; then
+    echo "rate_switch: the clk_rx phase monitor did not take its limit from +period_ns=$period_ns"
     failed=1
 fi
 if ! grep -q '^clock_phase_monitor: PASS' "$log"; then

@@ -3,17 +3,16 @@
 `timescale 1ps / 1fs
 
 module clock_phase_monitor #(
-  // Half the clk_a period. The bench's clk_a phases round to 470.588 ps at its 1 fs precision,
-  // so a phase is short only when it falls below this by more than 1 fs.
-  parameter real SHORTEST_PS  = 1.0e6 / 1062.5 / 2.0,
-  parameter int  LEAST_PHASES = 1000
+  parameter int LEAST_PHASES = 1000
 ) (
   input logic clk
 );
 
+  // The bench's clk_a phases round to its 1 fs precision, so a phase is short only when it
+  // falls below half the clk_a period by more than 1 fs
   localparam real PRECISION_PS = 0.001;
 
-  // Between the half periods of clk_a and clk_b (470.6 and 571.4 ps)
+  // Between the half periods of clk_a and clk_b (470.6 or 427.8, and 571.4 ps)
   localparam real RATE_BOUNDARY_PS = 520.0;
 
   logic    last_level;
@@ -27,8 +26,15 @@ module clock_phase_monitor #(
   realtime shortest_high;
   realtime shortest_low;
   realtime longest_low;
+  real     shortest_ps;
 
+  // Take half the clk_a period of the bench's +period_ns, the standard grade without it
   initial begin
+    real period_ns;
+    period_ns = 1.0e3 / 1062.5;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    shortest_ps = period_ns * 500.0;
+
     last_level    = 1'bx;
     running       = 0;
     phases        = 0;
@@ -78,7 +84,7 @@ module clock_phase_monitor #(
             longest_low = phase;
           end
         end
-        if (phase < SHORTEST_PS - PRECISION_PS) begin
+        if (phase < shortest_ps - PRECISION_PS) begin
           fail($sformatf("%s phase of %0.3f ps", last_level ? "high" : "low", phase));
         end
       end
@@ -96,7 +102,7 @@ module clock_phase_monitor #(
     $display("clock_phase_monitor: %0d phases from the first known edge at %0.3f ps, %0d high phases at the clk_a rate and %0d at the clk_b rate",
              phases, first_edge, high_phases_a, high_phases_b);
     $display("clock_phase_monitor: shortest high %0.3f ps, shortest low %0.3f ps, longest low %0.3f ps, limit %0.3f ps",
-             shortest_high, shortest_low, longest_low, SHORTEST_PS);
+             shortest_high, shortest_low, longest_low, shortest_ps);
     if (phases < LEAST_PHASES) begin
       fail($sformatf("only %0d phases of clk_rx seen", phases));
     end
