@@ -467,9 +467,12 @@ signoff:
 	rm -rf build/synth build/flow build/views build/eco build/signoff build/footprint build/netsim
 	$(MAKE) footprint
 	$(MAKE) all
+	$(MAKE) design-grades-check
 	$(MAKE) equiv equiv-fails rate-switch reset-x vt-share
 	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) rate-switch rate-switch-fails BENCH_GRADE=fast
+	$(MAKE) rate-switch BENCH_GRADE=fast GATE_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
 	$(MAKE) ci-benches extract-restart-space receive-fewer-offsets
