@@ -689,7 +689,8 @@ the change and resumes 100 cycles after it, with the default framing.
      - The ``clk_a`` gate closes on ``clk_a``, then the ``clk_b`` gate opens on
        ``clk_b``. ``clk_rx`` stays low for a few ns and runs from PLL B
        6.9 ns after the change (6.0 ns on the way back to A). No phase of
-       ``clk_rx`` is shorter than 470.6 ps.
+       ``clk_rx`` is shorter than half a ``clk_a`` period (470.6 ps, or
+       427.8 ps at the faster grade).
    * - 3
      - both running; PLL A may stop once ``STATUS.MODE`` reads 1
      - 1

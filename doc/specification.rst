@@ -348,8 +348,9 @@ gates whose outputs are joined by one OR3 cell. The third gate passes
 ``scan_clk`` when ``test_mode`` is 1, while the other two stay closed. No test
 multiplexer stands in the functional ``clk_rx`` path. A gate opens or closes only
 while its clock is low, so ``clk_rx`` never has a high or low phase shorter than
-half a ``clk_a`` period (470.6 ps). The enable paths into the gates are timed as
-clock-gating checks by the gates' own setup and hold arcs.
+half a ``clk_a`` period (470.6 ps at the standard grade, 427.8 ps at the faster
+one). The enable paths into the gates are timed as clock-gating checks by the
+gates' own setup and hold arcs.
 
 The switch's own synchronizers, the ``clk_fec`` tree and the ``pclk`` tree get
 ``scan_clk`` through a test multiplexer at their roots. In shift mode all
