@@ -411,6 +411,14 @@ fast-power-bound-fails: scripts/fast_power_bound.py tests/cases/power_bound_high
 	  echo "fast-power-bound-fails: the high drop was not rejected (exit $$status)"; exit 1; \
 	fi
 
+# Back-to-back APB accesses, a listed miss: the register block answers an access that follows
+# the last one without an idle cycle with no wait state and with the last one's read data.
+# Not part of CI or make signoff, since it fails on the RTL of every release so far.
+.PHONY: apb-back-to-back
+
+apb-back-to-back:
+	sh tests/unit/run_apb_back_to_back.sh build/unit_apb_back_to_back
+
 # Design description of the faster grade, generated from design.json with the periods of constraints/grade.tcl
 # The faster configuration reads it, so that every bench run, the workload included, clocks clk_a at that grade.
 .PHONY: design-grades design-grades-check design-grades-fails

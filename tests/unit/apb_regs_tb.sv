@@ -51,6 +51,10 @@ module apb_regs_tb;
   int expected_count [7];
   bit held = 1'b0;
 
+  // Set chain for an access that the next one follows without an idle cycle
+  bit chain = 1'b0;
+  bit chained = 1'b0;
+
   // Register model
   logic [31:0] model [24];
   logic [31:0] writable_mask [24];
@@ -208,8 +212,11 @@ module apb_regs_tb;
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
                         input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
     int waits;
-    @(posedge pclk);
-    #1;
+    if (!chained) begin
+      @(posedge pclk);
+      #1;
+    end
+    chained     = 1'b0;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -237,9 +244,13 @@ module apb_regs_tb;
       $display("FAIL %0t: %0d wait states at 0x%03h", $time, waits, address);
     end
     #1;
+    accesses++;
+    if (chain) begin
+      chained = 1'b1;
+      return;
+    end
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
-    accesses++;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
@@ -417,6 +428,21 @@ module apb_regs_tb;
     check_all();
     expect_changes(0, 0, "refused writes");
     $display("  reset values, unmapped words and read-only words checked");
+
+    // Run accesses back to back, as APB allows: each setup phase follows the last access's
+    // ready cycle with no idle cycle between. A refused write leaves every register as it is.
+    if ($test$plusargs("back_to_back")) begin
+      chain = 1'b1;
+      check_register(12'h010);
+      check_register(12'h000);
+      check_register(12'h030);
+      write_register(12'h000, 32'hFFFF_FFFF, 4'hF);
+      check_register(12'h014);
+      chain = 1'b0;
+      check_register(12'h020);
+      expect_changes(0, 0, "back-to-back accesses");
+      $display("  back-to-back accesses checked");
+    end
 
     // Every writable register, whole words then single bytes
     for (int i = 0; i < 40; i++) begin
