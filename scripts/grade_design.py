@@ -35,6 +35,12 @@ def main():
         design = json.load(handle)
     periods = grade_periods(arguments.grade, arguments.constraints)
 
+    # Leave the period to sign-off, which adds +period_ns after a run's own plusargs; the bench
+    # takes the first one, so a run that names it would keep it at every grade
+    fixed = [entry for entry in design["bench"]["plusargs"] if "period_ns" in entry]
+    if fixed:
+        sys.exit("grade_design: FAIL, bench runs name their own clk_a period: {}".format(", ".join(fixed)))
+
     # Replace the periods of the clocks that follow the grade, in ns
     found = set()
     for clock in design["clocks"]:
