@@ -22,9 +22,12 @@ module dharwad_dfr_tb;
   // are taken as uncertain up to 6 cycles after it.
   localparam int LOCK_SETTLE = 6;
 
-  // Time after a training start at which a check has reached the counters in pclk, at
-  // N = 8000 in mode A. read_words holds it in words of the clk_a period in use.
-  localparam real READ_TIME = 60000.0;
+  // A read can lag a counter event by up to four pclk cycles, and the training check is made
+  // within CHECK_WORDS words of the training start. read_words waits both out at the clk_a
+  // period in use, so that four register reads still end before the next training at
+  // N = 8000 in mode A at the faster grade (213.9 ns).
+  localparam real COUNTER_LAG = 4.0 * PCLK_PERIOD;
+  localparam int  CHECK_WORDS = 8;
 
   // Words of a window that a lost lock can take from the output: the buffer's fill, which
   // stays within a few words of START (16 here)
@@ -1811,7 +1814,7 @@ module dharwad_dfr_tb;
       $fatal(1, "no clocks at this period");
     end
     fec_a_period = a_period / 0.98;
-    read_words   = int'($ceil(READ_TIME / a_period));
+    read_words   = CHECK_WORDS + int'($ceil(COUNTER_LAG / a_period));
     $display("INFO clock periods in ps: clk_a %0.3f, clk_b %0.3f, clk_fec %0.3f in mode A and %0.3f in mode B, pclk %0.1f, scan_clk held low",
              a_period, CLK_B_PERIOD, fec_a_period, CLK_FEC_B_PERIOD, PCLK_PERIOD);
   endtask
