@@ -35,6 +35,13 @@ case "$top_offsets" in
     8|16|32) ;;
     *) echo "--hunt-offsets takes 8, 16 or 32"; exit 1 ;;
 esac
+# The bench takes the first +period_ns, so a run that names its own would hide --period-ns
+for plusargs in "${requested[@]}"; do
+    if [[ $plusargs == *period_ns* ]]; then
+        echo "give the clk_a period with --period-ns, not in the run ($plusargs)"
+        exit 1
+    fi
+done
 if [[ -n $period_ns && ! $period_ns =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
     echo "--period-ns takes a period in ns, such as 0.855615"
     exit 1
