@@ -143,9 +143,10 @@ eco-equiv: $(ECO_EQUIV)/final.v $(ECO_EQUIV)/synth/dharwad_dfr.v tools/equivalen
 	@$(CHECK_EQUIVALENCE) dharwad_dfr $(ECO_EQUIV)/run $(ECO_EQUIV)/final.v $(ECO_EQUIV)/synth/stages $(ECO_RTL_FILES)
 
 # Netlist simulations of the ECO with the patched bench: the rate switch on both netlists, and reset
+# The patched bench clocks clk_a at 1e6/1062.5 ps from a constant, so the phase monitor is given it.
 eco-rate-switch: $(ECO_NETLIST) $(ECO_LAYOUT)/final.v $(RATE_SWITCH_SOURCES)
-	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_NETLIST) $(ECO_DIR)/netsim/rate_switch_synth
-	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/rate_switch_final
+	@BENCH_DIR=$(ECO_DIR)/tb PERIOD_NS=0.941176 SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_NETLIST) $(ECO_DIR)/netsim/rate_switch_synth
+	@BENCH_DIR=$(ECO_DIR)/tb PERIOD_NS=0.941176 SIMULATE="$(SIMULATE_NETLIST)" scripts/rate_switch.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/rate_switch_final
 
 eco-reset-x: $(ECO_LAYOUT)/final.v $(RESET_X_SOURCES)
 	@BENCH_DIR=$(ECO_DIR)/tb SIMULATE="$(SIMULATE_NETLIST)" scripts/reset_x.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/reset_x_final

@@ -65,6 +65,20 @@ if ! grep -q "^clock_phase_monitor: shortest high .*, limit $(python3 -c "print(
     echo "rate_switch: the clk_rx phase monitor did not take its limit from +period_ns=$period_ns"
     failed=1
 fi
+# The monitor takes its limit from +period_ns, so the bench must clock clk_a at that period too.
+# A patched earlier bench (BENCH_DIR) prints no periods and clocks 941.176 ps from a constant.
+bench_period=$(sed -n 's/^INFO clock periods in ps: clk_a \([0-9.]*\),.*/\1/p' "$log" | head -n 1)
+if [[ -z $bench_period && -n ${BENCH_DIR:-} ]]; then
+    bench_period=941.176
+    echo "rate_switch: the bench in $bench prints no clock periods, so clk_a is its constant $bench_period ps"
+fi
+if [[ -z $bench_period ]]; then
+    echo "rate_switch: the bench printed no clock periods, so its clk_a period is unknown"
+    failed=1
+elif ! python3 -c "import sys; sys.exit(abs($bench_period - $period_ns * 1000.0) > 0.001)"; then
+    echo "rate_switch: the bench clocked clk_a at $bench_period ps, not at +period_ns=$period_ns"
+    failed=1
+fi
 if ! grep -q '^clock_phase_monitor: PASS' "$log"; then
     echo "rate_switch: the clk_rx phase monitor did not pass"
     failed=1
