@@ -353,3 +353,128 @@ standard limits and the released project before the work. Its findings:
        ``clk_rx`` classes by up to 24.0 ps, while ``est_pilot_ready`` and hold
        passed. The SRAM read kept +497.6 ps.
      - run G-1
+
+Release 1.3.1: the testbench at the period it is given
+------------------------------------------------------
+
+Release 1.3.1 changes the top-level testbench, the unit benches and the faster
+configuration. The RTL, the constraints, the flow inputs, the netlist and the
+layout are those of release 1.3, and ``ID`` reads 0x4446_5203. The testbench
+now clocks ``clk_a`` at the first ``+period_ns`` that it is given and the
+standard 941.18 ps without one, and ``clk_fec`` in mode A at 49/50 of that rate.
+Mode B's clocks, ``pclk`` and ``scan_clk`` keep their periods. The faster
+configuration reads a design description with the faster periods
+(``design_fast.json``, generated from ``design.json``), so every bench run,
+gate simulation, mutant run and the power workload of that configuration clock
+``clk_a`` at 855.615 ps.
+
+The difference in clock generation from release 1.3 was read, with the
+interface and the specification's clock section, by a reviewer who had no part
+in the change. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TB-01
+     - ``+test=lock_tuning +period_ns=0.855615`` fails: four register reads that
+       start 60 ns after a training start end after the next training at
+       N = 8000 (213.9 ns at the faster grade), and the bench's overlap guard
+       stops the run. The run passes down to 880 ps and fails from 870 ps.
+     - must fix
+     - The reads start once the check (within 8 words of the training start)
+       and the four ``pclk`` cycles by which a counter read can lag its event
+       (interface, Registers) have passed: 51 words at the standard grade and
+       55 at the faster one, against 64 before. The guard is unchanged. An
+       attempt with back-to-back APB reads found the register block's miss of
+       RB-01 below.
+     - every run at 941.2, 855.615, 848.0 and 950.5 ps on the RTL; the faster
+       configuration's ``bench`` and ``gatesim`` checks
+   * - TB-02
+     - The accepted range of periods (847.06 to 950.59 ps) was reasoned, not
+       run, and TB-01 showed a count that did not hold inside it.
+     - should fix
+     - Every run was repeated at both ends of the range.
+     - ``tests/run_bench.sh --period-ns 0.848`` and ``0.9505``, 12 of 12 each
+   * - TB-03
+     - ``make signoff`` ran the netlist rate switch at the standard grade only,
+       so the 427.8 ps bound had been run only by hand.
+     - should fix
+     - ``make signoff`` runs ``rate-switch`` with ``BENCH_GRADE=fast`` on the
+       synthesized and the routed netlist, and ``rate-switch-fails`` at that
+       grade.
+     - ``make signoff``
+   * - TB-04
+     - The bench takes the first ``+period_ns``. A run in ``bench.plusargs``
+       that named its own period would keep it at both grades, because
+       sign-off adds its own last, and the runner's option would be hidden the
+       same way.
+     - should fix
+     - ``make design-grades-check`` refuses a bench run that names a period,
+       and ``tests/run_bench.sh`` refuses one that carries it.
+     - both seen rejecting such a run; ``design-grades-check`` in CI
+   * - TB-05
+     - The phase monitor takes its limit from ``+period_ns``, not from the
+       clock that it sees. Release 1.3's bench, which ignores the argument,
+       passed at the faster limit while it ran 941.18 ps.
+     - note
+     - ``scripts/rate_switch.sh`` requires the bench's printed ``clk_a`` to
+       equal the period passed. A patched earlier bench counts as its constant
+       941.176 ps.
+     - release 1.3's bench rejected at 0.855615 and 0.9412 ns
+   * - TB-06
+     - The standard runs clock 941.2 ps (``design.json`` gives 0.9412 ns), not
+       941.18 ps, and ``clk_fec`` 960.408 ps.
+     - note
+     - None. The sign-off allows 1% and the simulations have no cell delays.
+     - none
+   * - TB-07
+     - The watchdogs stay at 40 and 60 us of simulated time, so the faster grade
+       gets about 10% more cycles.
+     - note
+     - None. The longest run ends at 31.1 us.
+     - none
+   * - TB-08
+     - The testbench drives ``clk_fec`` as an even clock at its nominal period.
+       The divider that removes one ``clk_rx`` pulse in 50 is not exercised at
+       either grade. This predates the change.
+     - note
+     - None in this release. It is listed in the verification plan.
+     - none
+
+The reviewer found no fault in ``clk_fec`` of mode A (``a_period / 0.98``), in
+mode B's clocks, ``pclk`` and ``scan_clk``, in the rate switch deadlines, which
+scale with the new mode's clock, in the slow ``clk_fec`` of the ``elastic`` run,
+in the reset windows and releases, and in the count of reads at the standard
+grade.
+
+While TB-01 was worked on, the register block was found to mishandle back-to-back
+APB accesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-01
+     - APB lets the setup phase of an access follow the ready cycle of the last
+       one with no idle cycle. The register block registers ``apb_psel`` one
+       cycle late and starts such an access at its setup edge with the last
+       address, so it ends with no wait state and returns the last read's data
+       (``read 0x000 = 00001f40``). Every release so far has it, and the
+       testbench's APB master always leaves an idle cycle, so no run saw it.
+     - high
+     - None in release 1.3.1, which changes no RTL. Until the register block is
+       fixed, the APB master must leave ``apb_psel`` low for at least one cycle
+       between accesses (interface, APB interface). The failing case stays in as
+       a listed miss.
+     - ``make apb-back-to-back``, which fails

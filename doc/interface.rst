@@ -193,7 +193,10 @@ APB interface
 ~~~~~~~~~~~~~
 
 Every access takes one wait state: ``apb_pready`` is low in the first cycle of
-the access phase and high in the second. A write takes effect at the rising edge
+the access phase and high in the second. Leave ``apb_psel`` low for at least one
+``pclk`` cycle between accesses. An access whose setup phase follows the last
+access's ready cycle directly, which APB allows, ends without its wait state and
+returns the last access's read data. A write takes effect at the rising edge
 that ends the access. ``apb_pslverr`` is high with ``apb_pready`` for an access
 to an unmapped address and for a write to a read-only register. Such a write
 changes nothing, and an unmapped read returns 0. Byte strobes select the bytes
