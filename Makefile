@@ -322,7 +322,7 @@ ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-
 	@echo "ci: every check passed"
 
 ci-function: design-grades-check design-grades-fails
-	signoff run $(SIGNOFF_FAST_CONFIG) --only lock --out build/signoff/ci_lock_fast
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-benches: extract-restart extract-restart-fails clock-switch-fails latency latency-fails
@@ -392,7 +392,8 @@ release-path-fails: $(FLOW_DIR)/final.odb flow/release_path.tcl
 	fi
 
 # Power and IR drop of the faster grade, bounded from the standard grade's sign-off of the same layout
-# The top-level testbench clocks clk_a at the standard period only, so no workload runs at the faster one.
+# Release 1.3 stood this bound in for the faster configuration's power and IR checks, whose workload
+# then ran at the standard period. The sign-off now measures both, and the bound is kept to compare.
 STANDARD_REPORT ?= build/signoff/dharwad_dfr/report.json
 FAST_REPORT ?= build/signoff/dharwad_dfr_fast/report.json
 
