@@ -322,7 +322,7 @@ ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-
 	@echo "ci: every check passed"
 
 ci-function: design-grades-check design-grades-fails
-	signoff run $(SIGNOFF_FAST_CONFIG) --only lock --out build/signoff/ci_lock_fast
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-benches: extract-restart extract-restart-fails clock-switch-fails latency latency-fails
@@ -392,7 +392,8 @@ release-path-fails: $(FLOW_DIR)/final.odb flow/release_path.tcl
 	fi
 
 # Power and IR drop of the faster grade, bounded from the standard grade's sign-off of the same layout
-# The top-level testbench clocks clk_a at the standard period only, so no workload runs at the faster one.
+# Release 1.3 stood this bound in for the faster configuration's power and IR checks, whose workload
+# then ran at the standard period. The sign-off now measures both, and the bound is kept to compare.
 STANDARD_REPORT ?= build/signoff/dharwad_dfr/report.json
 FAST_REPORT ?= build/signoff/dharwad_dfr_fast/report.json
 
@@ -410,6 +411,14 @@ fast-power-bound-fails: scripts/fast_power_bound.py tests/cases/power_bound_high
 	else \
 	  echo "fast-power-bound-fails: the high drop was not rejected (exit $$status)"; exit 1; \
 	fi
+
+# Back-to-back APB accesses, a listed miss: the register block answers an access that follows
+# the last one without an idle cycle with no wait state and with the last one's read data.
+# Not part of CI or make signoff, since it fails on the RTL of every release so far.
+.PHONY: apb-back-to-back
+
+apb-back-to-back:
+	sh tests/unit/run_apb_back_to_back.sh build/unit_apb_back_to_back
 
 # Design description of the faster grade, generated from design.json with the periods of constraints/grade.tcl
 # The faster configuration reads it, so that every bench run, the workload included, clocks clk_a at that grade.
@@ -429,6 +438,17 @@ design-grades-fails:
 	else \
 	  echo "design-grades-fails: the standard description passed as the faster one (exit $$status)"; exit 1; \
 	fi
+
+# Routed DEF and GDS against another build of the block, names of the clock-named scan-in buffers aside:
+# make layout-compare REFERENCE_BUILD=/path/to/build
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: layout-compare
+
+layout-compare: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@test -n "$(REFERENCE_BUILD)" || { echo "layout-compare: set REFERENCE_BUILD to the other build folder"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/compare_layout.py --def $(REFERENCE_BUILD)/flow/final.def $(FLOW_DIR)/final.def \
+	  --gds $(REFERENCE_BUILD)/flow/final.gds $(FLOW_DIR)/final.gds
 
 # Footprint of the released block: the routed DEF of release 1.0, built by its own flow from its commit.
 # The outline, SRAM places and pins of a respin are held to it, and release 1.1's ECO kept them too.
@@ -456,9 +476,12 @@ signoff:
 	rm -rf build/synth build/flow build/views build/eco build/signoff build/footprint build/netsim
 	$(MAKE) footprint
 	$(MAKE) all
+	$(MAKE) design-grades-check
 	$(MAKE) equiv equiv-fails rate-switch reset-x vt-share
 	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) rate-switch rate-switch-fails BENCH_GRADE=fast
+	$(MAKE) rate-switch BENCH_GRADE=fast GATE_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
 	$(MAKE) ci-benches extract-restart-space receive-fewer-offsets

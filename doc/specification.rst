@@ -188,9 +188,12 @@ Compaction
 ----------
 
 The payload symbols of the output window, in stream order, are packed 32 to a
-512-bit word, the first in lane 0. A payload symbol is written into the SRAM at
-most 11 clk_rx edges after the edge that captures it in the input register, the
-SRAM write included.
+512-bit word, the first in lane 0. While input words arrive back to back, a
+payload symbol is written into the SRAM at most 11 clk_rx edges after the edge
+that captures it in the input register, the SRAM write included. A cycle
+without a valid input word adds to the wait in the packing register, so with
+gaps in the input the bound is the 8-edge word path plus three valid input
+words (Latency bound).
 
 When output stops, at a lost lock or a rate switch, the partly filled word is
 discarded. The next output window starts a new word.
@@ -345,8 +348,9 @@ gates whose outputs are joined by one OR3 cell. The third gate passes
 ``scan_clk`` when ``test_mode`` is 1, while the other two stay closed. No test
 multiplexer stands in the functional ``clk_rx`` path. A gate opens or closes only
 while its clock is low, so ``clk_rx`` never has a high or low phase shorter than
-half a ``clk_a`` period (470.6 ps). The enable paths into the gates are timed as
-clock-gating checks by the gates' own setup and hold arcs.
+half a ``clk_a`` period (470.6 ps at the standard grade, 427.8 ps at the faster
+one). The enable paths into the gates are timed as clock-gating checks by the
+gates' own setup and hold arcs.
 
 The switch's own synchronizers, the ``clk_fec`` tree and the ``pclk`` tree get
 ``scan_clk`` through a test multiplexer at their roots. In shift mode all
@@ -470,5 +474,5 @@ Budgets
        A) plus 3 mW, about 8.8 mW or 12.6 mA, so the macro grid is sized for
        that
    * - latency, input to SRAM write
-     - at most 11 clk_rx edges
-     - 8-edge word path plus at most three cycles of packing wait
+     - at most 11 clk_rx edges with input words back to back
+     - 8-edge word path plus at most three words of packing wait
