@@ -23,8 +23,18 @@ The estimator processes drive ``est_pilot_ready`` and ``est_train_ready`` on the
 same falling edge and record a transfer when valid and ready are both high. The
 FEC process samples ``fec_data`` on the falling edge of ``clk_fec``. The APB
 master drives on the falling edge of ``pclk`` and expects exactly one wait state
-in every access. Each clock runs at its stated period in a ``1ps/1fs``
-timescale, and ``clk_fec`` follows ``rate_sel`` at 49/50 of the selected rate.
+in every access and leaves ``apb_psel`` low for a cycle between accesses. The
+bench runs in a ``1ps/1fs`` timescale. It clocks ``clk_a`` at the period of the
+first ``+period_ns`` on its command line, and at the standard grade's 941.18 ps
+without one, and ``clk_fec`` follows ``rate_sel`` at 49/50 of the selected rate.
+Mode B's clocks and ``pclk`` keep their stated periods at both grades. A period
+below the faster grade's 855.615 ps less 1%, or above the standard grade's plus
+1%, fails the run, and each run prints the periods that it uses. Waits that the
+documents give as a time, such as the four ``pclk`` cycles by which a counter
+read can lag its event, are converted to words at the period in use. The
+sign-off adds the first clock's period of its design description to every run,
+so the standard configuration runs the bench at 941.2 ps and the faster one,
+through ``design_fast.json``, at 855.615 ps.
 ``scan_clk``, ``test_mode`` and ``scan_en`` are held low. Resets are asserted on
 a falling edge and released in the high phase of their clock. A synchronizer
 stage on the wrong edge then lets its domain out half a cycle early, which the
@@ -114,7 +124,9 @@ simulator through the hook in ``tools/``. ``--hunt-offsets 16`` builds the
 top-level bench with another ``HUNT_OFFSETS``, from a copy of the top with that
 default in ``build/bench_offsets_16``, because a bench may not override a
 parameter of the design. CI leaves that option out. A run passes when its last
-line is ``BENCH PASS``.
+line is ``BENCH PASS``. ``--period-ns 0.855615`` runs the top-level runs at the
+faster grade's ``clk_a``. A run that names its own ``+period_ns`` is refused,
+because the bench takes the first one.
 
 ``tests/unit/run_receive.sh`` builds the unit testbench of the receive
 datapath (``tests/unit/receive_tb.sv``) at 32, 16 and 8 hunt offsets and runs
@@ -891,6 +903,135 @@ T = 32, none at T = 8), where ``TRAIN_DROPS`` reads 0 against 2. On the RTL
 ``make extract-restart`` passes all seven runs (2,464 cases, 16,239 sequences
 compared, 3,399 drops predicted and counted).
 
+Release 1.3.1
+~~~~~~~~~~~~~
+
+The ``misses`` run now ends with two cases of a lock lost to moved training.
+Each sets T = 8 and P = 40, locks, pauses the input for 16 cycles in the
+middle of a superframe so that every beat in flight is taken, and then holds
+``est_train_ready`` low. Two words later the training moves without a new
+setting. The lock survives three misses, is lost at the fourth, and the hunt
+finds the moved training, verifies it and locks again. Once eight more training
+sequences have started, the input pauses again and the port is released. A
+sequence is one beat at T = 8, and at N of 128 or more a sequence that is not
+extracted is released before the next admission (specification, Training), so
+the FIFO must keep exactly the first eight sequences that the model extracts in
+the stall and drop every later one. The run requires both: eight sequences
+delivered before the first one missing, and ``TRAIN_DROPS`` read before and
+after the stall differing by the model's count less eight. The cases are
+N = 156 with the training moved 58 symbols ahead of the next word, and N = 128
+with it moved 60 symbols ahead. A sweep of N from 128 to 164 in steps of 4 and
+moves of 32 to 95 symbols (640 cases) showed mutant 93 in 120 cases and mutant
+94 in 26, and none in both, so the run keeps one case for each. The RTL passed
+all 640.
+
+Each mutant was applied by hand to a copy of ``rtl/dfr_position.sv`` under the
+build folder, and the bench was built with it in place of the original. The
+``misses`` run fails on each at both ``clk_a`` periods, and every run passes on
+the RTL at both (``tests/run_bench.sh --no-hunt`` and ``--period-ns
+0.855615``). At the faster period the first APB read ends at a later word, so
+the N = 156 case extracts 11 sequences instead of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - mutant
+     - ``clk_a``
+     - ``misses`` run
+   * - RTL
+     - 941.18 ps
+     - 8 kept of 12 at N = 156 and of 12 at N = 128, ``TRAIN_DROPS`` 4 and 4,
+       BENCH PASS
+   * - RTL
+     - 855.615 ps
+     - 8 kept of 11 and of 12, ``TRAIN_DROPS`` 3 and 4, BENCH PASS
+   * - 93
+     - 941.18 ps
+     - 7 kept of 12 at N = 156, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
+   * - 93
+     - 855.615 ps
+     - 7 kept of 11 at N = 156, ``TRAIN_DROPS`` 4 against 3, BENCH FAIL
+   * - 94
+     - 941.18 ps
+     - 7 kept of 12 at N = 128, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
+   * - 94
+     - 855.615 ps
+     - 7 kept of 12 at N = 128, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
+
+The twelve runs took 3.2 s together in Verilator before the change and 2.6 s
+after it (``tests/run_bench.sh --no-hunt``), and 2.0 s at the faster period.
+
+The mutant check was then run on the merged bench, each with ``-j 4``. These are
+working runs, not the release's sign-off, which repeats the default draw in both
+configurations (run S-19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``signoff run signoff/dharwad_dfr.toml --only
+       design,bench,coverage,mutants``
+     - 19 of 19 bench items. 99.7% of lines (790 of 792) and 97.7% of branches
+       (257 of 263), as before. 29 of 30 mutants over all modules and 19 of 20
+       in control logic; 25 and 109 survive.
+   * - ``signoff run signoff/dharwad_dfr.toml --only bench,mutants --seed 2``
+     - 26 of 30 over all modules, with one more set aside by rule and redrawn,
+       and 19 of 20 in control logic, with one more proved equivalent; 7, 15,
+       23 and 24 survive over all modules and 91 in control logic.
+
+The other survivors change no port under the operating conditions of the
+interface, and their arguments stand as given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mutant
+     - change
+     - verdict
+   * - 93 (default)
+     - boundary flag not masked in the rebase cycle
+     - Caught by ``misses``, at N = 156 (kept sequences and ``TRAIN_DROPS``).
+   * - 94 (second)
+     - rebase target left unreduced between N and 2N
+     - Caught by ``misses``, at N = 128 (kept sequences and ``TRAIN_DROPS``).
+   * - 25 (default)
+     - present flag of lane 23 kept in the 8 lane step
+     - No port changes. A stale copy lands only at or above the payload count
+       of its word, which the packer never emits (bounded proof above).
+   * - 109 (default)
+     - clock-gate enable of pilot FIFO entry 13 held on at the write pointer
+     - No port changes. The entry at the write pointer is free or already
+       copied to the port registers when the extra write loads it.
+   * - 7 (second)
+     - read enable of SRAM macro 1 held at 1
+     - No port changes. The output register loads only after a read that the
+       design also makes, at the same address.
+   * - 15 (second)
+     - functional select of the B root multiplexer held at 1
+     - No port changes in operation or shift. A difference needs PLL B to run
+       with ``test_mode`` high, which no mode allows.
+   * - 23 (second)
+     - keep flag of the younger pending sequence held at 0
+     - No port changes for N of 128 and more. The flag is read only while the
+       older sequence is still pending after its decision, and the younger one
+       starts at least four valid words later. Input gaps do not close that
+       distance, because a decision on lanes 25 to 31 waits for the next valid
+       word and so also counts in words. Below N = 128 the specification
+       promises no particular set of sequences.
+   * - 24 (second)
+     - lane 15 compared with the boundary lane as lane 13
+     - No port changes. A boundary on lane 14 or 15 starts at least 8 training
+       symbols, which cover lane 15.
+   * - 91 (second)
+     - the restart word starts a training sequence
+     - No port changes. The sequence is released in the cycle of its decision
+       with no younger sequence behind it, and the output window is already
+       closed.
+
 Fewer hunt correlators
 ----------------------
 
@@ -952,14 +1093,16 @@ the ``clk_a`` period or on an unknown ``clk_rx`` after that edge. Set
 ``GATE_NETLIST=build/flow/final.v`` to run the routed netlist, in which the
 testbench holds ``scan_en`` and ``test_mode`` low.
 
-The top-level testbench runs ``clk_a`` at the standard grade, and the netlist
-runs have no cell delays, so the rate switch test is the same for both speed
-grades. The switch's phases at the faster grade's ``clk_a`` (855.615 ps) are
-measured by the clock switch unit bench, which
-``tests/unit/run_clock_buffer_registers.sh`` runs at both periods with eight
-seeds each. It fails on a ``clk_rx`` phase shorter than half the ``clk_a``
-period less half the simulator's 1 ps step (427.3 ps at the faster grade, where
-the specification's bound is 427.8 ps and the simulated phases are 428 ps), and
+``make rate-switch BENCH_GRADE=fast`` runs the same test with ``clk_a`` at the
+faster grade's 855.615 ps, taken from ``design_fast.json``, and the monitor then
+holds ``clk_rx`` to 427.808 ps. The monitor takes its bound from the
+``+period_ns`` that the bench is given, and the script requires the bench's
+printed ``clk_a`` period to equal it, so a bench that ignored the argument is
+rejected (release 1.3's bench was, at both grades). The clock switch unit bench,
+which ``tests/unit/run_clock_buffer_registers.sh`` runs at both periods with
+eight seeds each, measures the switch alone. It fails on a ``clk_rx`` phase
+shorter than half the ``clk_a`` period less half the simulator's 1 ps step
+(427.3 ps at the faster grade, where the simulated phases are 428 ps), and
 ``make clock-switch-fails`` shows it rejecting a switch whose ``clk_b`` gate is
 held open at the faster period.
 
@@ -991,10 +1134,12 @@ tied off, and one AND gate turned into an OR (for both equivalence checks).
 
    * - check
      - result
-   * - rate switch, synthesized and routed netlists
-     - pass; shortest clk_rx phase 470.588 ps against half the clk_a period,
-       470.588 ps; 1,805 words matched; output followed the model 5.0
-       superframes after the switch to B and 4.5 after the switch back to A
+   * - rate switch, synthesized and routed netlists, standard grade
+     - pass; shortest clk_rx phase 470.600 ps against half the clk_a period of
+       941.2 ps
+   * - rate switch, synthesized and routed netlists, faster grade
+     - pass; shortest clk_rx phase 427.808 ps against half the clk_a period of
+       855.615 ps
    * - reset, synthesized and routed netlists
      - pass; 2,500 clk_rx cycles, 1,439 FEC words, 765 pilot entries, 24
        training beats and 8 register reads checked
@@ -1159,13 +1304,21 @@ switches and flushes, on the RTL only, and the packing wait by the assertion in
 the compaction unit in every run. Scan
 shift is covered by its own simulation.
 
+The bench drives ``clk_fec`` as an even clock at its nominal period, so the
+upstream divider that removes one ``clk_rx`` pulse in 50 is not modelled at
+either grade. Its APB master leaves an idle cycle between accesses, because the
+register block does not take back-to-back accesses (design review, RB-01). The
+hunt bench and the unit benches other than the clock switch and latency benches
+run ``clk_a`` at the standard period only.
+
 Open items
 ----------
 
 ``make extract-restart-space``, which failed on releases 1.0 and 1.1, passes on
-release 1.2 and 1.3. In release 1.3 ``signoff/pending`` holds the faster
-grade's power and IR drop, the first row below. The other weaknesses remain,
-each with its reason, and none of them is a sign-off item.
+release 1.2 and later. In release 1.3.1 ``signoff/pending`` is empty: the faster
+configuration's power workload runs ``clk_a`` at 855.615 ps, so the sign-off
+measures the faster grade's power and IR drop itself. The weaknesses below
+remain, each with its reason, and none of them is a sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -1173,11 +1326,11 @@ each with its reason, and none of them is a sign-off item.
 
    * - item
      - reason
-   * - the faster grade's power and IR drop are not measured by the sign-off
-     - The top-level testbench clocks ``clk_a`` at 941.18 ps from a constant and
-       cannot change in release 1.3, so no workload runs at 855.62 ps.
-       ``make fast-power-bound`` bounds both from the standard grade's sign-off
-       of the same layout (at most 105.8 mW and 1.07%, run S-16).
+   * - the register block does not take back-to-back APB accesses
+     - An access whose setup phase follows the last access's ready cycle ends
+       without its wait state and returns the last read's data (design review,
+       RB-01). ``make apb-back-to-back`` fails on the RTL, and the interface
+       asks for an idle cycle between accesses until the RTL is fixed.
    * - the latency from input register to SRAM write exceeds 11 ``clk_rx``
        cycles when the input has gaps
      - A symbol waits in the packing register until its word is complete, so
@@ -1196,14 +1349,16 @@ each with its reason, and none of them is a sign-off item.
        and the draw of mutants are left as they are.
    * - mutants 7, 15, 23, 24 and 91 of the second draw (``--seed 2``) survive
      - None changes any port under the documented operating conditions
-       (Coverage and mutants, Release 1.2). That draw catches 26 of 30, just
-       over the bar of 85%.
-   * - mutants 93 of the default draw and 94 of the second draw are caught only
-       by a unit testbench
-     - ``make extract-restart-space`` catches both. The top-level testbench
-       never moves the training when it loses a lock and allows a dropped
-       sequence that ``TRAIN_DROPS`` counts, so the sign-off's mutant check
-       still counts them as survivors (Release 1.2).
+       (Coverage and mutants, Release 1.2 and 1.3.1). That draw catches 26 of
+       30 over all modules, just over the bar of 85%, and 19 of 20 in control
+       logic.
+   * - the top-level cases that catch mutants 93 and 94 depend on exact stream
+       alignments
+     - Each of the two lost-lock cases of ``misses`` catches one mutant only
+       (Coverage and mutants, Release 1.3.1). A change to that run's stimulus,
+       or to the length of an APB access, can move a case off the alignment
+       that its mutant needs, and no check says that the case still reaches
+       it.
    * - the receive unit testbench runs at 16 and 8 hunt offsets only on
        request
      - CI runs it at 32 offsets (Running the benches), and that build alone
