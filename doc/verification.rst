@@ -203,7 +203,10 @@ simulator, without the build. All eleven runs take 2.2 s together in Verilator.
        Then N = 8 modulo 32 and ``MISSES`` = 0, with lock lost at a boundary on
        lane 26, whose candidate reaches into the next word. A decoy on lane 29
        of that word must be skipped, and one on lane 26 of the next word, the
-       first word of the new hunt, must be taken.
+       first word of the new hunt, must be taken. Last, at T = 8 and N = 156
+       and 128, the training moves without a new setting while
+       ``est_train_ready`` is low, and the FIFO must keep exactly the first
+       eight sequences of the stall, with ``TRAIN_DROPS`` counting the rest.
      - lock loss during extraction
      - 0.1, 0.5
    * - ``resets``
