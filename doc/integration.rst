@@ -17,7 +17,8 @@ Speed grades
 
 From release 1.3 the same netlist and layout serve two speed grades, so a part
 can be binned to either after test without a second block. They differ in the
-rate of PLL A alone.
+rate of PLL A alone. Release 1.3.1 changes the testbench and the faster grade's
+sign-off only, so its netlist, layout and views are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +394,12 @@ x = 24.208 um, each net at a 7.2 um pitch, so no strap lies over the west
 20 um of the block. Join every strap to the chip grid. The block has one supply
 domain and no power switch.
 
-The static IR drop of the block was 0.97% of the supply (6.8 mV at 0.63 V) at
-the standard grade in the sign-off of release 1.3 (run S-16), with every point
-of the M9 straps held at the supply and each SRAM drawing its own Liberty power
-plus 3 mW. The block drew 96.3 mW on the standard grade's workload. The
-sign-off cannot run a workload at the faster grade (README, Open items), so the
-faster grade's figures are a bound from the standard ones on the same layout:
-at most 105.8 mW and 1.07% (7.5 mV). These
+The static IR drop of the block is 0.97% of the supply (6.8 mV at 0.63 V) at
+the standard grade and 1.07% (7.5 mV) at the faster grade, in the sign-off of
+release 1.3.1 (run S-19), with every point of the M9 straps held at the supply
+and each SRAM drawing its own Liberty power plus 3 mW. The block draws 96.3 mW
+on the standard grade's workload and 102.9 mW on the same workload with
+``clk_a`` at 855.615 ps. These
 figures are estimates because the SRAM power comes from its typical view. Drops
 of the levels add up, so the 2% limit is shared between the block and the chip
 grid that feeds it. If 2% is your limit from the bump to the cell, the chip

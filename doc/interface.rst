@@ -557,3 +557,8 @@ Read ``ID`` to tell the releases apart.
      - None. The same function, built to run mode A at the faster grade
        (``clk_a`` at 1,168.75 MHz) as well as at the standard one, so ``ID``
        stays that of release 1.2.
+   * - 1.3.1
+     - 0x4446_5203
+     - None. The same netlist and layout as release 1.3, signed off at both
+       grades. Every release so far needs an idle ``pclk`` cycle between APB
+       accesses (APB interface).
