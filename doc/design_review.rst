@@ -393,8 +393,9 @@ in the change. Its findings:
        55 at the faster one, against 64 before. The guard is unchanged. An
        attempt with back-to-back APB reads found the register block's miss of
        RB-01 below.
-     - every run at 941.2, 855.615, 848.0 and 950.5 ps on the RTL; the faster
-       configuration's ``bench`` and ``gatesim`` checks
+     - every run at 941.2, 855.615, 848.0 and 950.5 ps on the RTL (run B-1);
+       the faster configuration's ``bench`` and ``gatesim`` checks, runs S-19
+       and S-20
    * - TB-02
      - The accepted range of periods (847.06 to 950.59 ps) was reasoned, not
        run, and TB-01 showed a count that did not hold inside it.
@@ -408,7 +409,7 @@ in the change. Its findings:
      - ``make signoff`` runs ``rate-switch`` with ``BENCH_GRADE=fast`` on the
        synthesized and the routed netlist, and ``rate-switch-fails`` at that
        grade.
-     - ``make signoff``
+     - ``make signoff``, run S-19
    * - TB-04
      - The bench takes the first ``+period_ns``. A run in ``bench.plusargs``
        that named its own period would keep it at both grades, because

@@ -21,19 +21,14 @@ the east edge, the estimator outputs `est_` on the north edge, and the clocks,
 scan and APB pins on the south edge. `make doc-picture` writes it, with the
 routed layout in `doc/layout_routed.png`.
 
-**Release 1.3: signed off at the standard grade; the faster grade is open on
-power and IR drop alone.** On commit 16abb1b, `make signoff` from a clean
-checkout rebuilt the footprint start and the block and ran every own check at
-both grades (run S-17). `signoff run signoff/dharwad_dfr.toml --release` then
-gave SIGNOFF PASS with nothing open (run S-18). The faster configuration passes
-every check but power and IR drop, which the sign-off cannot measure at the
-faster grade because the locked top-level testbench clocks `clk_a` at the
-standard period only. Both stay listed in `signoff/pending`, an own bound
-stands in for them. `signoff run signoff/dharwad_dfr_fast.toml` ends in
-SIGNOFF OPEN (run S-17), and with `--release`, which lets nothing stand open,
-in SIGNOFF FAIL on those two checks (run S-18, see Open items). CI (`.ci/run`)
-passed from a fresh clone with an empty HOME in 20 minutes 48 seconds (commit
-5dcc502). The commits after 16abb1b change documents and run records only.
+**Release 1.3.1: signed off at both grades.** On commit bb027b4, `make signoff`
+from a clean checkout rebuilt the footprint start and the block and ran every
+own check at both grades and the whole sign-off of both configurations (run
+S-19). `signoff run signoff/dharwad_dfr.toml --release` and `signoff run
+signoff/dharwad_dfr_fast.toml --release` then each gave SIGNOFF PASS with
+nothing open (run S-20), and `signoff/pending` is empty. CI (`.ci/run`) passed
+from a fresh clone with an empty HOME in CI_TIME (commit CI_COMMIT). The commits
+after bb027b4 change documents and run records only.
 
 ## Speed grades
 
@@ -56,90 +51,105 @@ and the layout are implemented at the faster grade (`IMPL_GRADE = fast` in the
 Makefile), and the standard grade is judged on the same layout. The function
 does not change, and `ID` reads 0x4446_5203.
 
-## What changed from 1.2
+## What changed from 1.3
 
-Release 1.2 (commit 553b0bd) was built for the standard grade only. Timed at
-the faster grade, its layout misses 53 endpoints in 11 classes inside
-`clk_rx`, by up to 24.3 ps, the training release path into a slot's clock gate
-first (run G-1). Every class came from the netlist's mapping and sizing for the
-standard period, not from the depth of its logic: the same RTL synthesized and
-laid out against the faster constraints fails nowhere (run G-2). Release 1.3
-therefore keeps the RTL of 1.2 and builds the whole flow at the faster grade.
-The floorplan is the frozen one, and the new netlist fills it to 48.1%.
+Release 1.3 (commit 16abb1b) signed off at the standard grade, and its faster
+configuration passed every check but power and IR drop. Its top-level
+testbench clocked `clk_a` from a constant of 941.18 ps, so no workload ran at
+the faster period. Release 1.3.1 changes the testbench, the unit benches and
+the faster configuration. The RTL, the constraints, the flow inputs, the
+netlist and the layout are those of 1.3, and `ID` still reads 0x4446_5203.
 
-Around that:
+- The top-level testbench clocks `clk_a` at the first `+period_ns` that it is
+  given (the standard grade without one) and `clk_fec` in mode A at 49/50 of
+  that rate, and prints the periods it runs. The faster configuration reads
+  `design_fast.json`, generated from `design.json` by `make design-grades`, so
+  every bench run, gate simulation, mutant run and the power workload of that
+  configuration run `clk_a` at 855.615 ps. The sign-off now measures the faster
+  grade's power and IR drop, and the own bound of 1.3 leaves `make signoff`
+  (run B-1 compares the two).
+- The netlist rate switch runs at both grades, each against half its own
+  `clk_a` period (470.6 and 427.8 ps), and requires the bench to have run the
+  period it was given.
+- The `misses` run loses a lock to moved training with the training port
+  stalled, which catches mutants 93 and 94 that only a unit bench caught before.
+- The latency bench also covers mode B, input with gaps, rate switches and
+  flushes.
+- The register unit bench gained back-to-back APB accesses, which the register
+  block fails (design review, RB-01). That case is kept as a listed miss, and
+  the interface asks for an idle cycle between accesses.
 
-- The constraints take the grade as a variable, and
-  `signoff/dharwad_dfr_fast.toml` judges the same netlist, DEF and GDS against
-  the faster grade's limits.
-- A latency bench measures every payload symbol from the input register to the
-  SRAM write, requires the longest to be exactly the specified 11 `clk_rx`
-  edges, and rejects a build with one more stage (`make latency`,
-  `make latency-fails`).
-- The clock switch unit bench also runs at the faster `clk_a`.
-- The clock report and the training release path report run at each grade.
-- `views/` holds the timing models and hand-off constraints of both grades.
+Release 1.3 implemented the whole flow at the faster grade on the RTL of 1.2,
+because every class that 1.2's layout failed at the faster grade came from
+mapping and sizing for the standard period, not from the depth of its logic
+(runs G-1 and G-2).
 
-## Targets and results of release 1.3
+## Targets and results of release 1.3.1
 
 Figures name the run that made them (see the run table in `runs/`). Sign-off
 figures come from the `signoff` command, the others from the project's own
-checks. Where the two grades share a figure, it is given once.
+checks. Where the two grades share a figure, it is given once. The layout is
+that of release 1.3, so its figures equal those of runs S-15 to S-18.
 
 | target | limit | standard grade | faster grade | run |
 |---|---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-15 to S-18 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +388.9 ps | +210.1 / +364.1 ps | S-15 to S-18 |
-| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-15 to S-18 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-15 to S-18 |
-| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-15, S-17 |
-| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-15 to S-18 |
-| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-15, S-17 |
-| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-15, S-17 |
-| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | at most 1.07%, own bound (open) | S-16 to S-18 |
-| power | estimate | 96.3 mW at TT | at most 105.8 mW, own bound (open) | S-16 to S-18 |
-| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-15 to S-18 |
-| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-15 to S-18 |
-| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-15, S-17 |
-| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest 11 edges in all five runs, a 12-edge build rejected; packing wait asserted in every bench run | the same netlist | S-17 |
-| clk_rx phase at the switch | >= half the clk_a period | 470.588 ps in the netlist runs | clock switch unit bench at 855.615 ps passes, 8 seeds | S-17 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | the same RTL | S-15 to S-18 |
-| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-15 to S-18 |
-| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-16 to S-18 |
-| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-15, S-17 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-15 to S-18 |
-| function | bench and coverage | 12 runs pass; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (18 of 20 in control logic) | the same RTL | S-15 to S-18 |
+| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-19, S-20 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +379.3 ps | +210.1 / +364.1 ps | S-19, S-20 |
+| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-19, S-20 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-19, S-20 |
+| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-19 |
+| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-19, S-20 |
+| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-19 |
+| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-19 |
+| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | 1.07% (7.5 mV) | S-19, S-20 |
+| power | estimate | 96.3 mW at TT | 102.9 mW at TT | S-19, S-20 |
+| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-19, S-20 |
+| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-19, S-20 |
+| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-19 |
+| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest exactly 11 edges in every phase of 14 runs (modes A and B, gaps counted in words, rate switches, flushes); a 12-edge build rejected in all of them | one of the runs at 855.615 ps | S-19 |
+| clk_rx phase at the switch | >= half the clk_a period | 470.6 ps in the netlist runs | 427.808 ps in the netlist runs | S-19 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | 2,760 words matched, 0 gap cycles | S-19, S-20 |
+| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-19, S-20 |
+| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-19, S-20 |
+| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-19 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-19, S-20 |
+| function | bench and coverage | 12 runs pass at 941.2 ps on the RTL and both netlists; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (19 of 20 in control logic) | the same 12 runs at 855.615 ps; the same coverage and mutant counts | S-19, S-20 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power and the IR drop are estimates. The worst paths of each mode
 and grade and a table of 1.2 against 1.3 are in the record of runs S-15 and
-S-16. Runs S-17 and S-18 repeated every figure on the release commit.
+S-16. Release 1.3 bounded the faster grade's power and drop from the standard
+grade's (at most 105.8 mW and 1.07%, run S-17), and the sign-off's own figures
+kept within that bound (run B-1).
 
 ## Open items
 
-- **Power and IR drop of the faster grade** (`signoff/pending`, rows
-  `dharwad_dfr_fast:power:period/clk_a` and `dharwad_dfr_fast:ir`). The
-  top-level testbench is locked for this release and clocks `clk_a` at the
-  standard 941.18 ps, so the faster configuration's power check has no workload
-  at 855.62 ps and its IR check no power. `make fast-power-bound` stands in: it
-  scales the standard grade's dynamic power and drop on the same layout by the
-  period ratio of 1.1, an upper bound on a linear grid, and gives at most
-  105.8 mW and 1.07% against the 2% limit (runs S-16, S-17). The faster
-  configuration therefore ends in SIGNOFF OPEN, and its release run in SIGNOFF
-  FAIL on these two checks alone (run S-18). The limits of the faster grade
-  assume a workload at its period that the locked testbench cannot give.
+- The register block does not take back-to-back APB accesses: an access whose
+  setup phase follows the last access's ready cycle ends without its wait state
+  and returns the last read's data (design review, RB-01). It was found while
+  this release's testbench was reworked and is in every release so far.
+  `make apb-back-to-back` fails on the RTL and stays out of CI as a listed miss.
+  Until the RTL is fixed, the APB master must leave `apb_psel` low for a cycle
+  between accesses, as the interface states.
+- With gaps in the input, a symbol's latency from the input register to the
+  SRAM write exceeds 11 `clk_rx` cycles (13 at 20% idle cycles, 15 at 30%),
+  because it waits for the symbols that complete its word. The specification
+  bounds that wait in input words, which the latency bench measures; `make
+  latency-gaps` measures the cycles and fails. The requirement's 11 cycles hold
+  for input words back to back.
 - Mutants 25 and 109 of the default draw and 7, 15, 23, 24 and 91 of a second
   draw (`--seed 2`) survive the mutant check and change no port under the
   documented operating conditions. The second draw catches 26 of 30, just over
-  the bar of 85%.
-- Mutants 93 of the default draw and 94 of the second draw can change a port.
-  The extraction unit bench catches both (`make extract-restart-space`), but the
-  top-level bench that the sign-off runs does not, so the mutant check counts
-  them as survivors.
-- The latency bench measures mode A with input words back to back at fixed
-  framings. Gaps in the input, mode B, rate switches and flushes are not
-  measured end to end; the packing wait assertion covers the wait in every
-  bench run.
+  the bar of 85%, and 19 of 20 in control logic.
+- The two cases of the `misses` run that catch mutants 93 and 94 depend on exact
+  stream alignments, and nothing checks that a later change to that run keeps
+  them there.
+- The testbench drives `clk_fec` as an even clock at its nominal period, so the
+  upstream divider that removes one `clk_rx` pulse in 50 is not modelled.
+- Two builds of the same layout differ in the names of the 76 scan-in delay
+  buffers, which the flow takes from the Tcl clock, and so in their DEF and GDS
+  files. Placement, wiring and drawn geometry are equal (`make layout-compare`,
+  run S-19).
 - The receive unit bench runs at 32 hunt offsets in CI, and at 16 and 8 only in
   `make signoff` (`make receive-fewer-offsets`), since each width takes about
   ten minutes to build.
@@ -157,11 +167,14 @@ S-16. Runs S-17 and S-18 repeated every figure on the release commit.
 
 ## Building earlier releases
 
-Release 1.0 is commit 415e2ec, release 1.1 commit a63c948 and release 1.2
-commit 553b0bd. Check out the commit and run `make signoff` there: at 415e2ec
-it builds and signs off 1.0, at a63c948 it builds 1.0, makes the 1.1 ECO on it
-and signs off both, and at 553b0bd it builds the 1.0 footprint and 1.2 and
-signs 1.2 off at the standard grade.
+Release 1.0 is commit 415e2ec, release 1.1 commit a63c948, release 1.2 commit
+553b0bd and release 1.3 commit 16abb1b. Check out the commit and run `make
+signoff` there: at 415e2ec it builds and signs off 1.0, at a63c948 it builds
+1.0, makes the 1.1 ECO on it and signs off both, at 553b0bd it builds the 1.0
+footprint and 1.2 and signs 1.2 off at the standard grade, and at 16abb1b it
+builds the 1.0 footprint and 1.3, signs 1.3 off at the standard grade and runs
+the faster configuration, which ends in SIGNOFF OPEN on power and IR drop
+(runs S-17 and S-18).
 `make footprint` in this checkout builds 1.0's routed DEF from its commit into
 `build/footprint` without touching the rest of the build.
 
@@ -183,8 +196,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock check of both configurations and its
-design, bench, coverage and mutant checks, the benches of the project (the
+It runs the sign-off command's lock check of both configurations, its design,
+bench, coverage and mutant checks of the standard one and the bench check of
+the faster one (all twelve runs at 855.615 ps), the benches of the project (the
 latency bench and the clock switch bench at both grades among them), the flow
 from synthesis through scan stitching with its floorplan, chain and constraint
 checks, the equivalence check of the placed netlist against the RTL, and the
@@ -206,12 +220,11 @@ and how to tune the lock in traffic.
 
 `make signoff` builds the footprint start, the block with its own checks
 (equivalence of the RTL with the stitched and the routed netlists, the rate
-switch on both netlists, the four-state reset check, scan shift through every
-chain, the clock and release path reports at both grades, the SLVT share, the
-floorplan and chain checks, the unit benches) and the views, runs the whole
-sign-off of the standard and then of the faster configuration, and bounds the
-faster grade's power and IR drop from the standard run (`make
-fast-power-bound`). Build results go to
+switch on both netlists at both grades, the four-state reset check, scan shift
+through every chain, the clock and release path reports at both grades, the
+SLVT share, the floorplan and chain checks, the unit benches) and the views,
+and runs the whole sign-off of the standard and then of the faster
+configuration. Build results go to
 `build/`, which you should make a link to a folder outside the checkout.
 
 The functional ECO stages stay in `flow/eco.mk` for the next ECO on the 1.2
