@@ -985,6 +985,10 @@ configurations (run S-19).
        and 19 of 20 in control logic, with one more proved equivalent; 7, 15,
        23 and 24 survive over all modules and 91 in control logic.
 
+In run S-19 the default draw gave 29 of 30 and 19 of 20 in both
+configurations, with 25 and 109 left, the faster one with every run at
+855.615 ps.
+
 The other survivors change no port under the operating conditions of the
 interface, and their arguments stand as given above.
 
