@@ -484,7 +484,7 @@ signoff:
 	$(MAKE) rate-switch BENCH_GRADE=fast GATE_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
-	$(MAKE) ci-benches extract-restart-space receive-fewer-offsets
+	$(MAKE) ci-benches extract-restart-space receive-fewer-offsets misses-lost-lock-fails
 	$(MAKE) clock-report GRADE=standard
 	$(MAKE) release-path release-path-fails GRADE=fast
 	$(MAKE) release-path GRADE=standard
@@ -494,6 +494,7 @@ signoff:
 
 include scripts/checks.mk
 include tests/latency.mk
+include tests/misses.mk
 include flow/views.mk
 include flow/eco.mk
 

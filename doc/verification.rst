@@ -151,6 +151,21 @@ whose restart word no longer cuts short a sequence in progress
 ``extract-restart`` and ``extract-restart-fails``, and ``make signoff`` runs all
 three.
 
+``make misses-lost-lock-fails`` (``tests/misses.mk``) builds the top-level
+testbench twice on copies of ``rtl/dfr_position.sv`` with a fault each: the
+boundary flag of the word at extraction left unmasked in the rebase cycle
+(``tests/cases/lost_lock_boundary_unmasked.sed``) and a rebase target between N
+and 2N left unreduced (``tests/cases/lost_lock_rebase_unreduced.sed``), the
+changes of mutants 93 and 94 written out by hand from their description. It runs
+``misses`` on each at the ``clk_a`` periods of both configurations, 941.2 and
+855.615 ps, and requires ``BENCH FAIL`` with an error of the lost-lock case at
+N = 156 and at N = 128 respectively. A change to that run that moves a case off
+the stream alignment its fault needs fails this check. Given
+``MISSES_FAILS_CASES=comment_only:156``, a copy that differs only in a comment
+(``tests/cases/lost_lock_comment_only.sed``), the check reports that ``misses``
+did not reject it and fails. The two builds take about 10 minutes on a shared
+machine, so ``make signoff`` runs the check and CI does not.
+
 Runs
 ----
 
@@ -1364,8 +1379,10 @@ remain, each with its reason, and none of them is a sign-off item.
      - Each of the two lost-lock cases of ``misses`` catches one mutant only
        (Coverage and mutants, Release 1.3.1). A change to that run's stimulus,
        or to the length of an APB access, can move a case off the alignment
-       that its mutant needs, and no check says that the case still reaches
-       it.
+       that its mutant needs. ``make misses-lost-lock-fails`` shows it for the
+       two faults written out by hand (Running the benches), in ``make signoff``
+       only; CI shows it only through the mutant check's default draw, which
+       holds mutant 93 and not 94.
    * - the receive unit testbench runs at 16 and 8 hunt offsets only on
        request
      - CI runs it at 32 offsets (Running the benches), and that build alone

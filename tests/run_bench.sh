@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Testbench runner
 #
-# Usage: tests/run_bench.sh [--four-state] [--hunt-offsets N] [--period-ns NS] [--no-hunt | --hunt-only] [RUN ...]
+# Usage: tests/run_bench.sh [--four-state] [--hunt-offsets N] [--period-ns NS] [--rtl DIR] [--no-hunt | --hunt-only] [RUN ...]
 #
 # A RUN is a test name (workload) or a plusargs entry ("+test=workload +seed=2"). Without
 # one, every entry of bench.plusargs in design.json runs. --four-state runs the top-level
 # bench through the hook tools/bench_sim.sh instead of Verilator. --hunt-offsets builds the
 # top-level bench with another HUNT_OFFSETS than the design's 32. --period-ns clocks clk_a
 # of the top-level runs at another period than design.json's (0.855615 for the faster grade).
+# --rtl takes the design's files from a copy of rtl/ in DIR (a failing case) and builds in
+# DIR/bench.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,6 +19,7 @@ top_runs=1
 hunt_runs=1
 top_offsets=32
 period_ns=
+rtl_copy=
 requested=()
 while [[ $# -gt 0 ]]; do
     case "$1" in
@@ -25,7 +28,8 @@ while [[ $# -gt 0 ]]; do
         --hunt-only) top_runs=0 ;;
         --hunt-offsets) top_offsets=${2:-}; shift ;;
         --period-ns) period_ns=${2:-}; shift ;;
-        -h|--help) sed -n '3,10p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
+        --rtl) rtl_copy=${2:-}; shift ;;
+        -h|--help) sed -n '3,12p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
         +*) requested+=("$1") ;;
         *) requested+=("+test=$1") ;;
     esac
@@ -48,6 +52,17 @@ if [[ -n $period_ns && ! $period_ns =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
 fi
 
 build=build/bench
+if [[ -n $rtl_copy ]]; then
+    if [[ ! -d $rtl_copy/rtl ]]; then
+        echo "--rtl takes a folder that holds a copy of rtl/, and $rtl_copy/rtl is missing"
+        exit 1
+    fi
+    if [[ $top_offsets -ne 32 ]]; then
+        echo "--rtl and --hunt-offsets cannot be given together"
+        exit 1
+    fi
+    build=$rtl_copy/bench
+fi
 mkdir -p "$build"
 failures=0
 passes=0
@@ -107,6 +122,8 @@ sources=$build/files.f
     ls rtl/models/*.sv
     if [[ $top_offsets -ne 32 ]]; then
         field files | sed "s|^$top_file\$|$build/top.sv|"
+    elif [[ -n $rtl_copy ]]; then
+        field files | sed "s|^rtl/|$rtl_copy/rtl/|"
     else
         field files
     fi
@@ -169,7 +186,11 @@ if [[ $hunt_runs -eq 1 ]]; then
     {
         echo tb/kit_cells.sv
         ls rtl/models/*.sv
-        field files
+        if [[ -n $rtl_copy ]]; then
+            field files | sed "s|^rtl/|$rtl_copy/rtl/|"
+        else
+            field files
+        fi
         echo tb/dfr_model_pkg.sv
         echo tests/hunt/dfr_hunt_tb.sv
     } > "$hunt_sources"

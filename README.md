@@ -142,8 +142,10 @@ kept within that bound (run B-1).
   documented operating conditions. The second draw catches 26 of 30, just over
   the bar of 85%, and 19 of 20 in control logic.
 - The two cases of the `misses` run that catch mutants 93 and 94 depend on exact
-  stream alignments, and nothing checks that a later change to that run keeps
-  them there.
+  stream alignments. `make misses-lost-lock-fails` builds the bench on the two
+  faults, written out by hand, and requires that run to reject each at both
+  periods, so a change that moves a case off its alignment shows. It takes
+  about ten minutes of builds and runs in `make signoff`, not in CI.
 - The testbench drives `clk_fec` as an even clock at its nominal period, so the
   upstream divider that removes one `clk_rx` pulse in 50 is not modelled.
 - Two builds of the same layout differ in the names of the 76 scan-in delay
@@ -222,7 +224,9 @@ and how to tune the lock in traffic.
 (equivalence of the RTL with the stitched and the routed netlists, the rate
 switch on both netlists at both grades, the four-state reset check, scan shift
 through every chain, the clock and release path reports at both grades, the
-SLVT share, the floorplan and chain checks, the unit benches) and the views,
+SLVT share, the floorplan and chain checks, the unit benches, and the
+top-level `misses` run against two faults of its lost-lock cases, `make
+misses-lost-lock-fails`) and the views,
 and runs the whole sign-off of the standard and then of the faster
 configuration. Build results go to
 `build/`, which you should make a link to a folder outside the checkout.
