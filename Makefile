@@ -314,12 +314,19 @@ check-chains-fails: tests/cases/bad_chains.def tests/cases/bad_chains.tsv
 SIGNOFF_CONFIG := signoff/dharwad_dfr.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci ci-function ci-benches ci-early vt-share vt-share-fails signoff
+.PHONY: ci ci-checks ci-function ci-benches ci-early vt-share vt-share-fails signoff
 
 SIGNOFF_FAST_CONFIG := signoff/dharwad_dfr_fast.toml
 
-ci: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
+# The groups of checks are independent but for the placed netlist that several read, so CI runs
+# them side by side (CI_JOBS at a time); each keeps its output together
+CI_JOBS ?= 3
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 	@echo "ci: every check passed"
+
+ci-checks: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
 
 ci-function: design-grades-check design-grades-fails
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
