@@ -314,7 +314,7 @@ check-chains-fails: tests/cases/bad_chains.def tests/cases/bad_chains.tsv
 SIGNOFF_CONFIG := signoff/dharwad_dfr.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci ci-checks ci-function ci-benches ci-early vt-share vt-share-fails signoff
+.PHONY: ci ci-checks ci-function ci-benches receive-bench hunt-bench clock-buffer-registers ci-early vt-share vt-share-fails signoff
 
 SIGNOFF_FAST_CONFIG := signoff/dharwad_dfr_fast.toml
 
@@ -326,16 +326,23 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 	@echo "ci: every check passed"
 
-ci-checks: ci-function ci-benches ci-flow equiv equiv-fails ci-early vt-share vt-share-fails
+ci-checks: receive-bench ci-function ci-flow ci-benches equiv equiv-fails ci-early vt-share vt-share-fails
 
 ci-function: design-grades-check design-grades-fails
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-benches: extract-restart extract-restart-fails clock-switch-fails latency latency-fails
-	tests/run_bench.sh --hunt-only
-	tests/unit/run_clock_buffer_registers.sh
+# The receive bench's build is the longest single job, so it is a target of its own that CI starts first
+ci-benches: receive-bench extract-restart extract-restart-fails clock-switch-fails latency latency-fails hunt-bench clock-buffer-registers
+
+receive-bench:
 	sh tests/unit/run_receive.sh --offsets 32 build/unit_receive
+
+hunt-bench:
+	tests/run_bench.sh --hunt-only
+
+clock-buffer-registers:
+	tests/unit/run_clock_buffer_registers.sh
 
 ci-early: $(FLOW_DIR)/stitch.def
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/ci_early_fast
