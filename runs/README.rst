@@ -291,8 +291,28 @@ without the SRAMs.
      - 0
      - 41,702
      - 6,434
+   * - B-2
+     - f18f743, f6c99c4
+     - the misses run against two faults of its lost-lock cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - S-20
-     - 9ad9871
+     - f6c99c4
+     - make signoff, both grades: PASS
+     - +95.1 / +46.3
+     - 0
+     - +6.5
+     - 0.3% of the die over 100%
+     - 0
+     - 41,702
+     - 6,434
+   * - S-21
+     - f6c99c4
      - release 1.3.1: PASS at both grades
      - +95.1 / +46.3
      - 0
@@ -372,13 +392,14 @@ under the corrected limits), S-5 (the same after the hunt fix), S-6 (first relea
 commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen footprint), S-12 (its recorded figures), S-13 (``make signoff`` on the commit of release 1.2), S-14 (release 1.2), E-2 (the ECO stages on the 1.2 layout), G-1 (release 1.2 at the faster grade, by failing class), G-2
 (the block implemented at the faster grade), S-15 and S-16 (release 1.3 at both grades), S-17 (``make signoff`` on
 the commit of release 1.3), S-18 (release 1.3), B-1 (the testbench at the period it is given, and the faster grade's
-power against release 1.3's bound), S-19 (``make signoff`` on the commit of release 1.3.1), S-20 (release 1.3.1), H-1 (hunt at 8,
+power against release 1.3's bound), S-19 (``make signoff`` on a commit before release 1.3.1), B-2 (the ``misses`` run
+against two faults of its lost-lock cases), S-20 (``make signoff`` on the commit of release 1.3.1), S-21 (release 1.3.1), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL
 freeze and the outline of the frozen floorplan have a record of their own.
 ``signoff.csv`` holds the main figures of release 1.3.1 for both configurations,
 written by the sign-off command's ``--record`` with the checks that give them,
-on the layout of S-15 and S-16, which is also that of S-19. The faster
+on the layout of S-15 and S-16, which is also that of S-19 and S-20. The faster
 configuration's FEC words and power were written again once its bench ran at
 855.615 ps (commit 9ad9871).

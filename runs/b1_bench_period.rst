@@ -106,6 +106,6 @@ allows as a slower clock.
 Not run here
 ------------
 
-The whole sign-off of both configurations and the release runs are S-19 and
-S-20. The hunt bench and the unit benches other than the clock switch and
+The whole sign-off of both configurations and the release runs are S-19 to
+S-21. The hunt bench and the unit benches other than the clock switch and
 latency benches were not run at the faster period.
