@@ -395,7 +395,7 @@ in the change. Its findings:
        RB-01 below.
      - every run at 941.2, 855.615, 848.0 and 950.5 ps on the RTL (run B-1);
        the faster configuration's ``bench`` and ``gatesim`` checks, runs S-19
-       and S-20
+       to S-21
    * - TB-02
      - The accepted range of periods (847.06 to 950.59 ps) was reasoned, not
        run, and TB-01 showed a count that did not hold inside it.
@@ -409,7 +409,7 @@ in the change. Its findings:
      - ``make signoff`` runs ``rate-switch`` with ``BENCH_GRADE=fast`` on the
        synthesized and the routed netlist, and ``rate-switch-fails`` at that
        grade.
-     - ``make signoff``, run S-19
+     - ``make signoff``, runs S-19 and S-20
    * - TB-04
      - The bench takes the first ``+period_ns``. A run in ``bench.plusargs``
        that named its own period would keep it at both grades, because

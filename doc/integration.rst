@@ -396,7 +396,7 @@ domain and no power switch.
 
 The static IR drop of the block is 0.97% of the supply (6.8 mV at 0.63 V) at
 the standard grade and 1.07% (7.5 mV) at the faster grade, in the sign-off of
-release 1.3.1 (run S-19), with every point of the M9 straps held at the supply
+release 1.3.1 (runs S-20 and S-21), with every point of the M9 straps held at the supply
 and each SRAM drawing its own Liberty power plus 3 mW. The block draws 96.3 mW
 on the standard grade's workload and 102.9 mW on the same workload with
 ``clk_a`` at 855.615 ps. These

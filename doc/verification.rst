@@ -982,7 +982,7 @@ after it (``tests/run_bench.sh --no-hunt``), and 2.0 s at the faster period.
 
 The mutant check was then run on the merged bench, each with ``-j 4``. These are
 working runs, not the release's sign-off, which repeats the default draw in both
-configurations (run S-19).
+configurations (runs S-19 and S-20).
 
 .. list-table::
    :header-rows: 1
@@ -1000,7 +1000,7 @@ configurations (run S-19).
        and 19 of 20 in control logic, with one more proved equivalent; 7, 15,
        23 and 24 survive over all modules and 91 in control logic.
 
-In run S-19 the default draw gave 29 of 30 and 19 of 20 in both
+In runs S-19 and S-20 the default draw gave 29 of 30 and 19 of 20 in both
 configurations, with 25 and 109 left, the faster one with every run at
 855.615 ps.
 
