@@ -21,14 +21,15 @@ the east edge, the estimator outputs `est_` on the north edge, and the clocks,
 scan and APB pins on the south edge. `make doc-picture` writes it, with the
 routed layout in `doc/layout_routed.png`.
 
-**Release 1.3.1: signed off at both grades.** On commit bb027b4, `make signoff`
-from a clean checkout rebuilt the footprint start and the block and ran every
-own check at both grades and the whole sign-off of both configurations (run
-S-19). `signoff run signoff/dharwad_dfr.toml --release` and `signoff run
-signoff/dharwad_dfr_fast.toml --release` then each gave SIGNOFF PASS with
-nothing open (run S-20), and `signoff/pending` is empty. CI (`.ci/run`) passed
-from a fresh clone with an empty HOME in CI_TIME (commit CI_COMMIT). The commits
-after bb027b4 change documents and run records only.
+**Release 1.3.1: signed off at both grades.** On commit f6c99c4, `make signoff`
+from a clean checkout rebuilt the footprint start and the block, ran every own
+check at both grades and the whole sign-off of both configurations, each ending
+in SIGNOFF PASS (run S-20). `signoff run signoff/dharwad_dfr.toml --release` and
+`signoff run signoff/dharwad_dfr_fast.toml --release` then each gave SIGNOFF
+PASS with nothing open (run S-21), and `signoff/pending` is empty. CI
+(`.ci/run`) passed from a fresh clone with an empty HOME in 16 min 12 s (commit
+f484d37). The commits after f6c99c4 change documents and run records, and
+the order in which `make ci` runs its checks (7a94b4f, f484d37).
 
 ## Speed grades
 
@@ -73,8 +74,11 @@ netlist and the layout are those of 1.3, and `ID` still reads 0x4446_5203.
   period it was given.
 - The `misses` run loses a lock to moved training with the training port
   stalled, which catches mutants 93 and 94 that only a unit bench caught before.
+  `make misses-lost-lock-fails`, in `make signoff`, requires that run to reject
+  both faults, written out by hand, at both periods (run B-2).
 - The latency bench also covers mode B, input with gaps, rate switches and
   flushes.
+- `make ci` runs its groups of checks three at a time (`CI_JOBS`).
 - The register unit bench gained back-to-back APB accesses, which the register
   block fails (design review, RB-01). That case is kept as a listed miss, and
   the interface asks for an idle cycle between accesses.
@@ -93,27 +97,27 @@ that of release 1.3, so its figures equal those of runs S-15 to S-18.
 
 | target | limit | standard grade | faster grade | run |
 |---|---|---|---|---|
-| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-19, S-20 |
-| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +379.3 ps | +210.1 / +364.1 ps | S-19, S-20 |
-| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-19, S-20 |
-| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-19, S-20 |
-| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-19 |
-| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-19, S-20 |
-| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-19 |
-| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-19 |
-| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | 1.07% (7.5 mV) | S-19, S-20 |
-| power | estimate | 96.3 mW at TT | 102.9 mW at TT | S-19, S-20 |
-| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-19, S-20 |
-| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-19, S-20 |
-| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-19 |
-| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest exactly 11 edges in every phase of 14 runs (modes A and B, gaps counted in words, rate switches, flushes); a 12-edge build rejected in all of them | one of the runs at 855.615 ps | S-19 |
-| clk_rx phase at the switch | >= half the clk_a period | 470.6 ps in the netlist runs | 427.808 ps in the netlist runs | S-19 |
-| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | 2,760 words matched, 0 gap cycles | S-19, S-20 |
-| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-19, S-20 |
-| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-19, S-20 |
-| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-19 |
-| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-19, S-20 |
-| function | bench and coverage | 12 runs pass at 941.2 ps on the RTL and both netlists; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (19 of 20 in control logic) | the same 12 runs at 855.615 ps; the same coverage and mutant counts | S-19, S-20 |
+| setup, func_a at SS / FF | >= 0 at the grade's period | +95.1 / +273.9 ps at 941.18 ps | +46.3 / +225.2 ps at 855.615 ps | S-20, S-21 |
+| setup, func_b at SS / FF | >= 0 at 1,142.86 ps | +210.1 / +379.3 ps | +210.1 / +364.1 ps | S-20, S-21 |
+| setup, shift at SS | >= 0 at 10 ns | +4,521.1 ps | +4,521.1 ps | S-20, S-21 |
+| hold, every mode, SS / FF | >= 0 with 8 ps uncertainty | +23.0 / +6.5 ps | +23.0 / +6.5 ps | S-20, S-21 |
+| training release path, func_a at SS | >= 0 | +188.0 ps routed | +105.1 ps routed | S-20 |
+| east output budget, mode A | at least half the nominal clk_fec period | 480.2 ps, met | 436.6 ps, met | S-20, S-21 |
+| clock insertion, port to register | <= 350 ps | 254.9 ps at most (scan_clk) | the same | S-20 |
+| skew within each domain, every mode | <= 80 ps | 35.5 ps at most (scan_clk) | the same | S-20 |
+| static IR drop per rail | <= 2% | 0.97% (6.8 mV) | 1.07% (7.5 mV) | S-20, S-21 |
+| power | estimate | 96.3 mW at TT | 102.9 mW at TT | S-20, S-21 |
+| starting utilization | 48% | 48.1% of the frozen core, 59.9% routed | the same | S-20, S-21 |
+| outline and pins | those of release 1.0 | die 137.160 x 105.840 um, core 135.000 x 103.680 um, SRAMs and pins as frozen | the same | S-20, S-21 |
+| SLVT cells | <= 35% | 2.5% of the synthesized, 3.0% of the routed netlist | the same | S-20 |
+| latency, input to SRAM write | <= 11 clk_rx edges | latency bench: longest exactly 11 edges in every phase of 14 runs (modes A and B, gaps counted in words, rate switches, flushes); a 12-edge build rejected in all of them | one of the runs at 855.615 ps | S-20 |
+| clk_rx phase at the switch | >= half the clk_a period | 470.6 ps in the netlist runs | 427.808 ps in the netlist runs | S-20 |
+| output once locked | one word per clk_fec cycle, no gap | 2,900 words matched, 0 gap cycles | 2,760 words matched, 0 gap cycles | S-20, S-21 |
+| equivalence | routed netlist equal to the RTL | proved | the same netlist | S-20, S-21 |
+| cells | planned 50,000, corrected to 32,000 | 31,710 synthesized, 41,702 routed | the same | S-20, S-21 |
+| scan | 16 chains | 16 chains of 540 to 541 flops | the same | S-20 |
+| router and DRC | no violation | 0 router violations, 0 DRC markers | the same | S-20, S-21 |
+| function | bench and coverage | 12 runs pass at 941.2 ps on the RTL and both netlists; 99.7% of lines, 97.7% of branches; 29 of 30 mutants caught (19 of 20 in control logic) | the same 12 runs at 855.615 ps; the same coverage and mutant counts | S-20, S-21 |
 
 SRAM paths are timed with the typical-only SRAM view and a 10% derate, so their
 slack, the power and the IR drop are estimates. The worst paths of each mode
@@ -151,7 +155,7 @@ kept within that bound (run B-1).
 - Two builds of the same layout differ in the names of the 76 scan-in delay
   buffers, which the flow takes from the Tcl clock, and so in their DEF and GDS
   files. Placement, wiring and drawn geometry are equal (`make layout-compare`,
-  run S-19).
+  runs S-19 and S-20).
 - The receive unit bench runs at 32 hunt offsets in CI, and at 16 and 8 only in
   `make signoff` (`make receive-fewer-offsets`), since each width takes about
   ten minutes to build.
@@ -205,7 +209,8 @@ latency bench and the clock switch bench at both grades among them), the flow
 from synthesis through scan stitching with its floorplan, chain and constraint
 checks, the equivalence check of the placed netlist against the RTL, and the
 sign-off command's early check of the faster configuration on the placed
-design. `make all` builds the routed layout, the GDS and the clock and scan
+design. These groups run three at a time (`CI_JOBS`), the
+receive bench's long build first. `make all` builds the routed layout, the GDS and the clock and scan
 reports. `make views` writes the hand-off views to `build/views`: GDS, LEF,
 netlist, SPEF, the SDC of each mode and grade with every value resolved, and a
 timing model for each mode at the slow and fast corners (`func_a`, `func_b`
