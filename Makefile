@@ -342,7 +342,8 @@ ci-eco: $(ECO_DIR)/source.done
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_bench
 
 # The receive bench's build is the longest single job, so it is a target of its own that CI starts first
-ci-benches: receive-bench extract-restart extract-restart-fails clock-switch-fails latency latency-fails hunt-bench clock-buffer-registers
+ci-benches: receive-bench extract-restart extract-restart-fails clock-switch-fails latency latency-fails hunt-bench clock-buffer-registers \
+  handover handover-fails
 
 receive-bench:
 	sh tests/unit/run_receive.sh --offsets 32 build/unit_receive
@@ -550,6 +551,7 @@ signoff-eco:
 include scripts/checks.mk
 include tests/latency.mk
 include tests/misses.mk
+include tests/handover.mk
 include flow/views.mk
 include flow/eco.mk
 
