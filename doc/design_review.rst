@@ -568,6 +568,7 @@ rising edge after it rises. The findings:
        ``presetn`` can reload them one cycle after a toggle (as in 1.3.1). A
        load in ``clk_rx`` or ``clk_fec`` comes within four of its cycles
        (measured 3.4 ns), or about 13 ns across a rate switch (estimated).
+       Release 1.4.1 corrects that estimate to at most 6.9 ns (HO-01).
      - note
      - The comment and the crossing's reason in the sign-off configurations of
        release 1.4 give the real bound.
@@ -591,3 +592,155 @@ reset (none is taken) or in the order of the loads in ``clk_rx`` and
 ``clk_fec`` (each back-to-back write reaches both at its own load edge).
 Synthesis, the layout, the gate-level simulations and the timing were not part
 of the review; the ECO's own checks and sign-off cover them.
+
+Release 1.4.1: the configuration hand-over across a rate switch
+----------------------------------------------------------------
+
+Release 1.4.1 changes no RTL. The hand-over of the configuration from ``pclk``
+to ``clk_rx`` and ``clk_fec`` was worked through the RTL of release 1.4 cycle by
+cycle for this case: a write to a framing, pattern, lock or ``BUFFER``
+register, ``presetn`` asserted in the next ``pclk`` cycle, and ``clk_rx``
+stopped by a rate switch. A bench of the register block with the clock switch,
+the synchronizers and the reset synchronizer (``make handover``) then swept the
+change of ``rate_sel`` over the write in 3 ps steps, 3,334 trials for each
+case, at the standard grade's periods.
+
+A write loads its fields at one ``pclk`` edge and moves the toggle at the next.
+``presetn`` clears ``reset_apb_n`` at once, but the fields are plain flops that
+reload their reset values only at the next rising ``pclk`` edge, 10 ns after the
+toggle at the earliest. Each receiver takes the toggle through two
+synchronizer stages and loads its copy through a clock gate at its fourth
+rising edge after the toggle at the latest. Across a switch from A to B,
+``clk_rx`` has no rising edge for at most four ``clk_b`` periods, so the load
+comes at most six ``clk_b`` periods (6.86 ns) after the toggle, and at most
+6.05 ns on the way back. The trace below is trial 1608 of the sweep, a write of
+``A_PATTERN`` during a switch from A to B, with times from the toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 14 12 12
+
+   * - time (ns)
+     - event
+     - toggle
+     - synchronizer
+     - fields
+     - ``clk_rx`` copy
+   * - -10.00
+     - write ends, fields load W
+     - 1
+     - 1 / 1
+     - W
+     - old
+   * - -2.82
+     - ``rate_sel`` 0 to 1
+     - 1
+     - 1 / 1
+     - W
+     - old
+   * - -0.005
+     - last ``clk_a`` edge, the A gate closes
+     - 1
+     - 1 / 1
+     - W
+     - old
+   * - 0
+     - toggle moves
+     - 0
+     - 1 / 1
+     - W
+     - old
+   * - +3.00
+     - ``presetn`` falls, ``reset_apb_n`` falls
+     - 0
+     - 1 / 1
+     - W
+     - old
+   * - +3.89
+     - first ``clk_b`` edge of ``clk_rx``
+     - 0
+     - 0 / 1
+     - W
+     - old
+   * - +5.04
+     - second edge, load enabled
+     - 0
+     - 0 / 0
+     - W
+     - old
+   * - +6.18
+     - third edge, copy loads
+     - 0
+     - 0 / 0
+     - W
+     - W
+   * - +10.00
+     - next ``pclk`` edge, fields reload
+     - 0
+     -
+     - reset
+     - W
+   * - +72.46
+     - after ``presetn`` is released, the toggle moves and the copy loads
+     - 1
+     -
+     - reset
+     - reset
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HO-01
+     - None for the case asked. A load across one rate switch ends at most
+       6.86 ns after the toggle (6.18 ns in the sweep), 3.1 ns before
+       ``presetn`` can reload the fields, and ``clk_fec`` loads within 4.6 ns
+       at its specified periods, the divider's long cycle included. A switch
+       reversed once during the load ends within 9.47 ns (8.47 ns in the
+       sweep). AP-06's 13 ns was an overestimate.
+     - note
+     - The crossing's reason in the four sign-off configurations gives these
+       bounds and the conditions below.
+     - ``make handover`` (0 loads within 150 ps of a reload, one switch and
+       one reversal), in CI and ``make signoff``
+   * - HO-02
+     - ``presetn`` is asserted asynchronously, and ``reset_apb_n`` reaches the
+       toggle and the field gates over separate paths. If it arrives at the
+       toggle before a ``pclk`` edge and at a field gate after it, the toggle
+       moves while that field still holds its old value, and both receivers
+       copy a mix of old and reset values, which they keep until ``presetn`` is
+       released (``A_PATTERN`` copy 0x552D94E7 against 0x6B2D94E7 in the
+       fields, with the late arrival forced in the bench). It needs the toggle
+       at 1 and the assertion within the setup window of a ``pclk`` edge.
+     - should fix
+     - Not fixed in 1.4.1, which changes no RTL. The interface and the
+       integration notes state it, and that asserting ``presetn`` from a
+       ``pclk`` register avoids it. A later release can take the toggle's
+       reset and the field gates' load from one ``pclk`` flop.
+     - ``make handover-reset-skew``, a listed miss that fails
+   * - HO-03
+     - ``rate_sel`` changed three times within about 8 ns holds ``clk_rx`` long
+       enough for a load to reach the reload (11.89 ns, 39 of 3,334 trials
+       within 150 ps), and a ``clk_fec`` pause of 7.7 ns or more right after
+       the toggle does the same for ``START`` (6 of 67 trials). Neither was
+       excluded by the integration notes.
+     - should fix
+     - The interface and the integration notes now ask for ``rate_sel`` to be
+       held for at least 20 ns after each change, and for no ``clk_fec``
+       period longer than 7 ns.
+     - ``make handover-fails`` (three changes seen to collide), in CI and
+       ``make signoff``
+   * - HO-04
+     - In the clock switch, the request and active flops of one side sample
+       the same asynchronous term. A ``rate_sel`` reversed within the setup
+       window of that side's first sampling edge could resolve them
+       differently. The case was not worked through.
+     - open
+     - The 20 ns rule of HO-03 keeps ``rate_sel`` away from that window. The
+       case stays open for a later review.
+     - none

@@ -595,7 +595,10 @@ Resets
 Each domain has its own active-low reset: ``rst_rx_n`` for ``clk_rx``,
 ``rst_fec_n`` for ``clk_fec`` and ``presetn`` for ``pclk``. A reset is asserted
 asynchronously and released at the second rising edge of its domain's clock
-after the input rises. You can drive the resets from any clock. While a domain
+after the input rises. You can drive the resets from any clock, but drive
+``presetn`` from a register clocked by ``pclk`` if the clk_rx and clk_fec
+domains must never run with a mix of old and reset configuration values while
+``presetn`` is asserted (interface, Resets; design review, HO-02). While a domain
 is in reset, its ports accept nothing, and ``est_pilot_valid``,
 ``est_train_valid``, ``fec_valid`` and ``apb_pready`` fall as soon as the reset
 is asserted.
@@ -689,7 +692,8 @@ the change and resumes 100 cycles after it, with the default framing.
        takes them up as they are at the switch.
    * - 2
      - both running
-     - set to 1, together with the carrier recovery's select
+     - set to 1, together with the carrier recovery's select, and held for
+       at least 20 ns
      - released
      - unchanged
      - The ``clk_a`` gate closes on ``clk_a``, then the ``clk_b`` gate opens on
@@ -712,7 +716,9 @@ the change and resumes 100 cycles after it, with the default framing.
      - released
      - ``B_`` in use
      - Move ``clk_fec`` to 49/50 of the new rate (857.5 MHz for mode B,
-       1,041.25 MHz for mode A). Until it has moved, a read that finds the
+       1,041.25 MHz for mode A), with no period longer than 7 ns during the
+       move. Any point from the change of ``rate_sel`` until the block locks
+       in the new mode will do; the testbench draws it in that window. Until it has moved, a read that finds the
        buffer empty is counted in ``UNDERFLOWS`` and reading waits for
        ``START`` words again, and a word that finds the buffer full is counted
        in ``OVERFLOWS`` and starts another flush.
@@ -753,6 +759,11 @@ If a step is left out:
   and ``STATUS.STATE`` stays at hunt or verify.
 * If the new mode's framing registers are not programmed, the block hunts with
   whatever they hold and may never lock.
+* If ``rate_sel`` changes three times within about 8 ns, or ``clk_fec`` stops
+  for 7.7 ns or more, a configuration write followed by ``presetn`` in the next
+  ``pclk`` cycle can load the clk_rx or clk_fec copy as the fields reload, and
+  the copy may then mix old and reset values until the next write or the
+  release of ``presetn`` (design review, HO-03).
 * If ``clk_fec`` is not moved, the buffer underflows after a switch from A to B
   and overflows after a switch from B to A, and the counters and flushes
   repeat for as long as the rates differ.

@@ -505,6 +505,14 @@ reset its ports accept nothing and its valid and ready outputs are low.
        word is after ``rst_rx_n``, and with its wait state completes at the
        fifth.
 
+``presetn`` may be asserted at any time, but if it is asserted within the setup
+window of a rising ``pclk`` edge after an odd number of configuration writes, its
+assertion can reach the configuration toggle at that edge and a field at the
+next. The clk_rx and clk_fec domains then run with a mix of the old and the
+reset values until ``presetn`` is released, when they take the reset values
+(design review, HO-02). Assert ``presetn`` from a register clocked by ``pclk``
+to avoid this.
+
 Because the buffer control is reset by either ``rst_rx_n`` or ``rst_fec_n``,
 both pointers restart at 0 together, and no stale or repeated word leaves with
 ``fec_valid`` high.
@@ -512,7 +520,11 @@ both pointers restart at 0 together, and no stale or repeated word leaves with
 Rate switch
 -----------
 
-``rate_sel`` may change at any time. The clock switch stops ``clk_rx`` for a few
+``rate_sel`` may change at any time, but must then be held for at least 20 ns
+before it changes again. A configuration write that meets three changes within
+one load can reach ``clk_rx`` as the fields reload under ``presetn`` (design
+review, HO-03). While ``clk_fec`` moves to the new rate, none of its periods may
+be longer than 7 ns, for the same reason with ``BUFFER``. The clock switch stops ``clk_rx`` for a few
 cycles and restarts it from the other PLL, and never produces a high or low phase
 shorter than half a ``clk_a`` period. The upstream block switches on the same
 ``rate_sel``, so expect missing or invalid words around a switch. The clk_rx

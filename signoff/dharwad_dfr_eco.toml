@@ -102,7 +102,7 @@ reason = "each domain reset clears only the stages of dfr_reset_sync and is rele
 scheme = "qualified"
 from = ["u_apb_regs.g_mode[*].*", "u_apb_regs.start"]
 to = ["u_apb_regs.shadow", "u_apb_regs.rx_config_changed", "u_apb_regs.rx_lock_changed", "u_apb_regs.fec_start"]
-reason = "configuration held for two pclk cycles after the toggle, since back-to-back writes end three edges apart, and loaded through clock gates enabled from the synchronized toggle within four receiver cycles; presetn reloads it one pclk cycle after a toggle at the earliest, which is still longer than a load"
+reason = "configuration held for two pclk cycles after the toggle, since back-to-back writes end three edges apart, and loaded through clock gates enabled from the synchronized toggle at the fourth receiver edge at the latest, at most 6.9 ns after the toggle across a rate switch (make handover); presetn reloads it no sooner than the next pclk edge, 10 ns after the toggle, provided rate_sel is held 20 ns after a change, no clk_fec period exceeds 7 ns and presetn is asserted from a pclk register, as the interface states (design review, HO-01 to HO-03)"
 
 [[crossing]]
 scheme = "other"

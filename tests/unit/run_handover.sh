@@ -4,6 +4,8 @@
 # Without --fails, a write followed by presetn one pclk cycle after its toggle must reach clk_rx and clk_fec
 # with no load within 150 ps of the fields' reload, for one rate switch and for one reversed at any point.
 # With --fails, three changes of rate_sel inside one load must be seen to bring a load onto the reload.
+# With --reset-skew, presetn reaches the toggle before a pclk edge and one field gate after it, and the clk_rx
+# copy must equal the fields while presetn is held.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:?usage: run_handover.sh RTL_FOLDER OUT_FOLDER [--fails]}
@@ -31,6 +33,25 @@ collisions() {
   fi
   echo $((rx + fec))
 }
+
+if [ "$mode" = "--reset-skew" ]; then
+  log="$out/skew.log"
+  "$out/obj/Vhandover_tb" +scenario=skew > "$log" 2>&1 || true
+  line=$(grep 'during presetn: shadow A pattern' "$log" || true)
+  echo "  ${line:-no line for the copy during presetn}"
+  shadow=$(echo "$line" | sed -n 's/.*shadow A pattern \([0-9a-f]*\), source A pattern.*/\1/p')
+  source=$(echo "$line" | sed -n 's/.*source A pattern \([0-9a-f]*\)$/\1/p')
+  if [ -z "$shadow" ] || [ -z "$source" ]; then
+    echo "FAIL handover reset skew: the run gave no copy to compare (see $log)"
+    exit 1
+  fi
+  if [ "$shadow" = "$source" ]; then
+    echo "PASS handover reset skew: the clk_rx copy equals the fields under presetn"
+    exit 0
+  fi
+  echo "FAIL handover reset skew: the clk_rx copy holds $shadow under presetn against $source in the fields"
+  exit 1
+fi
 
 if [ "$mode" = "--fails" ]; then
   log="$out/triple.log"
