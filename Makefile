@@ -338,7 +338,7 @@ ci-function: design-grades-check design-grades-fails
 
 # Release 1.4's patched bench on its patched RTL, by the sign-off command, and its back-to-back APB runs
 ci-eco: $(ECO_DIR)/source.done
-	$(MAKE) apb-back-to-back apb-back-to-back-fails
+	$(MAKE) apb-back-to-back apb-back-to-back-fails apb-pslverr-fails
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_bench
 
 # The receive bench's build is the longest single job, so it is a target of its own that CI starts first
@@ -525,7 +525,7 @@ signoff:
 	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
 	$(MAKE) -j 3 --output-sync=target ci-benches extract-restart-space receive-fewer-offsets misses-lost-lock-fails \
-	  apb-back-to-back-fails
+	  apb-back-to-back-fails fec-fill
 	$(MAKE) clock-report GRADE=standard
 	$(MAKE) release-path release-path-fails GRADE=fast
 	$(MAKE) release-path GRADE=standard
@@ -539,6 +539,8 @@ signoff-1-3-1:
 
 signoff-eco-build:
 	$(MAKE) eco
+	$(MAKE) apb-pslverr-fails
+	signoff run $(SIGNOFF_ECO_CONFIG) --only mutants --seed 2 --out build/signoff/eco_mutants_seed2
 	$(MAKE) eco-rate-switch BENCH_GRADE=fast
 	$(MAKE) eco-clock-report GRADE=standard
 	$(MAKE) -j 3 eco-views VIEW_THREADS=2
@@ -552,6 +554,7 @@ include scripts/checks.mk
 include tests/latency.mk
 include tests/misses.mk
 include tests/handover.mk
+include tests/bench.mk
 include flow/views.mk
 include flow/eco.mk
 

@@ -35,8 +35,8 @@
     },
     {
       "port": "clk_fec",
-      "period_ns": 0.9604,
-      "target_ns": 0.9604
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
     },
     {
       "port": "pclk",
@@ -70,6 +70,7 @@
     "top": "dharwad_dfr_tb",
     "files": [
       "tb/dfr_model_pkg.sv",
+      "tb/dfr_fec_divider.sv",
       "tb/dharwad_dfr_tb.sv"
     ],
     "inc": [],

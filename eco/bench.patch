@@ -11,15 +11,15 @@
    // this many input words of the event that started the flush may be lost with it.
 --- a/tb/dharwad_dfr_tb.sv
 +++ b/tb/dharwad_dfr_tb.sv
-@@ -114,6 +114,7 @@
-   dfr_framer     framer;
+@@ -118,6 +118,7 @@
    dfr_random     random;
    dfr_random     apb_random;
-+  dfr_random     apb_spacing;
+   dfr_random     apb_spacing;
++  dfr_random     apb_chaining;
+   dfr_random     fec_random;
  
    string         test_name;
-   int            seed;
-@@ -165,9 +166,34 @@
+@@ -187,9 +188,35 @@
  
    // Register shadow and counter bases
    bit            pclk_ready_seen;
@@ -31,6 +31,7 @@
 +  // the cycle after the last ready cycle, with apb_psel held high, at this percentage.
 +  int            apb_chain_percent;
 +  bit            apb_open;
++  realtime       apb_ready_time;
 +  event          apb_ended;
 +  int            apb_back_to_back;
 +  int            apb_after_idle;
@@ -54,16 +55,10 @@
    // Report a failure and stop after many
    task automatic fail(string text);
      $display("ERROR %0t ps: %s", $realtime, text);
-@@ -483,12 +509,122 @@
+@@ -535,6 +562,95 @@
      end
    endtask
  
--  // APB master, driven on the falling edge of pclk
--  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
--                            input bit [3:0] strobe, output bit [31:0] read_data,
--                            output bit error, input int expected_waits);
--    int waits;
--    @(negedge pclk);
 +  // Register map of the interface: reset values, writable bits and refused accesses
 +  function automatic bit register_mapped(int word);
 +    return word <= 1 || (word >= 4 && word <= 11) || (word >= 16 && word <= 23);
@@ -153,40 +148,85 @@
 +    end
 +  endtask
 +
-+  // APB master, driven on the falling edge of pclk. An access either follows the last
-+  // ready cycle at once with apb_psel held high, or leaves apb_psel low for one cycle.
+   // APB master. Every output changes apb_delay after a rising pclk edge, and the block's
+   // outputs are taken as sampled at the edge.
+   clocking apb_sample @(posedge pclk);
+@@ -556,23 +672,58 @@
+     apb_pprot   = apb_random.next()[2:0];
+   endtask
+ 
+-  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+-                            input bit [3:0] strobe, output bit [31:0] read_data,
+-                            output bit error, input int expected_waits);
+-    int waits;
+-    int idle;
++  // Wait for the drive time that follows the last ready edge
++  task automatic wait_after_ready();
++    realtime left;
++    left = apb_ready_time + apb_delay - $realtime;
++    if (left > 0.0) begin
++      #(left);
++    end
++  endtask
+ 
+-    // Start the setup phase after 1 to 3 rising edges with apb_psel low
+-    idle = 1 + apb_spacing.below(apb_idle_longest);
+-    forever begin
+-      @(posedge pclk);
+-      #(apb_delay);
+-      if (apb_idle_edges >= idle) begin
+-        break;
++  // An access either follows the last ready edge at once with apb_psel held high, or
++  // leaves apb_psel low for 1 to 3 cycles
 +  task automatic drive_apb_access(input bit write, input bit [11:0] address,
 +                                  input bit [31:0] data, input bit [3:0] strobe,
 +                                  output bit [31:0] read_data, output bit error,
 +                                  input int expected_waits);
 +    int    waits;
++    int    idle;
++    bit    open;
 +    bit    chained;
 +    string spacing;
++    open    = apb_open;
 +    chained = 0;
-+    if (apb_open) begin
-+      chained = apb_spacing.below(100) < apb_chain_percent;
++    if (open) begin
++      chained = apb_chaining.below(100) < apb_chain_percent;
 +    end
 +    apb_open = 0;
 +    if (chained) begin
++      idle    = 0;
 +      spacing = "back to back";
 +      apb_back_to_back++;
 +      apb_run++;
++      wait_after_ready();
 +    end else begin
-+      spacing     = "after an idle cycle";
-+      apb_psel    = 1'b0;
-+      apb_penable = 1'b0;
++      idle    = 1 + apb_spacing.below(apb_idle_longest);
++      spacing = $sformatf("after %0d idle cycles", idle);
 +      apb_after_idle++;
 +      apb_run = 1;
-+      @(negedge pclk);
-+    end
++      if (open) begin
++        wait_after_ready();
++        drive_apb_idle();
++      end
++      forever begin
++        @(posedge pclk);
++        #(apb_delay);
++        if (apb_idle_edges >= idle) begin
++          break;
++        end
++        drive_apb_idle();
+       end
+-      drive_apb_idle();
+     end
+     apb_idle_cycles[idle]++;
 +    apb_longest_run = (apb_run > apb_longest_run) ? apb_run : apb_longest_run;
      apb_psel    = 1'b1;
      apb_penable = 1'b0;
      apb_pwrite  = write;
-@@ -518,19 +654,75 @@
-     error     = apb_pslverr;
+@@ -604,13 +755,69 @@
+     error     = apb_sample.apb_pslverr;
      // Check read data on reads only, since APB leaves it free on writes
-     if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+     if ($isunknown(apb_sample.apb_pslverr) || (!write && $isunknown(apb_sample.apb_prdata))) begin
 -      fail($sformatf("APB access to 0x%03h returned unknown bits", address));
 +      fail($sformatf("APB access to 0x%03h %s returned unknown bits", address, spacing));
      end
@@ -197,23 +237,19 @@
      end
 +    check_apb_response(write, address, data, strobe, read_data, error, spacing);
 +
-+    // Leave apb_psel high for an access that starts in this step, and drop apb_penable
-     @(negedge pclk);
--    apb_psel    = 1'b0;
-     apb_penable = 1'b0;
-+    apb_open    = 1;
++    // Leave the bus to an access that starts before the next drive time
++    apb_ready_time = $realtime;
++    apb_open       = 1;
 +    -> apb_ended;
- 
-     // Change the write data between accesses, where APB leaves it free
-     apb_pwdata = apb_random.next();
-   endtask
- 
++  endtask
++
 +  // Close the bus after an access that no other follows at once
 +  always begin
 +    @(apb_ended);
-+    #1;
+     #(apb_delay);
+-    drive_apb_idle();
 +    if (apb_open) begin
-+      apb_psel = 1'b0;
++      drive_apb_idle();
 +      apb_open = 0;
 +    end
 +  end
@@ -257,24 +293,26 @@
 +    wait (!apb_pending);
 +    read_data = apb_request.read_data;
 +    error     = apb_request.error;
-+  endtask
-+
+   endtask
+ 
    task automatic apb_read(input bit [11:0] address, output bit [31:0] value);
-     bit error;
-     apb_access(0, address, 0, 0, value, error, 1);
-@@ -910,6 +1102,11 @@
+@@ -1009,8 +1216,13 @@
      foreach (board.errors[i]) begin
        fail(board.errors[i]);
      end
+-    $display("INFO APB accesses after 1, 2 and 3 idle cycles: %0d, %0d, %0d", apb_idle_cycles[1],
+-             apb_idle_cycles[2], apb_idle_cycles[3]);
++    $display("INFO APB accesses after 0, 1, 2 and 3 idle cycles: %0d, %0d, %0d, %0d",
++             apb_idle_cycles[0], apb_idle_cycles[1], apb_idle_cycles[2], apb_idle_cycles[3]);
 +    if (apb_back_to_back == 0 || apb_after_idle == 0) begin
 +      fail("stimulus: the run did not mix back-to-back and idle-separated APB accesses");
 +    end
-+    $display("INFO %0d back-to-back APB accesses checked, %0d after an idle cycle, up to %0d with apb_psel held high",
++    $display("INFO %0d back-to-back APB accesses checked, %0d after 1 to 3 idle cycles, up to %0d with apb_psel held high",
 +             apb_back_to_back, apb_after_idle, apb_longest_run);
      if (failures == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1890,6 +2087,373 @@
+@@ -2005,6 +2217,375 @@
      expect_read(ADDR_ID, ID_VALUE, "ID after presetn");
      wait_words(50);
      expect_read(ADDR_STATUS, 32'h0000_0112, "STATUS after presetn");
@@ -286,8 +324,8 @@
 +    program_framing(0, default_framing(0));
 +    rate_sel   = 1'b0;
 +    upstream_b = 1'b0;
-+    fec_period = fec_a_period;
 +    $display("INFO %0t ps: rate_sel set to 0 with the upstream quiet", $realtime);
++    schedule_fec_move(0);
 +    wait_rx(100);
 +    model.switch_mode(0);
 +    back_to_back_cases("after the switch to mode A");
@@ -388,11 +426,10 @@
 +        apb_access(write, address, data, 4'hF, unused, error, -1);
 +      end
 +      begin
-+        if (phase > 0) begin
++        // Assert presetn 2 ns after the falling edge of the chosen cycle, once the master
++        // has driven it
++        repeat (phase + 1) begin
 +          @(negedge pclk);
-+        end
-+        if (phase > 1) begin
-+          @(posedge pclk);
 +        end
 +        #2000;
 +        if (phase == 2 && apb_pready !== 1'b1) begin
@@ -455,10 +492,11 @@
 +    read_map(32'h0000_0102, $sformatf("after a write %s", what));
 +  endtask
 +
-+  // A write and reads back to back after a reset of clk_fec or clk_rx alone. The reset is
-+  // released just after a falling pclk edge, and its domain leaves reset about 3 ns later.
-+  // The first setup phase is driven at that falling edge (cycles 0), so that the next
-+  // rising edge samples it, or one cycle later (cycles 1).
++  // A write and reads back to back after a reset of clk_fec or clk_rx alone. Called at a
++  // falling pclk edge, the first setup phase is driven after the next rising edge (cycles
++  // 0) or one cycle later (cycles 1). The reset is released just after the falling edge
++  // that follows, and its domain leaves reset about 3 ns later, so the rising edge after
++  // that samples the first setup phase at cycles 0.
 +  task automatic accesses_after_release(int cycles, bit [11:0] address, bit [31:0] data);
 +    repeat (cycles) begin
 +      @(negedge pclk);
@@ -474,6 +512,7 @@
 +    fec_assert_request = 1;
 +    @(fec_tick);
 +    wait_fec(hold);
++    @(negedge pclk);
 +    fork
 +      begin
 +        @(negedge pclk);
@@ -491,6 +530,7 @@
 +    wait_rx(hold);
 +    rephase_distance = distance;
 +    rephase_request  = 1;
++    @(negedge pclk);
 +    fork
 +      begin
 +        @(negedge pclk);
@@ -648,7 +688,7 @@
      finish_run();
    endtask
  
-@@ -1970,6 +2534,14 @@
+@@ -2113,6 +2694,14 @@
      pclk_ready_seen     = 0;
      overflow_base       = 0;
      underflow_base      = 0;
@@ -663,15 +703,15 @@
  
      $timeformat(-12, 0, "", 0);
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -1983,6 +2555,7 @@
-     framer = new(64'(seed) * 64'd7919 + 64'd17);
+@@ -2127,6 +2716,7 @@
      random = new(64'(seed) * 64'd104729 + 64'd3);
      apb_random = new(64'(seed) * 64'd1299709 + 64'd5);
-+    apb_spacing = new(64'(seed) * 64'd15485863 + 64'd11);
+     apb_spacing = new(64'(seed) * 64'd49979687 + 64'd19);
++    apb_chaining = new(64'(seed) * 64'd15485863 + 64'd11);
+     fec_random = new(64'(seed) * 64'd32452843 + 64'd13);
      $display("INFO test %s seed %0d", test_name, seed);
- 
-     case (test_name)
-@@ -1998,6 +2571,7 @@
+     take_fec_clock();
+@@ -2145,6 +2735,7 @@
        "framing_ends": run_framing_ends();
        "elastic":      run_elastic();
        "lock_tuning":  run_lock_tuning();

@@ -35,8 +35,8 @@
     },
     {
       "port": "clk_fec",
-      "period_ns": 0.873077,
-      "target_ns": 0.873077
+      "period_ns": 0.855615,
+      "target_ns": 0.855615
     },
     {
       "port": "pclk",
@@ -70,6 +70,7 @@
     "top": "dharwad_dfr_tb",
     "files": [
       "build/eco/tb/dfr_model_pkg.sv",
+      "build/eco/tb/dfr_fec_divider.sv",
       "build/eco/tb/dharwad_dfr_tb.sv"
     ],
     "inc": [],

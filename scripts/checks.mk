@@ -30,8 +30,8 @@ EQUIV_DIR := $(NETSIM_DIR)/equiv
 netlist-checks: rate-switch rate-switch-fails reset-x reset-x-fails equiv equiv-fails
 
 # Switch from A to B to A under traffic against the model, and measure every clk_rx phase
-RATE_SWITCH_SOURCES := scripts/rate_switch.sh scripts/netlist_files.sh tb/dfr_model_pkg.sv tb/dharwad_dfr_tb.sv $(BENCH_DESIGN) \
-  tests/netlist/clock_phase_monitor.sv tests/netlist/clock_phase_bind.sv tests/netlist/switch_timeline.sv tests/netlist/switch_timeline_bind.sv
+RATE_SWITCH_SOURCES := scripts/rate_switch.sh scripts/netlist_files.sh tb/dfr_model_pkg.sv tb/dfr_fec_divider.sv tb/dharwad_dfr_tb.sv \
+  $(BENCH_DESIGN) tests/netlist/clock_phase_monitor.sv tests/netlist/clock_phase_bind.sv tests/netlist/switch_timeline.sv tests/netlist/switch_timeline_bind.sv
 
 rate-switch: $(GATE_NETLIST) $(RATE_SWITCH_SOURCES)
 	@SIMULATE="$(SIMULATE_NETLIST)" DESIGN_FILE=$(BENCH_DESIGN) scripts/rate_switch.sh $(GATE_NETLIST) \

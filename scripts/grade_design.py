@@ -7,8 +7,9 @@ import os
 import subprocess
 import sys
 
-# Clocks whose periods follow the grade: clk_a, and clk_fec at its nominal 49/50 of clk_rx in mode A
-GRADE_CLOCKS = {"clk_a": "a_period", "clk_fec": "fec_nominal_a"}
+# Clocks whose periods follow the grade: clk_a, and clk_fec in mode A, whose divider gives the clk_rx period
+# on 48 of every 49 cycles, the period that the bench applies and the constraints time
+GRADE_CLOCKS = {"clk_a": "a_period", "clk_fec": "a_period"}
 
 
 def grade_periods(grade, constraints):

@@ -30,6 +30,7 @@ bench=$(realpath "${BENCH_DIR:-$here/tb}")
 {
     cat "$work/netlist.f"
     echo "$bench/dfr_model_pkg.sv"
+    echo "$bench/dfr_fec_divider.sv"
     echo "$bench/dharwad_dfr_tb.sv"
     echo "$here/tests/netlist/clock_phase_monitor.sv"
     echo "$here/tests/netlist/clock_phase_bind.sv"

@@ -33,6 +33,9 @@ module dharwad_dfr_tb;
   // stays within a few words of START (16 here)
   localparam int FLUSH_LOSS = 24;
 
+  // clk_rx cycles from a rate_sel change to the first word in the new mode
+  localparam int SWITCH_QUIET = 100;
+
   logic [511:0] rx_data;
   logic         rx_valid;
   wire  [511:0] fec_data;
@@ -58,7 +61,7 @@ module dharwad_dfr_tb;
   wire          apb_pslverr;
   logic         clk_a;
   logic         clk_b;
-  logic         clk_fec;
+  wire          clk_fec;
   logic         pclk;
   logic         scan_clk;
   logic         rst_rx_n;
@@ -114,6 +117,8 @@ module dharwad_dfr_tb;
   dfr_framer     framer;
   dfr_random     random;
   dfr_random     apb_random;
+  dfr_random     apb_spacing;
+  dfr_random     fec_random;
 
   string         test_name;
   int            seed;
@@ -124,6 +129,17 @@ module dharwad_dfr_tb;
   real           fec_period;
   int            read_words;
   realtime       watchdog_ps;
+
+  // clk_fec from the FEC neighbour's divider, or an even clock with +fec_even
+  bit            fec_even;
+  logic          clk_fec_even;
+  wire           clk_fec_divided;
+  logic          fec_source_b;
+  real           fec_delay_a;
+  real           fec_delay_b;
+  bit            fec_move_pending;
+  int            fec_move_mode;
+  int            fec_move_cycles;
 
   // Upstream control, read by the upstream process at each falling edge
   bit            upstream_b;
@@ -163,6 +179,12 @@ module dharwad_dfr_tb;
   longint        fec_word_cycles[$];
   event          fec_tick;
 
+  // APB master timing: outputs change this long after a rising pclk edge
+  real           apb_delay;
+  int            apb_idle_longest;
+  int            apb_idle_edges;
+  int            apb_idle_cycles[4];
+
   // Register shadow and counter bases
   bit            pclk_ready_seen;
   int            overflow_base;
@@ -192,10 +214,40 @@ module dharwad_dfr_tb;
   end
 
   initial begin
-    clk_fec = 1'b0;
+    clk_fec_even = 1'b0;
     wait (fec_a_period > 0.0);
     #(fec_a_period / 3.0);
-    forever #(fec_period / 2.0) clk_fec = ~clk_fec;
+    forever #(fec_period / 2.0) clk_fec_even = ~clk_fec_even;
+  end
+
+  dfr_fec_divider u_fec_divider (
+    .clk_a    (clk_a),
+    .clk_b    (clk_b),
+    .delay_a  (fec_delay_a),
+    .delay_b  (fec_delay_b),
+    .select_b (fec_source_b),
+    .enable   (1'b1),
+    .clk_fec  (clk_fec_divided)
+  );
+
+  assign clk_fec = fec_even ? clk_fec_even : clk_fec_divided;
+
+  // Move clk_fec to the source of a mode
+  task automatic move_fec(int mode);
+    fec_source_b = mode[0];
+    fec_period   = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
+  endtask
+
+  // Move it once the scheduled number of clk_rx cycles has passed
+  initial begin
+    forever begin
+      wait (fec_move_pending);
+      wait_rx(fec_move_cycles);
+      move_fec(fec_move_mode);
+      fec_move_pending = 0;
+      $display("INFO %0t ps: clk_fec moved to the source of mode %s", $realtime,
+               (fec_move_mode == 0) ? "A" : "B");
+    end
   end
 
   initial begin
@@ -483,12 +535,44 @@ module dharwad_dfr_tb;
     end
   endtask
 
-  // APB master, driven on the falling edge of pclk
+  // APB master. Every output changes apb_delay after a rising pclk edge, and the block's
+  // outputs are taken as sampled at the edge.
+  clocking apb_sample @(posedge pclk);
+    input apb_psel, apb_pready, apb_prdata, apb_pslverr;
+  endclocking
+
+  always @(apb_sample) begin
+    apb_idle_edges <= apb_sample.apb_psel ? 0 : apb_idle_edges + 1;
+  end
+
+  // Leave the bus idle, with random values where APB leaves them free
+  task automatic drive_apb_idle();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = apb_random.next()[0];
+    apb_paddr   = apb_random.next()[11:0];
+    apb_pwdata  = apb_random.next();
+    apb_pstrb   = apb_random.next()[3:0];
+    apb_pprot   = apb_random.next()[2:0];
+  endtask
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                             input bit [3:0] strobe, output bit [31:0] read_data,
                             output bit error, input int expected_waits);
     int waits;
-    @(negedge pclk);
+    int idle;
+
+    // Start the setup phase after 1 to 3 rising edges with apb_psel low
+    idle = 1 + apb_spacing.below(apb_idle_longest);
+    forever begin
+      @(posedge pclk);
+      #(apb_delay);
+      if (apb_idle_edges >= idle) begin
+        break;
+      end
+      drive_apb_idle();
+    end
+    apb_idle_cycles[idle]++;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -496,15 +580,18 @@ module dharwad_dfr_tb;
     apb_pwdata  = write ? data : apb_random.next();
     apb_pstrb   = write ? strobe : 4'b0000;
     apb_pprot   = apb_random.next()[2:0];
-    @(negedge pclk);
+    @(apb_sample);
+    #(apb_delay);
     apb_penable = 1'b1;
+
+    // Wait states up to the edge that samples apb_pready high
     waits = 0;
     forever begin
-      #1;
-      if (apb_pready === 1'b1) begin
+      @(apb_sample);
+      if (apb_sample.apb_pready === 1'b1) begin
         break;
       end
-      if (apb_pready !== 1'b0 && presetn === 1'b1 && pclk_ready_seen) begin
+      if (apb_sample.apb_pready !== 1'b0 && presetn === 1'b1 && pclk_ready_seen) begin
         fail("apb_pready is unknown");
       end
       waits++;
@@ -512,23 +599,18 @@ module dharwad_dfr_tb;
         fail($sformatf("APB access to 0x%03h never completed", address));
         break;
       end
-      @(negedge pclk);
     end
-    read_data = apb_prdata;
-    error     = apb_pslverr;
+    read_data = apb_sample.apb_prdata;
+    error     = apb_sample.apb_pslverr;
     // Check read data on reads only, since APB leaves it free on writes
-    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+    if ($isunknown(apb_sample.apb_pslverr) || (!write && $isunknown(apb_sample.apb_prdata))) begin
       fail($sformatf("APB access to 0x%03h returned unknown bits", address));
     end
     if (expected_waits >= 0 && waits != expected_waits) begin
       fail($sformatf("APB access to 0x%03h took %0d wait states", address, waits));
     end
-    @(negedge pclk);
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
-
-    // Change the write data between accesses, where APB leaves it free
-    apb_pwdata = apb_random.next();
+    #(apb_delay);
+    drive_apb_idle();
   endtask
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] value);
@@ -604,6 +686,23 @@ module dharwad_dfr_tb;
     start_traffic(distance);
   endtask
 
+  // The FEC neighbour moves clk_fec once the clk_rx domain has taken up the new mode, and
+  // until then an empty read counts an underflow. The move is drawn from the rate_sel
+  // change to one superframe after traffic resumes, which is still before reading can
+  // start, because a lock needs two training sequences one superframe apart.
+  task automatic schedule_fec_move(int mode);
+    int window;
+    if (fec_move_pending) begin
+      fail("stimulus: a rate switch came before clk_fec had moved for the last one");
+    end
+    window           = SWITCH_QUIET + model.framing[mode].length / 32;
+    fec_move_mode    = mode;
+    fec_move_cycles  = fec_random.below(window);
+    fec_move_pending = 1;
+    $display("INFO %0t ps: step 4 of the switch, clk_fec moves to the source of mode %s %0d clk_rx cycles after the rate_sel change (drawn from 0 to %0d, traffic resumes after %0d)",
+             $realtime, (mode == 0) ? "A" : "B", fec_move_cycles, window - 1, SWITCH_QUIET);
+  endtask
+
   // Rate switch under traffic, as the upstream block and the FEC clock follow it
   task automatic rate_switch(int mode, int distance);
     int      window;
@@ -619,11 +718,11 @@ module dharwad_dfr_tb;
     window     = model.window;
     rate_sel   = mode[0];
     upstream_b = mode[0];
-    fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
     $display("INFO %0t ps: rate_sel set to %0d", $realtime, mode);
+    schedule_fec_move(mode);
     deadline   = $realtime + 8.0 * model.framing[mode].length / 32.0 *
                  ((mode == 0) ? a_period : CLK_B_PERIOD);
-    wait_rx(100);
+    wait_rx(SWITCH_QUIET);
     model.switch_mode(mode);
     pilot_ready_percent = pilot_percent;
     train_ready_percent = train_percent;
@@ -653,8 +752,8 @@ module dharwad_dfr_tb;
         wait_pclk(1);
         rate_sel   = mode[0];
         upstream_b = mode[0];
-        fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
         $display("INFO %0t ps: rate_sel set to %0d", $realtime, mode);
+        schedule_fec_move(mode);
       end
     join
     deadline = $realtime + 8.0 * model.framing[mode].length / 32.0 *
@@ -841,7 +940,7 @@ module dharwad_dfr_tb;
   task automatic power_up(int mode);
     rate_sel   = mode[0];
     upstream_b = mode[0];
-    fec_period = (mode == 0) ? fec_a_period : CLK_FEC_B_PERIOD;
+    move_fec(mode);
     model.mode = mode;
     wait_pclk(2);
     checks_armed = 1;
@@ -910,6 +1009,8 @@ module dharwad_dfr_tb;
     foreach (board.errors[i]) begin
       fail(board.errors[i]);
     end
+    $display("INFO APB accesses after 1, 2 and 3 idle cycles: %0d, %0d, %0d", apb_idle_cycles[1],
+             apb_idle_cycles[2], apb_idle_cycles[3]);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -989,7 +1090,9 @@ module dharwad_dfr_tb;
       fail($sformatf("stimulus: the model is in state %0d with %0d misses and %0d losses %s",
                      model.state, model.miss_count, model.loss_count, when));
     end
-    started = framer.started;
+    // Leave one idle cycle between these reads, so that all four end before the next check
+    started          = framer.started;
+    apb_idle_longest = 1;
     apb_read(ADDR_STATUS, value);
     if (value[4:0] != {model.mode[0], 2'b00, 2'(state)}) begin
       fail($sformatf("STATUS reads 0x%08h %s, expected state %0d", value, when, state));
@@ -1000,6 +1103,7 @@ module dharwad_dfr_tb;
     expect_read(ADDR_MISS_COUNT, misses, $sformatf("MISS_COUNT %s", when));
     expect_read(ADDR_LOSS_COUNT, losses, $sformatf("LOSS_COUNT %s", when));
     expect_read(ADDR_LOCK_COUNT, model.lock_count, $sformatf("LOCK_COUNT %s", when));
+    apb_idle_longest = 3;
     if (framer.started != started) begin
       fail($sformatf("stimulus: the register reads %s overlapped a training check", when));
     end
@@ -1408,9 +1512,16 @@ module dharwad_dfr_tb;
     if (value != 3 || underflows != 3) begin
       fail($sformatf("three input gaps gave UNDERFLOWS %0d and %0d output gaps", value, underflows));
     end
-    fec_period = fec_a_period * 1.25;
+    // Slow clk_fec for a while. The divider takes PLL B, as if clk_fec had not been moved
+    // after a switch from B to A, and the even clock runs 25% slow.
+    if (fec_even) begin
+      fec_period = fec_a_period * 1.25;
+    end else begin
+      move_fec(1);
+    end
+    $display("INFO %0t ps: clk_fec slowed to %0.1f ps", $realtime, fec_period);
     wait_rx(1000);
-    fec_period = fec_a_period;
+    move_fec(0);
     wait_rx(300);
     wait_words(60);
     $display("INFO %0t ps: %0d overflows seen in the output", $realtime,
@@ -1631,11 +1742,15 @@ module dharwad_dfr_tb;
     presetn = 1'b0;
     model.reset_registers();
     wait_pclk(3);
-    release_apb_reset();
+
+    // Start the write with the release, so that its setup phase is driven in the cycle in
+    // which presetn rises
     fork
+      release_apb_reset();
       write_lock(0, 29, 1, 4'b0011, -1);
       begin
         edges = 0;
+        wait (presetn === 1'b1);
         do begin
           @(posedge pclk);
           edges++;
@@ -1912,6 +2027,27 @@ module dharwad_dfr_tb;
              a_period, CLK_B_PERIOD, fec_a_period, CLK_FEC_B_PERIOD, PCLK_PERIOD);
   endtask
 
+  // Draw the phase of the FEC neighbour's copy of each PLL to the block's clk_a and clk_b
+  task automatic take_fec_clock();
+    fec_even    = $test$plusargs("fec_even");
+    fec_delay_a = a_period * fec_random.below(1000) / 1000.0;
+    fec_delay_b = CLK_B_PERIOD * fec_random.below(1000) / 1000.0;
+    if (fec_even) begin
+      $display("INFO clk_fec is an even clock at its nominal period");
+    end else begin
+      $display("INFO clk_fec from the divider, one source pulse in 50 removed, source delayed %0.1f ps from clk_a and %0.1f ps from clk_b",
+               fec_delay_a, fec_delay_b);
+    end
+  endtask
+
+  // Draw the delay after the rising pclk edge at which the master drives, within the 4 ns
+  // input delay of the APB ports. It is never 0, which would race the block's registers.
+  task automatic take_apb_timing();
+    apb_delay = 1.0 + apb_spacing.below(4000);
+    $display("INFO APB master drives %0.0f ps after the rising pclk edge and samples at the edge",
+             apb_delay);
+  endtask
+
   // Test selection
   initial begin
     take_clock_periods();
@@ -1936,6 +2072,13 @@ module dharwad_dfr_tb;
     scan_en             = 1'b0;
     scan_in             = '0;
     fec_period          = fec_a_period;
+    fec_source_b        = 1'b0;
+    fec_move_pending    = 0;
+    fec_move_mode       = 0;
+    fec_move_cycles     = 0;
+    apb_idle_longest    = 3;
+    apb_idle_edges      = 0;
+    apb_idle_cycles     = '{default: 0};
     failures            = 0;
     checks_armed        = 0;
     fec_reset_window    = -1;
@@ -1983,7 +2126,11 @@ module dharwad_dfr_tb;
     framer = new(64'(seed) * 64'd7919 + 64'd17);
     random = new(64'(seed) * 64'd104729 + 64'd3);
     apb_random = new(64'(seed) * 64'd1299709 + 64'd5);
+    apb_spacing = new(64'(seed) * 64'd49979687 + 64'd19);
+    fec_random = new(64'(seed) * 64'd32452843 + 64'd13);
     $display("INFO test %s seed %0d", test_name, seed);
+    take_fec_clock();
+    take_apb_timing();
 
     case (test_name)
       "workload":     run_workload();

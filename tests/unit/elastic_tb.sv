@@ -13,8 +13,12 @@ module elastic_tb;
   localparam int FULL   = 2;
 
   logic         clk_rx = 1'b0;
-  logic         clk_fec = 1'b0;
+  wire          clk_fec;
+  logic         clk_fec_even = 1'b0;
+  wire          clk_fec_divided;
   logic         run_fec = 1'b1;
+  bit           divided = 1'b0;
+  real          divider_delay = 0.0;
   logic         rst_rx_n = 1'b1;
   logic         rst_fec_n = 1'b1;
   logic         scan_en = 1'b0;
@@ -116,30 +120,33 @@ module elastic_tb;
     rst_fec_n = 1'b0;
   end
 
-  // With +divided, clk_fec is clk_rx with one pulse in 50 removed, as from a
-  // fractional divider; otherwise it runs free at 49/50 of the rate
+  // With +divided, clk_fec comes from the FEC neighbour's divider, which removes one
+  // pulse in 50 from a copy of clk_rx at a random phase. Otherwise it runs free at 49/50
+  // of the rate. Both leave out whole pulses while run_fec is low.
+  dfr_fec_divider u_fec_divider (
+    .clk_a    (clk_rx),
+    .clk_b    (1'b0),
+    .delay_a  (divider_delay),
+    .delay_b  (0.0),
+    .select_b (1'b0),
+    .enable   (run_fec),
+    .clk_fec  (clk_fec_divided)
+  );
+
+  assign clk_fec = divided ? clk_fec_divided : clk_fec_even;
+
   initial begin
     real offset;
-    int  pulse;
     offset = real'($urandom_range(900)) + 0.5;
-    if ($test$plusargs("divided")) begin
-      pulse = 0;
-      forever begin
-        @(posedge clk_rx);
-        pulse++;
-        if (pulse % 50 != 0) begin
-          #(offset / 2.0);
-          clk_fec = run_fec;
-          #(PERIOD_RX / 2.0);
-          clk_fec = 1'b0;
-        end
-      end
-    end else begin
-      #(offset);
-      forever begin
-        #(PERIOD_FEC / 2.0);
-        clk_fec = ~clk_fec & run_fec;
-      end
+    divider_delay = offset;
+    divided = $test$plusargs("divided");
+    if (divided) begin
+      $display("elastic_tb: clk_fec from the divider, clk_rx copy delayed %0.1f ps", offset);
+    end
+    #(offset);
+    forever begin
+      #(PERIOD_FEC / 2.0);
+      clk_fec_even = ~clk_fec_even & run_fec;
     end
   end
 

@@ -44,7 +44,7 @@ for seed in 1 2 3 4 5 6 7 8; do
 done
 
 build elastic_tb "$rtl/dfr_elastic.sv" "$rtl/dfr_egress.sv" "$rtl/dfr_sync.sv" "$rtl/dfr_reset_sync.sv" \
-  "$rtl/dfr_clock_gate.sv" "$rtl/dfr_sram_64x64.sv" "$rtl/models/fakeregfile_64x64.sv"
+  "$rtl/dfr_clock_gate.sv" "$rtl/dfr_sram_64x64.sv" "$rtl/models/fakeregfile_64x64.sv" "$root/tb/dfr_fec_divider.sv"
 for seed in 1 2 3 4; do
   run elastic_tb $seed
   run elastic_tb $seed +divided
