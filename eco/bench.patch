@@ -19,7 +19,7 @@
    dfr_random     fec_random;
  
    string         test_name;
-@@ -187,9 +188,35 @@
+@@ -188,9 +189,35 @@
  
    // Register shadow and counter bases
    bit            pclk_ready_seen;
@@ -55,7 +55,7 @@
    // Report a failure and stop after many
    task automatic fail(string text);
      $display("ERROR %0t ps: %s", $realtime, text);
-@@ -535,6 +562,95 @@
+@@ -536,6 +563,95 @@
      end
    endtask
  
@@ -151,7 +151,7 @@
    // APB master. Every output changes apb_delay after a rising pclk edge, and the block's
    // outputs are taken as sampled at the edge.
    clocking apb_sample @(posedge pclk);
-@@ -556,23 +672,58 @@
+@@ -557,23 +673,58 @@
      apb_pprot   = apb_random.next()[2:0];
    endtask
  
@@ -223,7 +223,7 @@
      apb_psel    = 1'b1;
      apb_penable = 1'b0;
      apb_pwrite  = write;
-@@ -604,13 +755,69 @@
+@@ -605,13 +756,69 @@
      error     = apb_sample.apb_pslverr;
      // Check read data on reads only, since APB leaves it free on writes
      if ($isunknown(apb_sample.apb_pslverr) || (!write && $isunknown(apb_sample.apb_prdata))) begin
@@ -296,7 +296,7 @@
    endtask
  
    task automatic apb_read(input bit [11:0] address, output bit [31:0] value);
-@@ -1009,8 +1216,13 @@
+@@ -1010,8 +1217,13 @@
      foreach (board.errors[i]) begin
        fail(board.errors[i]);
      end
@@ -312,7 +312,7 @@
      if (failures == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -2005,6 +2217,375 @@
+@@ -2006,6 +2218,375 @@
      expect_read(ADDR_ID, ID_VALUE, "ID after presetn");
      wait_words(50);
      expect_read(ADDR_STATUS, 32'h0000_0112, "STATUS after presetn");
@@ -688,7 +688,7 @@
      finish_run();
    endtask
  
-@@ -2113,6 +2694,14 @@
+@@ -2114,6 +2695,14 @@
      pclk_ready_seen     = 0;
      overflow_base       = 0;
      underflow_base      = 0;
@@ -703,15 +703,15 @@
  
      $timeformat(-12, 0, "", 0);
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2127,6 +2716,7 @@
+@@ -2128,6 +2717,7 @@
      random = new(64'(seed) * 64'd104729 + 64'd3);
      apb_random = new(64'(seed) * 64'd1299709 + 64'd5);
      apb_spacing = new(64'(seed) * 64'd49979687 + 64'd19);
 +    apb_chaining = new(64'(seed) * 64'd15485863 + 64'd11);
-     fec_random = new(64'(seed) * 64'd32452843 + 64'd13);
-     $display("INFO test %s seed %0d", test_name, seed);
-     take_fec_clock();
-@@ -2145,6 +2735,7 @@
+     // Mix the test's name into the clk_fec phase and the APB delay, so that the runs of one
+     // seed do not share them
+     run_key = 0;
+@@ -2152,6 +2742,7 @@
        "framing_ends": run_framing_ends();
        "elastic":      run_elastic();
        "lock_tuning":  run_lock_tuning();

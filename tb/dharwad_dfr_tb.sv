@@ -122,6 +122,7 @@ module dharwad_dfr_tb;
 
   string         test_name;
   int            seed;
+  int unsigned   run_key;
   int            failures;
   bit            checks_armed;
   real           a_period     = 0.0;
@@ -2043,7 +2044,7 @@ module dharwad_dfr_tb;
   // Draw the delay after the rising pclk edge at which the master drives, within the 4 ns
   // input delay of the APB ports. It is never 0, which would race the block's registers.
   task automatic take_apb_timing();
-    apb_delay = 1.0 + apb_spacing.below(4000);
+    apb_delay = 1.0 + (apb_spacing.below(4000) + run_key % 4000) % 4000;
     $display("INFO APB master drives %0.0f ps after the rising pclk edge and samples at the edge",
              apb_delay);
   endtask
@@ -2127,7 +2128,13 @@ module dharwad_dfr_tb;
     random = new(64'(seed) * 64'd104729 + 64'd3);
     apb_random = new(64'(seed) * 64'd1299709 + 64'd5);
     apb_spacing = new(64'(seed) * 64'd49979687 + 64'd19);
-    fec_random = new(64'(seed) * 64'd32452843 + 64'd13);
+    // Mix the test's name into the clk_fec phase and the APB delay, so that the runs of one
+    // seed do not share them
+    run_key = 0;
+    foreach (test_name[index]) begin
+      run_key = run_key * 131 + test_name[index];
+    end
+    fec_random = new(64'(seed) * 64'd32452843 + 64'd13 + 64'(run_key) * 64'd15485863);
     $display("INFO test %s seed %0d", test_name, seed);
     take_fec_clock();
     take_apb_timing();
