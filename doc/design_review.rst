@@ -445,8 +445,9 @@ in the change. Its findings:
        The divider that removes one ``clk_rx`` pulse in 50 is not exercised at
        either grade. This predates the change.
      - note
-     - None in this release. It is listed in the verification plan.
-     - none
+     - None in this release. It is listed in the verification plan. Release
+       1.4.1 makes ``clk_fec`` from a divider in every run.
+     - every bench run from release 1.4.1, ``make fec-fill`` (run B-3)
 
 The reviewer found no fault in ``clk_fec`` of mode A (``a_period / 0.98``), in
 mode B's clocks, ``pclk`` and ``scan_clk``, in the rate switch deadlines, which

@@ -9,6 +9,108 @@ the behaviour of each port around its reset. A second testbench in
 ``tests/hunt`` measures the time to lock at every allowed ``HUNT_OFFSETS``, and
 a unit testbench runs the receive datapath at each of them.
 
+Checks and current figures
+--------------------------
+
+The table gives each check, the target or script that runs it, and its current
+figure for release 1.4 with the run that made it. The run records hold the
+logs and the figures of earlier releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 32 16
+
+   * - check
+     - how
+     - current figure
+     - run
+   * - function on the RTL
+     - top-level testbench, 12 runs, in the sign-off's ``bench`` check
+     - 12 runs pass at 941.2 and 855.615 ps; 2,858 and 2,715 words matched,
+       0 gap cycles
+     - S-22
+   * - function on netlists
+     - the same runs on the synthesized and routed netlists (``gatesim``)
+     - 24 of 24 items at each grade
+     - S-22
+   * - coverage
+     - the sign-off's ``coverage`` check
+     - 99.7% of lines, 97.7% of branches
+     - S-22
+   * - mutants
+     - the sign-off's ``mutants`` check, default draw
+     - 29 of 30, 20 of 20 in control logic
+     - S-22
+   * - mutants, second draw on release 1.4
+     - ``--only mutants --seed 2`` on ``dharwad_dfr_eco``
+     - 26 of 30, 19 of 20 in control logic, survivors 7, 15, 23, 24 and 91
+     - M-2, S-23
+   * - ``clk_fec`` from the fractional divider
+     - every top-level run, the netlist rate switch and the elastic buffer's
+       unit bench; ``make fec-fill``
+     - every run passes, 0 gap cycles; fill 19 to 22 words once reading has
+       started, at least 19 to empty and 42 to full of 64
+     - B-3, S-23
+   * - ``apb_pslverr`` outside ready and under ``presetn``
+     - ``make apb-pslverr-fails``
+     - both faults rejected, each by its own message
+     - B-3, S-23
+   * - configuration hand-over across a rate switch
+     - ``make handover``, ``make handover-fails``, ``make handover-reset-skew``
+       (a listed miss)
+     - no load within 150 ps of a reload for one switch or one reversal
+       (longest 6.18 and 8.47 ns); three changes collide (39 of 3,334 trials);
+       the forced reset skew leaves a mixed copy
+     - S-23
+   * - hunt at 8, 16 and 32 offsets
+     - hunt bench (``tests/run_bench.sh``)
+     - lock within 32/``HUNT_OFFSETS`` + 3 superframes at every start lane
+     - H-1, S-22
+   * - receive datapath
+     - ``tests/unit/run_receive.sh``, ``make receive-fewer-offsets``
+     - every case passes at 32, 16 and 8 offsets
+     - S-22
+   * - training admission and space
+     - ``make extract-restart``, ``extract-restart-space``,
+       ``extract-restart-fails``
+     - every admission and drop as predicted; the broken copy rejected
+     - S-22
+   * - lost-lock cases of ``misses``
+     - ``make misses-lost-lock-fails``
+     - both faults rejected at both periods
+     - B-2, S-22
+   * - latency, input to SRAM write
+     - ``make latency``, ``make latency-fails``
+     - longest exactly 11 edges in every phase of 14 runs; 12 edges rejected
+     - S-22
+   * - rate switch on netlists
+     - ``make rate-switch`` at both grades
+     - shortest ``clk_rx`` phase 470.6 and 427.808 ps
+     - S-22
+   * - unknowns after reset
+     - ``make reset-x`` on both netlists
+     - pass
+     - S-22
+   * - scan shift
+     - shift simulation through every chain
+     - 16 chains of 540 to 542 flops pass
+     - S-22
+   * - equivalence
+     - stitched and routed netlists against the RTL, the ECO's routed netlist
+       against the patched RTL
+     - proved equal in 21 s
+     - S-22
+   * - insertion and skew
+     - ``make clock-report`` at both grades
+     - 254.9 ps and 35.5 ps at most (``scan_clk``) on release 1.3.1; within
+       350 and 80 ps on release 1.4
+     - S-20, E-3
+   * - back-to-back APB accesses
+     - ``make apb-back-to-back``, ``make apb-back-to-back-fails``, the ``apb``
+       run
+     - pass on 1.4, 1.3.1 rejected; 445 back-to-back accesses checked
+     - E-3, S-22
+
 Testbench
 ---------
 
@@ -22,15 +124,16 @@ simulator and from every start state.
 The estimator processes drive ``est_pilot_ready`` and ``est_train_ready`` on the
 same falling edge and record a transfer when valid and ready are both high. The
 FEC process samples ``fec_data`` on the falling edge of ``clk_fec``. The APB
-master drives on the falling edge of ``pclk`` and expects exactly one wait state
-in every access. The testbench in ``tb/`` is that of release 1.3.1, whose master
-leaves ``apb_psel`` low for a cycle between accesses. Release 1.4's testbench is
-the patch ``eco/bench.patch`` (Release 1.4 below), whose master also issues
-accesses back to back. The
+master expects exactly one wait state in every access. The testbench in ``tb/``
+is that of release 1.3.1, whose master leaves ``apb_psel`` low between
+accesses, and release 1.4's testbench is the patch ``eco/bench.patch`` (Release
+1.4 below), whose master also issues accesses back to back. Release 1.4.1
+changes the master's idle cycles and drive edge (Release 1.4.1 below). The
 bench runs in a ``1ps/1fs`` timescale. It clocks ``clk_a`` at the period of the
 first ``+period_ns`` on its command line, and at the standard grade's 941.18 ps
-without one, and ``clk_fec`` follows ``rate_sel`` at 49/50 of the selected rate.
-Mode B's clocks and ``pclk`` keep their stated periods at both grades. A period
+without one. ``clk_fec`` follows ``rate_sel`` at 49/50 of the selected rate,
+from release 1.4.1 through a fractional divider as the FEC clock neighbour
+makes it. Mode B's clocks and ``pclk`` keep their stated periods at both grades. A period
 below the faster grade's 855.615 ps less 1%, or above the standard grade's plus
 1%, fails the run, and each run prints the periods that it uses. Waits that the
 documents give as a time, such as the four ``pclk`` cycles by which a counter
@@ -135,16 +238,15 @@ because the bench takes the first one.
 datapath (``tests/unit/receive_tb.sv``) at 32, 16 and 8 hunt offsets and runs
 its thirteen cases at each, with two seeds and a third for ``offsets``, after
 four seeds of the compaction unit testbench. Nearly all of its time goes into
-the builds, one for each width. On a machine shared with other jobs each build
-took about 10 minutes with 4 threads, so the three widths took about half an
-hour, while the 27 runs of one width took 0.5 s of simulation. CI therefore
-runs it at the 32 offsets that the block is built with (``--offsets 32``),
-which keeps every case and both seeds and took 572 s from an empty folder.
-Building with ``-O1`` did not shorten the build. ``make receive-fewer-offsets``
-runs the same cases at 16 and 8 offsets outside CI.
+the builds, about 10 minutes each with 4 threads on a shared machine, while the
+27 runs of one width take 0.5 s of simulation (``-O1`` does not shorten the
+build). CI therefore runs it at the 32 offsets that the block is built with
+(``--offsets 32``), which keeps every case and both seeds and took 572 s from
+an empty folder. ``make receive-fewer-offsets`` runs the same cases at 16 and 8
+offsets outside CI.
 
-``tests/unit/run_extract_restart.sh`` builds the unit testbench of training
-extraction at a new setting (``tests/unit/extract_restart_tb.sv``) and runs it at
+``tests/unit/run_extract_restart.sh`` builds the training extraction bench
+(``tests/unit/extract_restart_tb.sv``) and runs it at
 T = 8, 12, 16, 24 and 32, then twice with gaps in the input. ``--space`` runs
 its released-space cases instead, which include a lost lock and the lock that
 follows. ``make extract-restart`` and ``make extract-restart-space`` run it on the
@@ -155,25 +257,22 @@ whose restart word no longer cuts short a sequence in progress
 three.
 
 ``make misses-lost-lock-fails`` (``tests/misses.mk``) builds the top-level
-testbench twice on copies of ``rtl/dfr_position.sv`` with a fault each: the
-boundary flag of the word at extraction left unmasked in the rebase cycle
-(``tests/cases/lost_lock_boundary_unmasked.sed``) and a rebase target between N
-and 2N left unreduced (``tests/cases/lost_lock_rebase_unreduced.sed``), the
-changes of mutants 93 and 94 written out by hand from their description. It runs
-``misses`` on each at the ``clk_a`` periods of both configurations, 941.2 and
-855.615 ps, and requires ``BENCH FAIL`` with an error of the lost-lock case at
-N = 156 and at N = 128 respectively. A change to that run that moves a case off
-the stream alignment its fault needs fails this check. Given
-``MISSES_FAILS_CASES=comment_only:156``, a copy that differs only in a comment
-(``tests/cases/lost_lock_comment_only.sed``), the check reports that ``misses``
-did not reject it and fails. The two builds take about 10 minutes on a shared
-machine, so ``make signoff`` runs the check and CI does not.
+testbench on two copies of ``rtl/dfr_position.sv``, each with the change of
+mutant 93 or 94 written out by hand (``tests/cases/lost_lock_*.sed``). It runs
+``misses`` on each at 941.2 and 855.615 ps and requires ``BENCH FAIL`` with an
+error of the lost-lock case at N = 156 and at N = 128 respectively, so a change
+to that run that moves a case off the stream alignment its fault needs fails
+this check. Run record B-2 gives the rejections and the check failing on a copy
+that differs only in a comment. The two builds take about 10 minutes on a
+shared machine, so ``make signoff`` runs the check and CI does not.
 
 Runs
 ----
 
 The times are those of the RTL, measured in Verilator and in the four-state
-simulator, without the build. All eleven runs take 2.2 s together in Verilator.
+simulator, without the build. The twelfth run, ``lock_tuning``, is described
+under LOCK writes. Release 1.4's twelve runs take 4.0 s together in Verilator
+at 941.2 ps and 4.4 s at 855.615 ps (run E-3).
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +367,9 @@ LOCK writes
 
 Since release 1.1 the block keeps the lock, the flywheel and the buffer when a
 write changes only ``HIT`` or ``MISSES`` of the mode in use (interface,
-Registers). Release 1.1 carried its bench changes as a patch. Release 1.2 has
-them in ``tb/`` and ``tests/unit/``: the run ``lock_tuning``, four cases of the
-receive unit testbench and the check of ``rx_lock_changed`` in the register unit
-testbench. The model's ID is 0x4446_5203.
+Registers). The top-level run ``lock_tuning``, four cases of the receive unit
+testbench and the check of ``rx_lock_changed`` in the register unit testbench
+cover it.
 
 The clk_rx domain takes a written value at an edge that the top-level testbench
 cannot see, because the interface gives the crossing only as about 4 ``pclk`` cycles.
@@ -288,7 +386,7 @@ its assertion.
 28 and corrupted training one or two bits lower. It reads the design's
 ``HUNT_OFFSETS``, because its hunts start after lost locks on any lane, and it also
 passes with the design built at 8 offsets. It takes 1.2 s in Verilator and 0.7 s in
-the four-state simulator, and the twelve runs take 3.3 s together in Verilator.
+the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -438,26 +536,14 @@ Lock must come within 32/``HUNT_OFFSETS`` + 3 superframes and no earlier than
 the model's, and the design must report it at most 160 cycles after the model,
 which is well under one superframe.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 40 20
-
-   * - ``HUNT_OFFSETS``
-     - N
-     - covers
-     - time (s), mid-superframe and before the wrap
-   * - 8
-     - 8008, 7400
-     - DR-02
-     - 0.4 and 0.3, 0.2 and 0.3
-   * - 16
-     - 8050, 8008
-     - DR-02
-     - 0.2 and 0.3, 0.3 and 0.3
-   * - 32
-     - 8050
-     - hunt at every lane
-     - 0.2 and 0.3
+================  ==========  ==================  =================================
+``HUNT_OFFSETS``  N           covers              time (s), mid-superframe and before
+                                                  the wrap
+================  ==========  ==================  =================================
+8                 8008, 7400  DR-02               0.4 and 0.3, 0.2 and 0.3
+16                8050, 8008  DR-02               0.2 and 0.3, 0.3 and 0.3
+32                8050        hunt at every lane  0.2 and 0.3
+================  ==========  ==================  =================================
 
 Readings of the specification
 -----------------------------
@@ -484,280 +570,336 @@ Where the documents leave a choice, the bench takes these readings.
   (specification, Latency bound). The runs check the shorter superframes word for
   word all the same, and the latency assertion held in them.
 
+Training extraction bench
+-------------------------
+
+The unit testbench ``tests/unit/extract_restart_tb.sv`` drives the receive
+units from the input register to the training FIFO, without the register
+block, so that a framing write (``rx_config_changed``) or a rate switch
+(``rx_mode``) is seen in exactly the cycle in which a chosen word is in the
+input register. The top-level testbench cannot place a framing write on a given
+word, and the latency of the register crossing is not specified.
+
+Each case locks on a stream of its own, lets the first sequence of the output
+window into the FIFO and puts the old setting's next boundary on a chosen lane
+of the restart word. The cases cover every lane from 0 to 31 at T = 8, 12, 16,
+24 and 32, each with a framing write, with a rate switch and with no change.
+Without a change, that boundary's sequence must be extracted. A fourth kind puts
+the boundary in the word before the restart word, where the sequence is kept
+when its last symbol lies before the restart word and released otherwise. The
+bench also checks that each hunt takes the training it was given and that the
+lock held up to the restart word. The expected beats and drops come from the
+interface (Where requests meet). Nothing from the restart word on is offered,
+and a sequence whose last symbol is not written before it is released and frees
+its space.
+
+The specification (Training) and the interface (Estimator interfaces) give the
+admission cycle of a sequence and count every beat as held from its admission
+until the estimator takes it. The testbench records the edge at which each word
+is presented and each beat is taken, predicts from that text which sequences
+are admitted and which are dropped, and compares the beats and ``TRAIN_DROPS``
+exactly in every case. Each kind runs with the estimator stalled, always ready
+and partly ready (a random ready stream that keeps the FIFO near full), apart
+from the fourth, whose stalled cases are the ``--space`` cases below. The plain
+run fails if no admission depended on a beat taken at the edge before the
+admission cycle, or no drop on a beat taken at its own edge (332 and 294 such
+cases in one set of runs). The exact check rejects a FIFO that counts a beat
+taken at the admission edge as free (264 partly ready cases failed).
+
+The ``--space`` run (``make extract-restart-space``) holds the space of
+released sequences with the estimator stalled. Run record U-1 gives its first
+three cases, a sequence in progress at the restart word, a new N only 13 longer
+than the old, and a new N of 128 to 134 (``close``, which at T = 32 drops a
+sequence also with the estimator always ready), and the fix of each, which
+release 1.2 contains. The run also loses the lock to a training that moves
+without a new setting, at N from 128 to 164 in steps of 4 and every lane, and
+relocks on it with the estimator stalled. The FIFO must end full, with whole
+sequences of either framing in stream order, after one loss and four misses.
+The ``--space`` run rejects the training FIFO of release 1.1 (42 stalled, 10
+ready and 14 partly ready ``close`` cases failed). CI leaves the stalled cases
+out, and the restart cases that it runs make the new N 141 longer than the old,
+which avoids the second and third cases.
+
+``make extract-restart-fails`` runs the bench on an extraction whose restart
+word no longer cuts short a sequence in progress. Such a sequence stays
+pending, decided but never complete, and blocks the FIFO. The bench rejects it
+in six of its seven runs, in 84 ``spanning`` cases with the estimator ready (4
+at T = 12 and up to 24 at T = 32, none at T = 8), where ``TRAIN_DROPS`` reads 0
+against 2. On release 1.2 and later ``make extract-restart`` passes all seven
+runs (2,464 cases) and ``make extract-restart-space`` all seven (3,360 cases,
+416 lost-lock cases at each T among them), in run S-13. One set of working runs
+compared 16,239 and 14,091 sequences, with 3,399 drops predicted and counted in
+the first.
+
 Coverage and mutants
 --------------------
 
-The sign-off command's function checks were first run on the committed RTL and
-bench in run F-1 (commit a2862fc, ``signoff run --only
-lock,design,bench,coverage,mutants``, 4 minutes). The bench passed in all 18
-items, with 99.7% of lines and 97.7% of branches covered, and caught 27 of 30
-mutants drawn over all modules and 19 of 20 in control logic.
+The sign-off's ``coverage`` and ``mutants`` checks run the twelve top-level
+runs on the RTL. The runs must reach 90% of lines and of branches, and must
+catch 26 of 30 mutants drawn over all modules and 14 of 20 more drawn in
+control logic. Every run from F-1 to S-22 gave 99.7% of lines (790 of 792) and
+97.7% of branches (257 of 263). The default draw is the one that every sign-off
+makes, and ``--seed 2`` draws a second set. The draw follows the text of the
+RTL, so the same change can come back under another number. A verdict was
+carried over to a later draw only where the mutant's text in ``mutants.csv``
+names the same change and its file has not changed since, and the mutated
+constant was read from the sign-off's mutated netlist where the text leaves the
+lane open.
 
-Two of the four survivors were then caught by sharper checks in existing runs,
-with the same draw of mutants. Mutant 12 clocks the first stage of the ``pclk``
-reset synchronizer on the falling edge, so the ``pclk`` domain leaves reset one
-cycle early when ``presetn`` rises in the high phase of ``pclk``. The ``apb`` run
-now requires the access held across ``presetn`` to complete at exactly the fifth
-rising edge, and the mutant completes it at the fourth. Mutant 20 keeps the hunt
-after a failed boundary on lanes 25 to 31 to the candidates of the current word
-for one word too long, so it skips candidates on lanes 25 to 31 of the first
-hunt word. The ``misses`` run now puts a decoy there, which the hunt must take.
+.. table::
 
-After these changes ``signoff run --only design,bench,mutants`` (6 minutes)
-caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and
-``--only coverage`` gave the same 99.7% of lines and 97.7% of branches. Two
-mutants survive, and neither changes any port:
+   =======  =======  ===========  ===========  ======================  ==========
+   release  draw     all modules  control      survivors               run
+   =======  =======  ===========  ===========  ======================  ==========
+   1.0      default  27 of 30     19 of 20     12, 20, 30, 108         F-1
+   1.0      default  29 of 30     19 of 20     30, 108                 S-3, M-1
+   1.0      second   25 of 30     15 of 19     3, 7, 14, 15, 23,       M-1
+                                               91, 92, 93, 94, 107
+   1.0      second   27 of 30     18 of 20     7, 15, 23, 91, 94       M-1
+   1.1      default  29 of 30     19 of 20     24, 108                 S-9
+   1.2      default  29 of 30     18 of 20     25, 93, 109             S-13, S-14
+   1.2      second   26 of 30     18 of 20     7, 15, 23, 24, 91, 94   working
+   1.3.1    default  29 of 30     19 of 20     25, 109                 S-19, S-20
+   1.3.1    second   26 of 30     19 of 20     7, 15, 23, 24, 91       working
+   1.4      default  29 of 30     20 of 20     25                      E-3, S-22
+   1.4      second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2
+   1.4.1    second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2, S-23
+   =======  =======  ===========  ===========  ======================  ==========
+
+The two rows of each 1.0 draw are before and after the bench changes listed
+below. The second draw of releases 1.2 and 1.3.1 was run only as a working run
+(``signoff run signoff/dharwad_dfr.toml --only bench,mutants --seed 2``, on
+commit 233c7a5 and on the bench of release 1.3.1), and no run record holds it.
+In both, one more mutant over all modules was set aside by rule and redrawn,
+and one more in control logic was proved equivalent. The release 1.2 working
+run of the default draw gave the figures of S-13. The second draw was not run
+on release 1.4.
+
+Survivors
+~~~~~~~~~
+
+The table gives every survivor of every draw. Where a mutant changes no port,
+the verdict gives the reason, which the proof of the mutant check could not
+find. That proof cuts the synchronizers out, which frees the pointer of mutant
+30 from its toggle, and mutant 108 rests on an invariant over both FIFO
+pointers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 9 15 30 46
 
    * - mutant
+     - draw
      - change
-     - why no port changes
+     - verdict
    * - 30
+     - 1.0 default
      - in ``dfr_elastic``, the condition of the pointer copy of a flush
        inverted, so the read pointer is loaded in the first, third and fourth
        cycles of the flush instead of the second
-     - The write side moves its pointer at least one ``clk_rx`` cycle before it
-       flips the request toggle, and both cross through synchronizers of the
-       same depth. The synchronized write pointer therefore has its final value
-       when the flush starts, and every copy loads that value. The read pointer
-       only takes it one ``clk_fec`` cycle earlier, while no read is made and
-       before the acknowledge lets the write side use it. Only a pointer bit
-       that resolves a cycle after the toggle would show the difference, and a
-       zero-delay simulation cannot produce one.
-   * - 108
+     - No port changes. The write side moves its pointer at least one
+       ``clk_rx`` cycle before it flips the request toggle, and both cross
+       through synchronizers of the same depth. The synchronized write pointer
+       therefore has its final value when the flush starts, and every copy
+       loads that value. The read pointer only takes it one ``clk_fec`` cycle
+       earlier, while no read is made and before the acknowledge lets the write
+       side use it. Only a pointer bit that resolves a cycle after the toggle
+       would show the difference, and a zero-delay simulation cannot produce
+       one.
+   * - 108, 109
+     - default of 1.0 and 1.1 (108), of 1.2 and 1.3.1 (109)
      - the clock-gate enable of pilot FIFO entry 13 held on whenever the write
        pointer is at that entry, with or without a push
-     - The entry at the write pointer is never read before the next accepted
-       push writes it. It is either free or, with the FIFO full, the head, whose
-       copy is already in the port registers. Extra writes to it change no
-       port.
-
-The proof of the mutant check decided neither one. It cuts the synchronizers
-out, which frees the pointer from the toggle, and mutant 108 rests on an
-invariant over both FIFO pointers. Both mutants were therefore simulated in all
-eleven runs with every port of the testbench dumped, and each trace matched the
-unmutated design's in every cycle.
-
-A second draw of mutants (``--seed 2``) caught 25 of 30 over all modules,
-under the bar of 85%, and 15 of 19 in control logic. The bench was then
-sharpened, and the survivors of that draw stand as follows.
-
-Mutants 3 and 14 are now caught by sharper checks in existing runs.
-Mutant 3 inverts the access-phase term of the register write enable, so a write
-also loads the registered write data in the cycles around its access. The APB
-master of the testbench now drives new write data while ``apb_psel`` is low,
-where APB leaves it free, and a register written by the mutant reads back wrong
-in ``apb`` and in most other runs. Mutant 14 holds bit 5 of the ``UNDERFLOWS``
-Gray code at 0 in the counter's step logic, so the count jumps from 63 to 65,472.
-The counter check of every run required ``UNDERFLOWS`` to be at least the gaps
-seen inside an output window. It now also requires it to be at most the number
-of ``fec_valid`` bursts that ended since ``rst_fec_n``, because a read that finds
-the buffer empty always ends a burst (specification, Elastic buffer). In
-``framing_ends`` the design counts 2,130 underflows in 2,132 bursts, and the
-mutant reads 65,490.
-
-Mutant 93 sets the packer's active flag instead of clearing it when a new setting restarts the window. The first word of
-the new traffic then stops the packer once more and starts a flush of the empty
-buffer. The scoreboard used to excuse this as a loss to the flush of the setting
-change. Every run starts traffic after a quiet spell longer than a flush, so the
-bench now requires the next window to start at its word 0. The ``training`` run
-(N = 95) and the ``framing_ends`` run (N = 64 and 96) then fail, because the
-extra flush is still running when the first window writes. At N = 128 and above
-the window opens after the extra flush has completed, and a run at N = 128 gave
-the same ports as the design, so this kill rests on superframes below the
-interface's range.
-
-Mutants 107 and 92, in the extraction and the training FIFO, are now caught by
-the ``training`` run, whose gaps after the first word of a sequence must not
-change the output:
-
-* Mutant 107 clears the wait for the decision on a boundary on lanes 25 to 31
-  in every cycle in which no word reaches the last stage. A gap right behind
-  that word loses the decision, and every later sequence takes the decision of
-  the one before it. The run then delivers no T = 32 sequence at all, and
-  ``TRAIN_DROPS`` reads 0 against 105 sequences that never arrived.
-* Mutant 92 gives a younger sequence the complete flag of the older one when
-  the older one leaves the FIFO. A sequence on lane 24 right behind one on lane
-  25, with a gap before its second word, is then committed before that word is
-  written, and its second beat carries stale symbols.
-
-Mutants 7, 15, 23 and 94 of that draw change no port:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - mutant
-     - change
-     - why no port changes
+     - No port changes. The entry at the write pointer is never read before the
+       next accepted push writes it. It is either free or, with the FIFO full,
+       the head, whose copy is already in the port registers. Extra writes to it
+       change no port. Release 1.4 does not draw it, and its mutant 109 lies in
+       the training FIFO, where ``resets`` catches it.
+   * - 24, 25
+     - default of 1.1 (24), of 1.2, 1.3.1 and 1.4 (25, lane 23)
+     - in ``dfr_compact``, the present flag of a lane that the 8 lane step
+       moves a symbol out of is kept set
+     - No port changes. A stale copy lands only at or above the payload count of
+       its word, which the packer never emits (argument and checks below).
    * - 7
+     - second draw of 1.0, 1.2 and 1.3.1
      - the read enable of SRAM macro 1 in ``dfr_elastic`` held at 1, so the
        macro reads at every ``clk_fec`` edge
-     - The SRAM outputs feed only the output register, which loads at the edge
-       after one at which ``read_now`` was high. The design made a read at that
-       earlier edge too, at the same address, so the register loads the same
-       data. The extra reads change the macro outputs only between loads.
+     - No port changes. The SRAM outputs feed only the output register, which
+       loads at the edge after one at which ``read_now`` was high. The design
+       made a read at that earlier edge too, at the same address, so the
+       register loads the same data. The extra reads change the macro outputs
+       only between loads.
    * - 15
+     - second draw of 1.0, 1.2 and 1.3.1
      - the functional select of the B root multiplexer in the clock switch held
        at 1, so the root is ``scan_clk`` and ``test_mode``, or ``clk_b``
-     - The root differs only while ``test_mode`` and ``clk_b`` are both high.
-       In operation ``test_mode`` is 0, and in shift ``clk_b`` is held low
-       (integration notes, Scan). ``test_mode`` is static, so a difference
-       needs PLL B to run in test mode, which no mode allows.
-   * - 23
+     - No port changes in operation or shift. The root differs only while
+       ``test_mode`` and ``clk_b`` are both high. In operation ``test_mode`` is
+       0, and in shift ``clk_b`` is held low (integration notes, Scan).
+       ``test_mode`` is static, so a difference needs PLL B to run in test mode,
+       which no mode allows.
+   * - 23, 24
+     - second draw of 1.0 (23), of 1.2 and 1.3.1 (24)
      - in ``dfr_compact``, the count of payload symbols before a boundary
-       compares lane 15 with the boundary lane as if it were lane 13, so lane
-       15 counts as before a boundary on lane 14 or 15
-     - A boundary on lane 14 or 15 starts a training sequence of at least 8
-       symbols (T is 8 to 32), which covers lane 15. Lane 15 is then never
-       payload and adds nothing to the count, and every other boundary lane
-       gives the same comparison.
+       compares lane 15 with the boundary lane as if it were lane 13, so lane 15
+       counts as before a boundary on lane 14 or 15
+     - No port changes. A boundary on lane 14 or 15 starts a training sequence
+       of at least 8 symbols (T is 8 to 32), which covers lane 15. Lane 15 is
+       then never payload and adds nothing to the count, and every other
+       boundary lane gives the same comparison. A flag that release 1.2 masks
+       gives a limit of 32, which both compares pass.
+   * - 23
+     - second draw of 1.2 and 1.3.1
+     - in ``dfr_train_fifo``, the keep flag of the younger pending sequence held
+       at 0 after the decisions
+     - No port changes for N of 128 and more. The flag is read only when a
+       decision reaches the younger of two pending sequences, so the older one
+       must still be pending with its own decision made. A released sequence
+       leaves in the cycle of its decision, and a kept one commits in the next
+       cycle once its second part is written with the next valid word. A younger
+       sequence starts at least four valid words after the older one and is
+       decided three cycles later or more, when the older one has left. Input
+       gaps do not close that distance, because a decision on lanes 25 to 31
+       waits for the next valid word and so also counts in words. Below
+       N = 128 the specification promises no particular set of sequences.
+   * - 91
+     - second draw of 1.0, 1.2 and 1.3.1
+     - the word that carries a new setting starts a training sequence when it
+       holds a boundary of the old setting and the lock machine is still in lock
+     - No port changes from release 1.2. The restart clears the tracking of the
+       position unit, so after the restart word no boundary is flagged until a
+       rebase has taken effect, and the first sequence that can start lies at
+       least N symbols after the hit, four words or more. The mutant's own
+       sequence is decided by then, because a decision comes three cycles after
+       its word or, on lanes 25 to 31, with the next valid word. It is released
+       in the cycle of its decision with no younger sequence behind it, so the
+       FIFO rolls back and its beats are free at once. The output window is
+       closed from the restart word, so none of it is offered, and a released
+       sequence is never counted as a drop. An older sequence is released
+       behind it only when its boundary lies within three words of the restart
+       word, which needs N below 128. On releases 1.0 and 1.1 its beats kept
+       their space while the estimator was stalled, so ``TRAIN_DROPS`` counted
+       one more than the interface allows, and only the extraction unit bench
+       caught it (run record U-1).
    * - 94
+     - second draw of 1.0 and 1.2
      - in ``dfr_position``, the rebase after a hunt hit leaves the target
        unreduced when it lies between N and 2N, so the first rebased word sits
        one superframe ahead
-     - That word sees a wrap and a pilot phase reload that are not there. The
-       position agrees with the design's from the third rebased word on at the
-       latest, and the pilot phase, which a rebase never sets, from the next wrap,
-       which comes no later than the check at x + 2N. Output starts at x + 3N
-       (specification, Output window), and whatever is extracted before it in
-       verify is released, never offered.
+     - Caught from release 1.3.1 by ``misses`` at N = 128 (kept sequences and
+       ``TRAIN_DROPS``, run record B-2). On 1.0 it changes no port. The first
+       rebased word sees a wrap and a pilot phase reload that are not there, the
+       position agrees from the third rebased word on at the latest and the
+       pilot phase from the next wrap, which comes no later than the check at
+       x + 2N, and output starts at x + 3N (specification, Output window). From
+       release 1.2 the word starts a speculative sequence that the design does
+       not. At N near 128 it is released behind the first sequence of the new
+       framing, and its beats stay as dead beats while a beat waits at the port,
+       so with the estimator stalled the FIFO keeps 7 beats instead of 8 at
+       T = 8 and one more sequence is dropped and counted. On 1.2 it fails 13
+       lost-lock cases at T = 8 and the ``close`` cases of every ``--space``
+       run of the extraction bench, which the sign-off does not run.
+   * - 93
+     - 1.2 default
+     - in ``dfr_position``, the boundary flag of the word at extraction no
+       longer masked in the rebase cycle
+     - Caught from release 1.3.1 by ``misses`` at N = 156 (kept sequences and
+       ``TRAIN_DROPS``, run record B-2). The flag is set only in a hunt after a
+       lost lock, when the position unit still tracks a framing, and starts a
+       speculative sequence with the dead beats of mutant 94. On 1.2 it fails 10
+       lost-lock cases at T = 8 of the extraction bench's ``--space`` runs.
+   * - 12
+     - 1.0 default
+     - the first stage of the ``pclk`` reset synchronizer clocked on the falling
+       edge, so the domain leaves reset one cycle early when ``presetn`` rises
+       in the high phase of ``pclk``
+     - Caught by ``apb``, which completes the held access at the fourth edge.
+   * - 20
+     - 1.0 default
+     - the hunt after a failed boundary on lanes 25 to 31 kept to the candidates
+       of the current word for one word too long
+     - Caught by the decoy of ``misses``, which the mutant skips.
+   * - 3
+     - 1.0 second
+     - the access-phase term of the register write enable inverted, so a write
+       also loads the registered write data in the cycles around its access
+     - Caught by ``apb`` and most other runs, where a register written by the
+       mutant reads back wrong.
+   * - 14
+     - 1.0 second
+     - bit 5 of the ``UNDERFLOWS`` Gray code held at 0 in the counter's step
+       logic, so the count jumps from 63 to 65,472
+     - Caught by the counter check. In ``framing_ends`` the design counts
+       2,130 underflows in 2,132 bursts and the mutant reads 65,490.
+   * - 93
+     - 1.0 second
+     - the packer's active flag set instead of cleared when a new setting
+       restarts the window, so the first word of the new traffic stops the
+       packer once more and starts a flush of the empty buffer
+     - Caught by ``training`` (N = 95) and ``framing_ends`` (N = 64 and 96),
+       where the extra flush still runs when the first window writes. At N of
+       128 and above the window opens after it, and a run at N = 128 gave the
+       design's ports, so this kill rests on superframes below the interface's
+       range (Open items).
+   * - 107
+     - 1.0 second
+     - in the extraction, the wait for the decision on a boundary on lanes 25 to
+       31 cleared in every cycle in which no word reaches the last stage
+     - Caught by ``training``. A gap behind that word loses the decision, every
+       later sequence takes the one before, and no T = 32 sequence arrives
+       (``TRAIN_DROPS`` 0 against 105 missing).
+   * - 92
+     - 1.0 second
+     - in the training FIFO, a younger sequence given the complete flag of the
+       older one when the older one leaves
+     - Caught by ``training``. A sequence on lane 24 behind one on lane 25, with
+       a gap before its second word, commits early with a stale second beat.
 
-Mutants 7 and 15 were simulated in all eleven runs with every signal of the testbench top
-dumped, the ports among them, and each trace matched the unmutated design's in
-every cycle. For mutant 15 this covers operation only, since no run enters test
-mode. A separate simulation of shift with random data, APB and scan inputs also
-matched, with ``clk_b`` low and with it running. The outputs differed only when
-``test_mode`` rose in mode B while PLL B kept running.
+Every survivor that changes no port was also simulated against the unmutated
+design with every port of the testbench recorded, and each trace matched in
+every cycle:
 
-Mutants 23 and 94 were simulated in all eleven runs and in runs at N = 128, 129, 1000, 1001
-and 8050 with ten starting offsets each, with every port of the testbench
-dumped. The mutated conditions occurred there (boundaries on lane 14 or 15 in
-the ``training`` run and at N = 129, 1000, 1001 and 8050, and rebase targets
-between N and 2N in ``training``, ``framing_ends`` and at N = 128 and 129), and
-each trace matched the unmutated design's in every cycle.
+* Mutants 30 and 108, and 7 and 15 with every signal of the testbench top, in
+  all eleven runs of release 1.0. For mutant 15 no run enters test mode, so a
+  separate simulation of shift with random data, APB and scan inputs was made,
+  with ``clk_b`` low and with it running. The outputs differed only when
+  ``test_mode`` rose in mode B while PLL B kept running.
+* Mutants 23 (compaction) and 94 of the 1.0 second draw in all eleven runs and
+  at N = 128, 129, 1000, 1001 and 8050 with ten starting offsets each. The
+  mutated conditions occurred there, boundaries on lane 14 or 15 in
+  ``training`` and at N = 129, 1000, 1001 and 8050, and rebase targets between
+  N and 2N in ``training``, ``framing_ends`` and at N = 128 and 129.
+* Every survivor of release 1.2, applied by hand to a copy of the RTL behind
+  its own plusarg, in the twelve top-level runs, each output port sampled on
+  the falling edges of its clock. The mutated conditions are rare there. The
+  restart word never held an old boundary in lock (91), the rebase-cycle word
+  held a flag once, at N = 64 or 96 in ``framing_ends`` (93), the keep flag of
+  a younger pending sequence was never set (23), and a rebase target between N
+  and 2N came twice each in ``training`` and ``framing_ends`` (94). Mutants 91,
+  93 and 23 also matched in the fourteen runs of the extraction bench, 91 with
+  128 restart words of its kind in every plain run and 64 in every ``--space``
+  run.
 
-Mutant 91 lets the word that carries a new setting start a training sequence
-when that word holds a boundary of the old setting and the lock machine is still
-in lock. The top-level testbench cannot show it, because it cannot place a
-framing write during traffic on a given word. The latency of the register
-crossing is not specified, so the model could not follow such a write.
-
-The unit testbench ``tests/unit/extract_restart_tb.sv`` catches it. It drives
-the receive units from the input register to the training FIFO, without the
-register block, so that a framing write (``rx_config_changed``) or a rate switch
-(``rx_mode``) is seen in exactly the cycle in which a chosen word is in the input
-register. Each case locks on a stream of its own, lets the first sequence of the
-output window into the FIFO and puts the old setting's next boundary on a chosen
-lane of the restart word. The cases cover every lane from 0 to 31 at T = 8, 12,
-16, 24 and 32, each with a framing write, with a rate switch and with no change.
-Without a change, that boundary's sequence must be extracted. A fourth kind puts
-the boundary in the word before the restart word, where the sequence is kept
-when its last symbol lies before the restart word and released otherwise. Each
-kind runs with the estimator stalled until the end and with it always ready,
-apart from the fourth, whose stalled cases are described below. The expected
-beats and drops come from the interface (Where requests meet). Nothing from the
-restart word on is offered, a sequence whose last symbol is not written before
-it is released and frees its space, and with the estimator stalled the free
-beats alone decide which later sequences are dropped. Up to release 1.1, with the
-estimator ready, a sequence could be missing whole, as long as ``TRAIN_DROPS``
-counted it. Release 1.2 checks every admission exactly (below). The bench
-also checks that each hunt takes the training it was given and that the lock
-held up to the restart word.
-
-The mutant's sequence is always released, because the output window closes
-before its decision. On releases 1.0 and 1.1 its beats kept their space while
-the estimator was stalled, so the first sequence of the new window found no room
-and ``TRAIN_DROPS`` counted one more than the interface allows. On commit
-049fea9, ``make extract-restart`` passed seven runs (1,568 cases, 5,275
-sequences compared), and the bench failed on mutant 91 in each of its 448 cases
-with a framing write or a rate switch and the estimator stalled. In release 1.2
-a released sequence frees its space at once, and mutant 91 changes no port
-(Release 1.2 below).
-
-The same testbench found that the 1.0 RTL frees the space of a released sequence
-late. When a younger sequence is pending behind it, the released sequence's
-beats stay in the FIFO as dead beats, and the read side skips them only while no
-beat is offered. With the estimator stalled behind a waiting beat, that space
-stays taken, and a later sequence that the interface admits is dropped and
-counted. Three cases show it, and ``make extract-restart-space`` runs all three:
-
-* A sequence in progress at the restart word, at every lane where the boundary
-  lane plus T exceeds 32. For example, with N = 129 and T = 32 the first window
-  sequence waits at the port, the next one starts on lane 1 of a word, and the
-  framing write is seen with the word after it in the input register. The first
-  sequence of the new window is then dropped, and ``TRAIN_DROPS`` reads 3
-  against 2.
-* A new N only 13 longer than the old, so that the new hunt counter wraps in the
-  few words between the hit and the rebase of the position. The wrap starts a
-  second speculative sequence just before the verify boundary. It fails at 7 to
-  9 of the 32 lanes at each T.
-* A new N of 128 (``close``). A verify sequence on lanes 25 to 31 is then
-  released one cycle after the first window sequence has started behind it. It
-  fails at 7 to 9 of the 32 lanes at each T. At T = 32 it drops a sequence also
-  with the estimator always ready.
-
-The testbench's cases with the estimator always ready lost no sequence. CI
-leaves the stalled cases above out, and the restart cases that it runs make the
-new N 141 longer than the old, which avoids the second and third ones.
-
-Release 1.2 contains the fix of run U-1, which gives the cause of each case.
-The position unit flags no boundary on a word whose position does not yet follow
-the framing of the lock machine, and the training FIFO releases a sequence in
-the cycle of its decision. Release 1.1 left it out, because the synthesized
-netlist differs from the frozen one in 3,517 points, which is a new
-implementation of three units rather than a functional ECO. On release 1.2
-``make extract-restart-space`` passes all seven runs (3,360 cases with the
-lost-lock cases below, 14,091 sequences compared).
-
-From release 1.2 the specification (Training) and the interface (Estimator
-interfaces) give the admission cycle of a sequence and count every beat as held
-from its admission until the estimator takes it. The testbench records the edge
-at which each word is presented and each beat is taken, predicts from that text
-which sequences are admitted and which are dropped, and compares the beats and
-``TRAIN_DROPS`` exactly in every case, with the estimator stalled, always ready
-and partly ready (a random ready stream that keeps the FIFO near full). The
-partly ready estimator runs for every kind of case, and the ``close`` cases run
-at a new N of 128 to 134 with all three. The plain run fails if no admission
-depended on a beat taken at the edge before the admission cycle, or no drop on a
-beat taken at its own edge (332 and 294 such cases in one set of runs). The
-exact check rejects a FIFO that counts a beat taken at the admission edge as
-free (264 partly ready cases failed), and the ``--space`` run rejects the
-training FIFO of release 1.1 (42 stalled, 10 ready and 14 partly ready
-``close`` cases failed).
-
-With these bench changes, run M-1 gave 27 of 30 over all modules and 18 of 20
-in control logic for the second draw, and 29 of 30 and 19 of 20 for the default
-draw, whose survivors are still mutants 30 and 108. Coverage stayed at 99.7% of
-lines and 97.7% of branches.
-
-On release 1.1 (its own sign-off configuration) the default draw caught 29 of
-30 mutants over all modules and 19 of 20 in control logic. The survivors are
-mutant 108, the same as in 1.0, and mutant 24. Mutant 24 sits in the 8 and 16
-lane steps of the compaction network (``dfr_compact``, the present flag of a lane
-that the 8 lane step leaves), and it changes no port.
-
-Each payload symbol moves down by its shift count, the number of other lanes
-below it in the word, and the second stage moves it by 8 and 16 lanes as bits 3
-and 4 of that count say. The mutant keeps a symbol marked present in the lane
-that the 8 lane step moves it out of. Where no symbol moves into that lane and
-the count is 24 to 31, the 16 lane step then copies the symbol a second time,
-into the lane 8 above its own final lane. A payload symbol that belongs in that
-lane is the eighth after it in the word. It has at least as many other lanes
-below it, so its count is also 24 to 31, and it enters the 8 lane step exactly
-8 lanes above the lane that the first symbol leaves. The 8 lane step therefore
+Mutants 24 and 25 of the compaction network need a longer argument. Each
+payload symbol moves down by its shift count, the number of other lanes below
+it in the word, and the second stage moves it by 8 and 16 lanes as bits 3 and
+4 of that count say. The mutant keeps a symbol marked present in the lane that
+the 8 lane step moves it out of. Where no symbol moves into that lane and the
+count is 24 to 31, the 16 lane step then copies the symbol a second time, into
+the lane 8 above its own final lane. A payload symbol that belongs in that lane
+is the eighth after it in the word. It has at least as many other lanes below
+it, so its count is also 24 to 31, and it enters the 8 lane step exactly 8
+lanes above the lane that the first symbol leaves. The 8 lane step therefore
 moves it into that lane and the stale copy is gone. A stale copy can only land
 at or above the payload count of its word, for every payload mask, so the
 argument holds without the framing rules and for any window flags. The packer
-emits a lane of the packed word only below its payload count. It also loads the
-lanes above into the holding register, but it reads that register only below
-the fill offset, which payload lanes alone advance, so such a lane never reaches
-the buffer.
+emits a lane of the packed word only below its payload count. It also loads
+the lanes above into the holding register, but it reads that register only
+below the fill offset, which payload lanes alone advance, so such a lane never
+reaches the buffer.
 
-This was checked in three ways on ``build/eco/rtl`` with the mutation applied to
+This was checked three ways on release 1.1's RTL, with the mutation applied to
 a copy of ``dfr_compact.sv``:
 
 * A bounded proof (SymbiYosys with Yices) of the unit against the mutant, with
@@ -771,291 +913,52 @@ a copy of ``dfr_compact.sv``:
   unmutated design's in every cycle. The mutated condition was taken in 2,078
   to 2,237 of about 35,900 words in each seed, and none of its copies landed
   below the payload count.
-* The twelve runs of the 1.1 top-level testbench passed on the mutant, and the
-  ``fec_data`` and ``fec_valid`` traces and the packer's output matched the
-  unmutated design's in every cycle. The mutated condition was taken in 18
-  words, 17 of them in ``training`` and one in ``pilots``.
+* The twelve top-level runs passed on the mutant, and ``fec_data``,
+  ``fec_valid`` and the packer's output matched in every cycle. The mutated
+  condition was taken in 18 words, 17 of them in ``training`` and one in
+  ``pilots``.
 
-No test can therefore kill mutant 24, and the design and the draw are left as
-they are.
+No test can therefore kill mutants 24 and 25, and the design and the draw are
+left as they are.
 
-Release 1.2
-~~~~~~~~~~~
+Bench features added for mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The function checks of release 1.2 were run on commit 233c7a5, before the bench
-changes of this section, each with ``-j 4``. They are working runs, not the
-release's sign-off. The bench passed in both, and their folders are
-``build/signoff/mut_default`` and ``build/signoff/mut_seed2``. The default draw of
-the release's own runs, S-13 on commit 553b0bd with the bench changes below,
-left the same survivors (25, 93 and 109), with 99.7% of lines and 97.7% of
-branches.
+These checks were added to catch survivors, and each stays in the bench:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 48
+* ``apb`` requires an access held across ``presetn`` to complete at exactly the
+  fifth rising ``pclk`` edge (mutant 12).
+* ``misses`` puts a decoy on lanes 25 to 31 of the first hunt word after a
+  failed boundary, which the hunt must take (mutant 20), and ends with two
+  lost-lock cases that keep exactly eight sequences in a stall (mutants 93 and
+  94 from release 1.3.1).
+* The APB master drives new write data while ``apb_psel`` is low, where APB
+  leaves it free (mutant 3).
+* ``UNDERFLOWS`` must be at most the number of ``fec_valid`` bursts that ended
+  since ``rst_fec_n``, because a read that finds the buffer empty always ends a
+  burst (specification, Elastic buffer). This bounds the count from above
+  (mutant 14).
+* Every run starts traffic after a quiet spell longer than a flush, so a window
+  must then start at its word 0 (mutant 93 of the 1.0 second draw).
+* ``training`` adds gaps after the first word of a sequence (mutants 92
+  and 107).
+* The extraction bench places framing writes and rate switches on a chosen
+  word (mutant 91 on releases 1.0 and 1.1), and its ``--space`` run adds the
+  lost-lock cases (mutants 93 and 94 on release 1.2).
 
-   * - run
-     - command
-     - result
-   * - ``mut_default``
-     - ``signoff run signoff/dharwad_dfr.toml --only
-       lock,design,bench,coverage,mutants``
-     - 19 of 19 bench items. 99.7% of lines (790 of 792) and 97.7% of branches
-       (257 of 263). 29 of 30 mutants over all modules and 18 of 20 in control
-       logic.
-   * - ``mut_seed2``
-     - ``signoff run signoff/dharwad_dfr.toml --only bench,mutants --seed 2``
-     - 26 of 30 over all modules, with one more set aside by rule and redrawn,
-       and 18 of 20 in control logic, with one more proved equivalent.
-
-Most survivors are earlier ones under the same or a new number. A verdict was
-carried over only where the mutant's text in ``mutants.csv`` names the same
-change and the file has not changed since the earlier draw, and the mutated
-constant was read from the sign-off's mutated netlist where the text leaves the
-lane open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 42 46
-
-   * - mutant
-     - change
-     - verdict
-   * - 25 (default)
-     - in ``dfr_compact``, the present flag of lane 23 kept in the 8 lane step
-     - Mutant 24 of the 1.1 draw on unchanged code. No port changes (above).
-   * - 109 (default)
-     - the clock-gate enable of pilot FIFO entry 13 held on at the write
-       pointer
-     - Mutant 108 of 1.0 on unchanged code. No port changes (above).
-   * - 93 (default)
-     - in ``dfr_position``, the boundary flag of the word at extraction no
-       longer masked in the rebase cycle
-     - New in 1.2. Changes a port, and ``make extract-restart-space`` catches it.
-       The top-level testbench does not.
-   * - 7 (second)
-     - the read enable of SRAM macro 1 held at 1
-     - The same as before, on unchanged code. No port changes (above).
-   * - 15 (second)
-     - the functional select of the B root multiplexer held at 1
-     - The same as before. No port changes under the operating conditions
-       (above).
-   * - 24 (second)
-     - in ``dfr_compact``, lane 15 compared with the boundary lane as lane 13
-     - Mutant 23 of the earlier second draw. No port changes (above). A flag
-       that 1.2 masks gives a limit of 32, which both compares pass.
-   * - 23 (second)
-     - in ``dfr_train_fifo``, the keep flag of the younger pending sequence
-       held at 0 after the decisions
-     - New in 1.2. No port changes for N of 128 and more (below).
-   * - 91 (second)
-     - the restart word starts a training sequence
-     - No port changes in 1.2 (below).
-   * - 94 (second)
-     - the rebase target left unreduced between N and 2N
-     - Changes a port in 1.2, and ``make extract-restart-space`` catches it. The
-       top-level testbench does not.
-
-Every survivor was applied by hand to a copy of the RTL outside the checkout,
-each behind its own plusarg in one build. The twelve top-level runs were then
-simulated with every output port recorded whenever it changed, sampled on the
-falling edges of its clock, and each record matched the unmutated RTL's. The
-mutated conditions are rare there. The restart word never held an old boundary
-in lock (91), the rebase-cycle word held a flag once, at N = 64 or 96 in
-``framing_ends`` (93), the keep flag of a younger pending sequence was never set
-(23), and a rebase target between N and 2N came twice each in ``training`` and
-``framing_ends`` (94). The fourteen runs of the extraction unit testbench were
-recorded the same way for mutants 91, 93, 94 and 23. Mutants 91, 93 and 23
-matched in all of them, mutant 91 with 128 restart words of that kind in every
-plain run and 64 in every ``--space`` run. Mutant 94 differed in the ``close``
-cases of all seven ``--space`` runs.
-
-Mutant 91 changes no port in 1.2. The restart clears the tracking of the
-position unit, so after the restart word no boundary is flagged until a rebase
-has taken effect, and the first sequence that can start lies at least N symbols
-after the hit, four words or more. The mutant's own sequence is decided by then,
-because a decision comes three cycles after its word or, on lanes 25 to 31, with
-the next valid word. It is released in the cycle of its decision with no
-younger sequence behind it, so the FIFO rolls back and its beats are free at
-once. The output window is closed from the restart word, so none of it is
-offered, and a released sequence is never counted as a drop. An older sequence
-is released behind it only when its boundary lies within three words of the
-restart word, which needs N below 128.
-
-Mutant 23 changes no port for N of 128 and more. The keep flag of the second
-pending sequence is only read when a decision reaches the younger of two pending
-sequences, so the older one must still be pending with its own decision made. A
-released sequence leaves in the cycle of its decision, and a kept one commits in
-the next cycle once its second part is written with the next valid word. A
-younger sequence starts at least four words after the older one and is decided
-three cycles later or more, when the older one has left.
-
-Mutants 93 and 94 each start a speculative sequence that the design does not.
-Mutant 93 does it on the old framing's boundary in the rebase cycle, which is
-flagged only in a hunt after a lost lock, when the position unit still tracks a
-framing. Mutant 94 does it on the first rebased word, which sits one superframe
-ahead and sees a wrap. At N near 128 the first boundary of the new framing
-starts a sequence before the speculative one is decided, so the speculative
-sequence is released behind it and its beats stay as dead beats while a beat
-waits at the port. With the estimator stalled, the FIFO then keeps 7 beats
-instead of 8 at T = 8, and one more sequence is dropped and counted. The
-argument given earlier for mutant 94 covered the position and the offered beats
-but not that space, which decides a port in 1.2.
-
-The ``--space`` runs therefore lose the lock to a training that moves without a
-new setting, at N from 128 to 164 in steps of 4 and every lane, and relock on it
-with the estimator stalled. The FIFO must end full, with whole sequences of
-either framing in stream order, after one loss and four misses. The RTL passes
-all seven runs (416 cases at each T). Mutant 93 fails 10 of the lost-lock cases
-at T = 8, and mutant 94 fails 13 of them at T = 8 and the ``close`` cases of
-every run. The
-top-level testbench keeps the training in place when it loses a lock, and it
-allows a sequence missing whole when ``TRAIN_DROPS`` counts it, so the sign-off's
-mutant check still counts 93 and 94 as survivors.
-
-``make extract-restart-fails`` no longer runs mutant 91. It runs the bench on an
-extraction whose restart word no longer cuts short a sequence in progress, the
-other half of the rule that mutant 91 broke: nothing from the restart word on
-is offered, and a sequence whose last symbol is not written before it is
-released. Such a sequence then stays pending, decided but never complete, and
-blocks the FIFO. The bench rejects it in six of its seven runs, in 84
-``spanning`` cases with the estimator ready (4 at T = 12 and up to 24 at
-T = 32, none at T = 8), where ``TRAIN_DROPS`` reads 0 against 2. On the RTL
-``make extract-restart`` passes all seven runs (2,464 cases, 16,239 sequences
-compared, 3,399 drops predicted and counted).
-
-Release 1.3.1
-~~~~~~~~~~~~~
-
-The ``misses`` run now ends with two cases of a lock lost to moved training.
-Each sets T = 8 and P = 40, locks, pauses the input for 16 cycles in the
-middle of a superframe so that every beat in flight is taken, and then holds
+The two lost-lock cases of ``misses`` set T = 8 and P = 40, lock, pause the
+input for 16 cycles so that every beat in flight is taken, and hold
 ``est_train_ready`` low. Two words later the training moves without a new
-setting. The lock survives three misses, is lost at the fourth, and the hunt
-finds the moved training, verifies it and locks again. Once eight more training
-sequences have started, the input pauses again and the port is released. A
-sequence is one beat at T = 8, and at N of 128 or more a sequence that is not
+setting, by 58 symbols ahead of the next word at N = 156 and by 60 at N = 128.
+The lock survives three misses, is lost at the fourth, and the hunt finds the
+moved training and locks again. At N of 128 or more a sequence that is not
 extracted is released before the next admission (specification, Training), so
 the FIFO must keep exactly the first eight sequences that the model extracts in
-the stall and drop every later one. The run requires both: eight sequences
-delivered before the first one missing, and ``TRAIN_DROPS`` read before and
-after the stall differing by the model's count less eight. The cases are
-N = 156 with the training moved 58 symbols ahead of the next word, and N = 128
-with it moved 60 symbols ahead. A sweep of N from 128 to 164 in steps of 4 and
-moves of 32 to 95 symbols (640 cases) showed mutant 93 in 120 cases and mutant
-94 in 26, and none in both, so the run keeps one case for each. The RTL passed
-all 640.
-
-Each mutant was applied by hand to a copy of ``rtl/dfr_position.sv`` under the
-build folder, and the bench was built with it in place of the original. The
-``misses`` run fails on each at both ``clk_a`` periods, and every run passes on
-the RTL at both (``tests/run_bench.sh --no-hunt`` and ``--period-ns
-0.855615``). At the faster period the first APB read ends at a later word, so
-the N = 156 case extracts 11 sequences instead of 12.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 70
-
-   * - mutant
-     - ``clk_a``
-     - ``misses`` run
-   * - RTL
-     - 941.18 ps
-     - 8 kept of 12 at N = 156 and of 12 at N = 128, ``TRAIN_DROPS`` 4 and 4,
-       BENCH PASS
-   * - RTL
-     - 855.615 ps
-     - 8 kept of 11 and of 12, ``TRAIN_DROPS`` 3 and 4, BENCH PASS
-   * - 93
-     - 941.18 ps
-     - 7 kept of 12 at N = 156, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
-   * - 93
-     - 855.615 ps
-     - 7 kept of 11 at N = 156, ``TRAIN_DROPS`` 4 against 3, BENCH FAIL
-   * - 94
-     - 941.18 ps
-     - 7 kept of 12 at N = 128, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
-   * - 94
-     - 855.615 ps
-     - 7 kept of 12 at N = 128, ``TRAIN_DROPS`` 5 against 4, BENCH FAIL
-
-The twelve runs took 3.2 s together in Verilator before the change and 2.6 s
-after it (``tests/run_bench.sh --no-hunt``), and 2.0 s at the faster period.
-
-The mutant check was then run on the merged bench, each with ``-j 4``. These are
-working runs, not the release's sign-off, which repeats the default draw in both
-configurations (runs S-19 and S-20).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - command
-     - result
-   * - ``signoff run signoff/dharwad_dfr.toml --only
-       design,bench,coverage,mutants``
-     - 19 of 19 bench items. 99.7% of lines (790 of 792) and 97.7% of branches
-       (257 of 263), as before. 29 of 30 mutants over all modules and 19 of 20
-       in control logic; 25 and 109 survive.
-   * - ``signoff run signoff/dharwad_dfr.toml --only bench,mutants --seed 2``
-     - 26 of 30 over all modules, with one more set aside by rule and redrawn,
-       and 19 of 20 in control logic, with one more proved equivalent; 7, 15,
-       23 and 24 survive over all modules and 91 in control logic.
-
-In runs S-19 and S-20 the default draw gave 29 of 30 and 19 of 20 in both
-configurations, with 25 and 109 left, the faster one with every run at
-855.615 ps.
-
-The other survivors change no port under the operating conditions of the
-interface, and their arguments stand as given above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - mutant
-     - change
-     - verdict
-   * - 93 (default)
-     - boundary flag not masked in the rebase cycle
-     - Caught by ``misses``, at N = 156 (kept sequences and ``TRAIN_DROPS``).
-   * - 94 (second)
-     - rebase target left unreduced between N and 2N
-     - Caught by ``misses``, at N = 128 (kept sequences and ``TRAIN_DROPS``).
-   * - 25 (default)
-     - present flag of lane 23 kept in the 8 lane step
-     - No port changes. A stale copy lands only at or above the payload count
-       of its word, which the packer never emits (bounded proof above).
-   * - 109 (default)
-     - clock-gate enable of pilot FIFO entry 13 held on at the write pointer
-     - No port changes. The entry at the write pointer is free or already
-       copied to the port registers when the extra write loads it.
-   * - 7 (second)
-     - read enable of SRAM macro 1 held at 1
-     - No port changes. The output register loads only after a read that the
-       design also makes, at the same address.
-   * - 15 (second)
-     - functional select of the B root multiplexer held at 1
-     - No port changes in operation or shift. A difference needs PLL B to run
-       with ``test_mode`` high, which no mode allows.
-   * - 23 (second)
-     - keep flag of the younger pending sequence held at 0
-     - No port changes for N of 128 and more. The flag is read only while the
-       older sequence is still pending after its decision, and the younger one
-       starts at least four valid words later. Input gaps do not close that
-       distance, because a decision on lanes 25 to 31 waits for the next valid
-       word and so also counts in words. Below N = 128 the specification
-       promises no particular set of sequences.
-   * - 24 (second)
-     - lane 15 compared with the boundary lane as lane 13
-     - No port changes. A boundary on lane 14 or 15 starts at least 8 training
-       symbols, which cover lane 15.
-   * - 91 (second)
-     - the restart word starts a training sequence
-     - No port changes. The sequence is released in the cycle of its decision
-       with no younger sequence behind it, and the output window is already
-       closed.
+the stall, and ``TRAIN_DROPS`` must grow by the model's count less eight. A
+sweep of N from 128 to 164 in steps of 4 and moves of 32 to 95 symbols (640
+cases) showed mutant 93 in 120 cases and mutant 94 in 26, never both, so the
+run keeps one case for each. The RTL passed all 640. Run record B-2 gives the
+counts on the RTL and the two faults at both periods.
 
 Fewer hunt correlators
 ----------------------
@@ -1078,28 +981,10 @@ boundary correlator and the restart of its hunt counter from the position stage.
 The position stage is rebased only a few words after a hit, so the first verify
 check scored the wrong candidate.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - ``HUNT_OFFSETS``
-     - unit testbench, 19 runs
-     - hunt bench
-     - top-level testbench, 11 runs
-   * - 32
-     - pass
-     - pass
-     - pass
-   * - 16
-     - pass
-     - pass
-     - all but ``misses``, which fails in its last part as described above
-   * - 8
-     - pass
-     - pass
-     - all but ``misses``, as at 16
-
-The table comes from run H-1 (commit 9f9a105). Synthesis at 8 and 16 offsets gives the path from the lock machine's group
+At every width the unit testbench and the hunt bench pass. The top-level
+testbench passes every run at 32, and every run but ``misses`` at 16 and 8,
+where that run fails in its last part as described under Reference model (run
+record H-1). Synthesis at 8 and 16 offsets gives the path from the lock machine's group
 registers through the lowest hit to the flywheel position -43 ps and -34 ps of
 slack before repair at the slow corner, against +6 ps for the same unit at 32.
 The block's worst path before repair is about -170 ps at every width, in the
@@ -1154,26 +1039,14 @@ Each check has a ``-fails`` target that runs it on a broken input and must see
 it fail: the clk_b gate of the switch held open, the clk_rx reset synchronizer
 tied off, and one AND gate turned into an OR (for both equivalence checks).
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - rate switch, synthesized and routed netlists, standard grade
-     - pass; shortest clk_rx phase 470.600 ps against half the clk_a period of
-       941.2 ps
-   * - rate switch, synthesized and routed netlists, faster grade
-     - pass; shortest clk_rx phase 427.808 ps against half the clk_a period of
-       855.615 ps
-   * - reset, synthesized and routed netlists
-     - pass; 2,500 clk_rx cycles, 1,439 FEC words, 765 pilot entries, 24
-       training beats and 8 register reads checked
-   * - equivalence, stitched netlist
-     - proved equal in about 25 s
-   * - equivalence, synthesized netlist at 32 hunt offsets after the hunt fix
-       against the one before it
-     - proved equal in 2 s; the two netlists are identical, byte for byte, and
-       the netlist with one AND turned into an OR fails
+The rate switch, reset and equivalence checks pass on both netlists of
+release 1.4 (run S-22), with the figures of the first table. The reset check
+covers 2,500 ``clk_rx`` cycles, 1,439 FEC words, 765 pilot entries, 24 training
+beats and 8 register reads. The rate switch with ``clk_fec`` from the divider
+keeps the shortest ``clk_rx`` phase at 470.6 and 427.808 ps (runs B-3 and
+S-23). ``make equiv-netlists`` proved
+the netlist at 32 hunt offsets after the hunt fix equal to the one before it in
+2 s, the two being identical byte for byte (run H-1).
 
 Clock report
 ------------
@@ -1190,7 +1063,10 @@ register, on a clock that the mode does not list, and on a clock pin that no
 clock reaches. ``make clock-report-fails`` runs it on a copy of the layout with
 twelve buffers ahead of one register, and on the real layout with ``clk_a``
 left out of the list for ``func_a`` and a ``clk_c`` added, and must see all
-three rejected.
+three rejected. On release 1.3.1 every domain stays within 254.9 ps of insertion
+and 35.5 ps of skew, both at ``scan_clk`` in shift, at both grades (run S-20).
+Release 1.4 keeps those trees but for one new ``pclk`` register, and its report
+passes within 350 ps and 80 ps (run E-3).
 
 Latency bench
 -------------
@@ -1218,7 +1094,7 @@ stays locked, when its window does not start in lane 0 at the first payload
 symbol of a superframe, when more than one partial word of the previous phase
 is lost, when fewer symbols are measured than its superframes should give, and
 when its longest latency is not exactly 11. Every phase of every run reached
-exactly 11.
+exactly 11 (runs S-19, S-20 and S-22), with the counts below.
 
 An idle input cycle holds the packing register, so the runs with gaps count the
 packing wait in input words (``+words``), as the specification's Latency bound
@@ -1228,78 +1104,28 @@ bound that wait in cycles, since a symbol waits for the symbols that complete
 its word. ``make latency-gaps`` runs that case in edges and fails, and it is
 kept as a listed miss against the requirement's words (Open items).
 
-.. list-table::
-   :header-rows: 1
+.. table::
 
-   * - run
-     - 8 edges
-     - 9
-     - 10
-     - 11
-   * - mode A, N = 128, 32, 16, training distance 34, 40 superframes
-     - 1,542
-     - 1,266
-     - 518
-     - 2
-   * - mode A, N = 128, distance 53
-     - 1,330
-     - 1,623
-     - 340
-     - 3
-   * - mode A, N = 161, distance 38, 60 superframes
-     - 3,106
-     - 3,070
-     - 696
-     - 8
-   * - mode A, N = 129, distance 42, 60 superframes
-     - 2,260
-     - 2,264
-     - 624
-     - 4
-   * - mode A, N = 198, P = 20, distance 150, 60 superframes
-     - 4,049
-     - 4,383
-     - 525
-     - 3
-   * - mode B, N = 128, distance 34
-     - 1,542
-     - 1,266
-     - 518
-     - 2
-   * - mode B, N = 161, distance 38
-     - 3,106
-     - 3,070
-     - 696
-     - 8
-   * - mode A, N = 128, 20% idle cycles, in words
-     - 1,542
-     - 1,266
-     - 518
-     - 2
-   * - mode B, N = 161, 30% idle cycles, in words
-     - 3,106
-     - 3,070
-     - 696
-     - 8
-   * - A to B to A, N = 128, distance 53, each of three phases
-     - 1,330
-     - 1,623
-     - 340
-     - 3
-   * - B to A to B, N = 161, each of three phases
-     - 2,023
-     - 1,993
-     - 428
-     - 4
-   * - mode A, N = 128, lost lock and pattern change, each phase after a flush
-     - 1,462
-     - 1,257
-     - 511
-     - 2
-   * - mode A at 855.615 ps, A to B to A, each phase
-     - 1,542
-     - 1,266
-     - 518
+   ==============================================================  ======  ======  =====  ===
+   run                                                             8       9       10     11
+   ==============================================================  ======  ======  =====  ===
+   mode A, N = 128, 32, 16, training distance 34, 40 superframes   1,542   1,266   518    2
+   mode A, N = 128, distance 53                                    1,330   1,623   340    3
+   mode A, N = 161, distance 38, 60 superframes                    3,106   3,070   696    8
+   mode A, N = 129, distance 42, 60 superframes                    2,260   2,264   624    4
+   mode A, N = 198, P = 20, distance 150, 60 superframes           4,049   4,383   525    3
+   mode B, N = 128, distance 34                                    1,542   1,266   518    2
+   mode B, N = 161, distance 38                                    3,106   3,070   696    8
+   mode A, N = 128, 20% idle cycles, in words                      1,542   1,266   518    2
+   mode B, N = 161, 30% idle cycles, in words                      3,106   3,070   696    8
+   A to B to A, N = 128, distance 53, each of three phases         1,330   1,623   340    3
+   B to A to B, N = 161, each of three phases                      2,023   1,993   428    4
+   mode A, N = 128, lost lock and pattern change, each phase       1,462   1,257   511    2
+   mode A at 855.615 ps, A to B to A, each phase                   1,542   1,266   518    2
+   ==============================================================  ======  ======  =====  ===
+
+The columns count symbols by their latency in ``clk_rx`` edges.
+
      - 2
 
 ``make latency-fails`` adds a second buffer write stage in front of the SRAMs
@@ -1329,9 +1155,9 @@ switches and flushes, on the RTL only, and the packing wait by the assertion in
 the compaction unit in every run. Scan
 shift is covered by its own simulation.
 
-The bench drives ``clk_fec`` as an even clock at its nominal period, so the
-upstream divider that removes one ``clk_rx`` pulse in 50 is not modelled at
-either grade. The hunt bench and the unit benches other than the clock switch
+Up to release 1.4 the bench drove ``clk_fec`` as an even clock at its nominal
+period, so the upstream divider that removes one ``clk_rx`` pulse in 50 was not
+modelled at either grade. Release 1.4.1 models it in every run (below). The hunt bench and the unit benches other than the clock switch
 and latency benches run ``clk_a`` at the standard period only.
 
 Release 1.4
@@ -1388,23 +1214,86 @@ of ``apb``; ``+test=apb_back_to_back`` runs them alone.
        continues without a gap
 
 The ``apb`` run checked 445 back-to-back accesses and 126 after an idle cycle
-(run E-3). It fails on release 1.3.1 with only ``ID`` changed, at its first
-back-to-back read (``took 0 wait states, expected 1``), and on release 1.4 with
-``apb_pslverr`` left ungated, in the ready cycle of a refused read cut by
-``presetn``. The 12 runs take 4.0 s at 941.2 ps and 4.4 s at 855.615 ps in
-Verilator. ``make apb-back-to-back`` runs the register unit testbench's chain of
-17 back-to-back accesses on release 1.4, and ``make apb-back-to-back-fails``
-requires the committed unit testbench to reject release 1.3.1 for its missing
-wait state. CI runs both and the sign-off's lock, design and bench checks of
-``signoff/dharwad_dfr_eco.toml``.
+(run E-3). It was seen to fail on release 1.3.1 with only ``ID`` changed and on
+release 1.4 with ``apb_pslverr`` left ungated (run record E-3, Back-to-back
+accesses, 1.3.1 against 1.4). ``make apb-back-to-back`` runs the register unit
+testbench's chain of 17 back-to-back accesses on release 1.4, and ``make
+apb-back-to-back-fails`` requires the committed unit testbench to reject
+release 1.3.1 for its missing wait state. CI runs both and the sign-off's lock,
+design and bench checks of ``signoff/dharwad_dfr_eco.toml``. Seven of the 50
+mutants of release 1.4's default draw lie in ``dfr_apb_regs.sv``, among them
+the new flag inverted and the registered select stuck at 1, and none survived
+(run record E-3, The ECO configurations' bench and mutants).
 
-The mutant check of the release 1.4 configurations caught 29 of 30 mutants of
-the default draw and all 20 in control logic in both (runs E-3 and S-22). Seven of them
-lie in ``dfr_apb_regs.sv``, among them the new
-flag inverted and the registered select stuck at 1, and none survived; mutant
-25 in the compaction unit survives as before. The draw follows the RTL, so
-release 1.3.1's survivor 109 (a pilot FIFO entry's clock gate) is not drawn;
-number 109 is now a mutant of the training FIFO, which ``resets`` catches.
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps the RTL and layout of release 1.4 and changes the
+testbenches. Its working runs are B-3 and M-2, and its sign-off is run S-23.
+
+``clk_fec`` from the divider
+  The testbench makes ``clk_fec`` from a model of the FEC neighbour's
+  fractional divider, which copies ``clk_a`` or ``clk_b`` at a phase that each
+  run draws from its seed and test name, and passes 49 pulses in 50. Of every
+  49 ``clk_fec`` periods, 48 are one ``clk_rx`` period long and one is two. At a
+  rate switch the divider moves to the new source at step 4 of the
+  integration notes' switch sequence, at a point drawn from the change of
+  ``rate_sel`` to one superframe after traffic resumes, before reading can
+  start again, and only at a rising edge of the old source. The same module
+  clocks the netlist rate switch and the elastic buffer's unit bench
+  (``+divided``). ``+fec_even`` brings back the even clock, which only ``make
+  fec-fill`` uses, for comparison. Every check stands: one word per
+  ``clk_fec`` cycle with no gap once locked, every word against the model, and
+  the output within eight superframes of each switch. The twelve runs pass at
+  both grades on both testbenches with 0 gap cycles (run B-3). The buffer's
+  fill once reading has started stays between 19 and 22 words of 64 with
+  ``START`` at 16, with the divider and with the even clock alike, in modes A
+  and B at both grades (``make fec-fill``, run B-3).
+
+APB idle cycles and drive edge
+  The APB master draws 0 to 3 idle cycles before each access, with
+  ``apb_psel`` held high into the next setup phase at 0, and 1 to 3 in release
+  1.3.1's testbench, which needs at least one. While ``apb_psel`` is low it
+  drives random values on the other outputs. It drives every output a delay
+  after the rising edge of ``pclk`` that each run draws between 1 ps and
+  4.0 ns, the 0 to 4.0 ns input delay that the APB inputs are timed with. The
+  delay is never 0, because a change at the edge itself would race the block's
+  registers in a simulation without delays. The master samples
+  ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` at the rising edge. In
+  release 1.4's ``apb`` run at 941.2 ps, 445 accesses came back to back and 45,
+  36 and 45 after 1, 2 and 3 idle cycles (run B-3). In release 1.3.1's
+  testbench the four reads of the lock registers keep a single idle cycle, so
+  that they end before the next training check.
+
+``apb_pslverr`` check seen failing
+  ``make apb-pslverr-fails`` builds release 1.4 with ``apb_pslverr`` held one
+  cycle past the ready cycle of a refused access, and with ``apb_pslverr`` not
+  cleared under ``presetn``. The ``apb`` run rejects the first with
+  "apb_pslverr is 1 while apb_pready is 0" and the second with "apb_pslverr is
+  1 while presetn is asserted" (run B-3). It runs in CI and ``make signoff``.
+
+Second draw of mutants on release 1.4
+  ``signoff run signoff/dharwad_dfr_eco.toml --only mutants --seed 2`` catches
+  26 of 30 over all modules and 19 of 20 in control logic, with release 1.4's
+  testbench and with release 1.4.1's (run M-2). The survivors are 7, 15, 23, 24
+  and 91, those of release 1.3.1's second draw, and none changes a port under
+  the documented operating conditions (Coverage and mutants, Survivors). The
+  five mutants of that draw in the register block are caught.
+
+``pclk`` hand-over across a rate switch
+  The design review (Release 1.4.1) works a configuration write followed by
+  ``presetn`` across a rate switch through the RTL. ``make handover`` runs the
+  register block with the clock switch and synchronizers at every 3 ps of
+  offset between the write and the change of ``rate_sel`` (3,334 trials), and
+  requires no ``clk_rx`` or ``clk_fec`` load within 150 ps of the fields'
+  reload, for one switch and for one reversed: the longest load came 6.18 and
+  8.47 ns after the toggle. ``make handover-fails`` requires three changes of
+  ``rate_sel`` within one load to collide, and they do in 39 trials. ``make
+  handover-reset-skew`` forces ``presetn`` to reach one field gate an edge
+  after the toggle, and fails as a listed miss: the ``clk_rx`` copy of
+  ``A_PATTERN`` holds 0x552D94E7 against 0x6B2D94E7 in the fields while
+  ``presetn`` is asserted (design review, HO-02). The bench runs at the
+  standard grade's periods only.
 
 Open items
 ----------
@@ -1423,14 +1312,26 @@ them is a sign-off item.
 
    * - item
      - reason
-   * - the release 1.4 testbench's APB master has fixed habits
-     - The idle gap between accesses is always exactly one cycle, the master
-       drives on the falling edge and samples half a cycle before the rising
-       edge, writes held across ``presetn`` go only to mode B's registers
-       while mode A is in use, and STATUS and the counters are checked only
-       where a run knows their values. The check that ``apb_pslverr`` is low
-       while ``apb_pready`` is not high was never seen to fail, since no
-       fault tried breaks only that rule.
+   * - the APB master keeps some habits
+     - Release 1.4.1 draws 0 to 3 idle cycles and drives from the rising edge
+       (Release 1.4.1), which closes the fixed idle gap and falling-edge drive
+       of release 1.4, and the ``apb_pslverr`` check is seen failing. Writes
+       held across ``presetn`` still go only to mode B's registers while mode
+       A is in use, release 1.3.1's lock-register reads keep one idle cycle,
+       and STATUS and the counters are checked only where a run knows their
+       values.
+   * - ``presetn`` asserted asynchronously can leave a mixed configuration in
+       the clk_rx and clk_fec domains until it is released
+     - Design review HO-02, should fix, not fixed in 1.4.1, which changes no
+       RTL. ``make handover-reset-skew`` fails on it with the skew forced. The
+       interface and the integration notes state it and how to avoid it.
+   * - the configuration hand-over needs ``rate_sel`` held 20 ns after a change
+       and no ``clk_fec`` period over 7 ns
+     - Design review HO-03 and HO-04: three changes within one load, or a long
+       ``clk_fec`` pause, can load a copy as the fields reload, and a reversal
+       inside the clock switch's sampling window was not worked through. The
+       interface and the integration notes state both rules. The hand-over
+       bench runs at the standard grade only.
    * - the first-cycle cases after ``rst_rx_n`` and ``rst_fec_n`` assume the
        domain leaves reset within 5 ns of the falling ``pclk`` edge
      - About 3 ns was measured, in mode A only.
@@ -1453,20 +1354,20 @@ them is a sign-off item.
        exactly at a fixed count.
    * - mutant 25 of the default draw survives in releases 1.3.1 and 1.4, and
        109 in 1.3.1
-     - Neither changes any port (Coverage and mutants, Release 1.2). The design
+     - Neither changes any port (Coverage and mutants, Survivors). The design
        and the draw of mutants are left as they are.
-   * - mutants 7, 15, 23, 24 and 91 of release 1.3.1's second draw
-       (``--seed 2``) survive
+   * - mutants 7, 15, 23, 24 and 91 of the second draw (``--seed 2``) survive
+       in releases 1.3.1 and 1.4
      - None changes any port under the documented operating conditions
-       (Coverage and mutants, Release 1.2 and 1.3.1). That draw catches 26 of
-       30 over all modules, just over the bar of 85%, and 19 of 20 in control
-       logic. The second draw was not repeated on release 1.4.
+       (Coverage and mutants, Survivors). That draw catches 26 of 30 over all
+       modules, just over the bar of 85%, and 19 of 20 in control logic, on
+       release 1.4 as on 1.3.1 (run M-2).
    * - the top-level cases that catch mutants 93 and 94 depend on exact stream
        alignments
      - Each of the two lost-lock cases of ``misses`` catches one mutant only
-       (Coverage and mutants, Release 1.3.1). A change to that run's stimulus,
-       or to the length of an APB access, can move a case off the alignment
-       that its mutant needs. ``make misses-lost-lock-fails`` shows it for the
+       (Coverage and mutants, Bench features added for mutants). A change to
+       that run's stimulus, or to the length of an APB access, can move a case
+       off the alignment that its mutant needs. ``make misses-lost-lock-fails`` shows it for the
        two faults written out by hand (Running the benches), in ``make signoff``
        only; CI shows it only through the mutant check's default draw, which
        holds mutant 93 and not 94.

@@ -351,6 +351,26 @@ without the SRAMs.
      - 0
      - 41,745
      - 6,438
+   * - B-3
+     - 6540db0, 6cd4469
+     - testbench with ``clk_fec`` from its divider and the freer APB master, fill of the buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - M-2
+     - 1ff1984, 6cd4469
+     - second draw of mutants on release 1.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - F-1
      - a2862fc
      - RTL sign-off function checks
@@ -424,7 +444,8 @@ commit of release 1.1), S-10 (release 1.1), S-11 (release 1.2 on the frozen foot
 the commit of release 1.3), S-18 (release 1.3), B-1 (the testbench at the period it is given, and the faster grade's
 power against release 1.3's bound), S-19 (``make signoff`` on a commit before release 1.3.1), B-2 (the ``misses`` run
 against two faults of its lost-lock cases), S-20 (``make signoff`` on the commit of release 1.3.1), S-21 (release 1.3.1), R-2 (two
-builds of one commit, and the names changed from 1.3.1), E-3 (the ECO of release 1.4), S-22 (``make signoff`` on the
+builds of one commit, and the names changed from 1.3.1), E-3 (the ECO of release 1.4), B-3 (the testbench of release 1.4.1: ``clk_fec`` from its divider, the APB master and
+the buffer's fill), M-2 (a second draw of mutants on release 1.4), S-22 (``make signoff`` on the
 commit of release 1.4, with its release runs), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against

@@ -40,7 +40,7 @@ shared with ``make signoff``; each of the two builds took about five minutes:
    misses-lost-lock-fails: rebase_unreduced at 0.855615 ns was rejected in the lost-lock case at N = 128, as it must be
 
 These are the counts that the sign-off's mutants 93 and 94 gave in the same
-cases (Verification plan, Coverage and mutants, Release 1.3.1). ``make
+cases (Verification plan, Coverage and mutants, Survivors). ``make
 signoff`` runs the check from a clean checkout (run S-20).
 
 The check failing

@@ -66,4 +66,4 @@ Every step passed, and the sign-off gave SIGNOFF PASS.
 The figures equal those of S-11 and S-12, since the flow repeats exactly at a
 fixed thread count. The release path was not timed again here; its figures are
 those of S-11 on the same layout. The mutant check's survivors are those of
-S-11 (verification plan, Release 1.2).
+S-11 (verification plan, Coverage and mutants, Survivors).

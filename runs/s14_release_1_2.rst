@@ -20,7 +20,8 @@ passed under the release bars, none of its items is open, and
 
 Coverage is 99.7% of lines and 97.7% of branches. The mutant check caught 29 of
 30 over all modules and 18 of 20 in control logic; its survivors are 25, 93 and
-109, whose verdicts the verification plan gives (Release 1.2). Mutant 93 can
+109, whose verdicts the verification plan gives (Coverage and mutants,
+Survivors). Mutant 93 can
 change a port and is caught by the extraction unit bench, which the sign-off
 does not run.
 

@@ -65,5 +65,4 @@ Not run here
 ------------
 
 A second draw of mutants was not part of the release runs; its counts are those
-of the working runs in the verification plan (Coverage and mutants, Release
-1.3.1).
+of the working runs in the verification plan (Coverage and mutants).
