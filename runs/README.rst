@@ -459,4 +459,6 @@ configuration's FEC words and power were written again once its bench ran at
 ``dharwad_dfr_eco_fast`` hold those of release 1.4, written in run E-3 by
 ``--record`` with ``--only`` and the checks that give them (bench, size,
 placement, routing, slack, exceptions, power and constrained), on the ECO
-layout of that run.
+layout of that run. With release 1.4.1's testbench the FEC words and
+power of all four configurations were written again (run B-3, ``--only
+bench,power --record`` on commit 6cd4469).

@@ -77,6 +77,31 @@ registers keep a single idle cycle, since with up to three they ran past the
 next training check and the bench's own guard on that overlap stopped
 ``lock_tuning``.
 
+The FEC words and the power of each configuration changed with the new
+clocks and stimulus, and the sign-off's ``record`` check holds a run within 2%
+of ``runs/signoff.csv``, which the ECO configurations' words now missed (2,800
+against 2,858, 2,642 against 2,715). ``signoff run CONFIG --only bench,power
+--record`` wrote them again in all four configurations on 6cd4469:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - FEC words, before and after
+     - power at TT (mW), before and after
+   * - ``dharwad_dfr``
+     - 2,900, 2,875
+     - 96.28, 95.82
+   * - ``dharwad_dfr_fast``
+     - 2,760, 2,736
+     - 102.90, 102.33
+   * - ``dharwad_dfr_eco``
+     - 2,858, 2,800
+     - 96.31, 96.01
+   * - ``dharwad_dfr_eco_fast``
+     - 2,715, 2,642
+     - 102.96, 102.63
+
 Fill of the elastic buffer
 --------------------------
 

@@ -1,6 +1,6 @@
 name,figure,value
 dharwad_dfr,bench_fec_gap_cycles,0
-dharwad_dfr,bench_fec_words,2900
+dharwad_dfr,bench_fec_words,2875
 dharwad_dfr,cell_area_um2,6434.18
 dharwad_dfr,core_area_um2,13996.8
 dharwad_dfr,die_area_um2,14517
@@ -9,13 +9,13 @@ dharwad_dfr,exceptions,40
 dharwad_dfr,hold_slack_ns,0.006492
 dharwad_dfr,max_delays_ns,18.084
 dharwad_dfr,period_ns,0.94118
-dharwad_dfr,power_mw,96.2772
+dharwad_dfr,power_mw,95.8249
 dharwad_dfr,setup_slack_ns,0.095069
 dharwad_dfr,synth_cells,31710
 dharwad_dfr,timed_endpoints,56541
 dharwad_dfr,wire_length_um,354504
 dharwad_dfr_eco,bench_fec_gap_cycles,0
-dharwad_dfr_eco,bench_fec_words,2858
+dharwad_dfr_eco,bench_fec_words,2800
 dharwad_dfr_eco,cell_area_um2,6437.84
 dharwad_dfr_eco,core_area_um2,13996.8
 dharwad_dfr_eco,die_area_um2,14517
@@ -24,13 +24,13 @@ dharwad_dfr_eco,exceptions,40
 dharwad_dfr_eco,hold_slack_ns,0.006492
 dharwad_dfr_eco,max_delays_ns,18.084
 dharwad_dfr_eco,period_ns,0.94118
-dharwad_dfr_eco,power_mw,96.3113
+dharwad_dfr_eco,power_mw,96.0121
 dharwad_dfr_eco,setup_slack_ns,0.095154
 dharwad_dfr_eco,synth_cells,31703
 dharwad_dfr_eco,timed_endpoints,56547
 dharwad_dfr_eco,wire_length_um,355134
 dharwad_dfr_eco_fast,bench_fec_gap_cycles,0
-dharwad_dfr_eco_fast,bench_fec_words,2715
+dharwad_dfr_eco_fast,bench_fec_words,2642
 dharwad_dfr_eco_fast,cell_area_um2,6437.84
 dharwad_dfr_eco_fast,core_area_um2,13996.8
 dharwad_dfr_eco_fast,die_area_um2,14517
@@ -39,13 +39,13 @@ dharwad_dfr_eco_fast,exceptions,40
 dharwad_dfr_eco_fast,hold_slack_ns,0.006492
 dharwad_dfr_eco_fast,max_delays_ns,17.9985
 dharwad_dfr_eco_fast,period_ns,0.855615
-dharwad_dfr_eco_fast,power_mw,102.958
+dharwad_dfr_eco_fast,power_mw,102.628
 dharwad_dfr_eco_fast,setup_slack_ns,0.046415
 dharwad_dfr_eco_fast,synth_cells,31703
 dharwad_dfr_eco_fast,timed_endpoints,56547
 dharwad_dfr_eco_fast,wire_length_um,355134
 dharwad_dfr_fast,bench_fec_gap_cycles,0
-dharwad_dfr_fast,bench_fec_words,2760
+dharwad_dfr_fast,bench_fec_words,2736
 dharwad_dfr_fast,cell_area_um2,6434.18
 dharwad_dfr_fast,core_area_um2,13996.8
 dharwad_dfr_fast,die_area_um2,14517
@@ -54,7 +54,7 @@ dharwad_dfr_fast,exceptions,40
 dharwad_dfr_fast,hold_slack_ns,0.006492
 dharwad_dfr_fast,max_delays_ns,17.9985
 dharwad_dfr_fast,period_ns,0.855615
-dharwad_dfr_fast,power_mw,102.902
+dharwad_dfr_fast,power_mw,102.326
 dharwad_dfr_fast,setup_slack_ns,0.04633
 dharwad_dfr_fast,synth_cells,31710
 dharwad_dfr_fast,timed_endpoints,56541
