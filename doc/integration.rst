@@ -740,6 +740,11 @@ the change and resumes 100 cycles after it, with the default framing.
        mode B and 1,063.5 ns after the change back to mode A, and then one word
        on every ``clk_fec`` cycle.
 
+With ``clk_fec`` from a model of its divider that moves at a drawn point of
+step 4 (126 ``clk_rx`` cycles after the change to mode B and 19 after the change
+back, run S-23), the same routed netlist locked 547.5 ns and 803.9 ns after the
+changes, and the first FEC word came 719.9 ns and 1,063.5 ns after them.
+
 The output follows the new mode within eight superframes of it, which is
 1,143 ns in mode B and 1,882 ns in mode A with the default framing. The times
 of steps 5 and 6 follow from where the next training sequence arrives, so they

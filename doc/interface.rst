@@ -520,19 +520,22 @@ both pointers restart at 0 together, and no stale or repeated word leaves with
 Rate switch
 -----------
 
-``rate_sel`` may change at any time, but must then be held for at least 20 ns
-before it changes again. A configuration write that meets three changes within
-one load can reach ``clk_rx`` as the fields reload under ``presetn`` (design
-review, HO-03). While ``clk_fec`` moves to the new rate, none of its periods may
-be longer than 7 ns, for the same reason with ``BUFFER``. The clock switch stops ``clk_rx`` for a few
-cycles and restarts it from the other PLL, and never produces a high or low phase
-shorter than half a ``clk_a`` period. The upstream block switches on the same
+``rate_sel`` may change at any time, and must then be held for at least 20 ns
+before it changes again. The clock switch stops ``clk_rx`` for a few cycles and
+restarts it from the other PLL, and never produces a high or low phase shorter
+than half a ``clk_a`` period. The upstream block switches on the same
 ``rate_sel``, so expect missing or invalid words around a switch. The clk_rx
 domain synchronizes ``rate_sel`` itself. The change returns the lock machine to
 hunt, selects the other mode's registers and flushes the buffer. The output
 follows the new mode within eight superframes. Hold ``rst_rx_n`` asserted until
-both PLLs run, because the switch needs a few cycles of each clock to settle after
-power-up.
+both PLLs run, because the switch needs a few cycles of each clock to settle
+after power-up.
+
+The 20 ns rule keeps a configuration write away from ``presetn``: with three
+changes of ``rate_sel`` inside one load, a write can reach ``clk_rx`` just as
+``presetn`` reloads the fields (design review, HO-03). For the same reason with
+``BUFFER``, no ``clk_fec`` period may be longer than 7 ns while ``clk_fec``
+moves to the new rate.
 
 Releases
 --------
