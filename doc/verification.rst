@@ -13,7 +13,7 @@ Checks and current figures
 --------------------------
 
 The table gives each check, the target or script that runs it, and its current
-figure for release 1.4 with the run that made it. The run records hold the
+figure for release 1.4.1 with the run that made it. The run records hold the
 logs and the figures of earlier releases.
 
 .. list-table::
@@ -26,21 +26,23 @@ logs and the figures of earlier releases.
      - run
    * - function on the RTL
      - top-level testbench, 12 runs, in the sign-off's ``bench`` check
-     - 12 runs pass at 941.2 and 855.615 ps; 2,858 and 2,715 words matched,
+     - 12 runs pass at 941.2 and 855.615 ps with ``clk_fec`` from its divider;
+       2,800 and 2,642 words matched on release 1.4, 2,875 and 2,736 on 1.3.1,
        0 gap cycles
-     - S-22
+     - S-23
    * - function on netlists
      - the same runs on the synthesized and routed netlists (``gatesim``)
      - 24 of 24 items at each grade
-     - S-22
+     - S-23
    * - coverage
      - the sign-off's ``coverage`` check
      - 99.7% of lines, 97.7% of branches
-     - S-22
+     - S-23
    * - mutants
      - the sign-off's ``mutants`` check, default draw
-     - 29 of 30, 20 of 20 in control logic
-     - S-22
+     - 29 of 30, 20 of 20 in control logic (19 of 20 on release 1.3.1); 28
+       of 30 in release 1.4's faster configuration (mutant 8, Open items)
+     - S-23
    * - mutants, second draw on release 1.4
      - ``--only mutants --seed 2`` on ``dharwad_dfr_eco``
      - 26 of 30, 19 of 20 in control logic, survivors 7, 15, 23, 24 and 91
@@ -65,51 +67,52 @@ logs and the figures of earlier releases.
    * - hunt at 8, 16 and 32 offsets
      - hunt bench (``tests/run_bench.sh``)
      - lock within 32/``HUNT_OFFSETS`` + 3 superframes at every start lane
-     - H-1, S-22
+     - H-1, S-23
    * - receive datapath
      - ``tests/unit/run_receive.sh``, ``make receive-fewer-offsets``
      - every case passes at 32, 16 and 8 offsets
-     - S-22
+     - S-23
    * - training admission and space
      - ``make extract-restart``, ``extract-restart-space``,
        ``extract-restart-fails``
      - every admission and drop as predicted; the broken copy rejected
-     - S-22
+     - S-23
    * - lost-lock cases of ``misses``
      - ``make misses-lost-lock-fails``
      - both faults rejected at both periods
-     - B-2, S-22
+     - B-2, S-23
    * - latency, input to SRAM write
      - ``make latency``, ``make latency-fails``
      - longest exactly 11 edges in every phase of 14 runs; 12 edges rejected
-     - S-22
+     - S-23
    * - rate switch on netlists
      - ``make rate-switch`` at both grades
      - shortest ``clk_rx`` phase 470.6 and 427.808 ps
-     - S-22
+     - S-23
    * - unknowns after reset
      - ``make reset-x`` on both netlists
      - pass
-     - S-22
+     - S-23
    * - scan shift
      - shift simulation through every chain
      - 16 chains of 540 to 542 flops pass
-     - S-22
+     - S-23
    * - equivalence
      - stitched and routed netlists against the RTL, the ECO's routed netlist
        against the patched RTL
-     - proved equal in 21 s
-     - S-22
+     - proved equal in 24 s
+     - S-23
    * - insertion and skew
      - ``make clock-report`` at both grades
-     - 254.9 ps and 35.5 ps at most (``scan_clk``) on release 1.3.1; within
-       350 and 80 ps on release 1.4
-     - S-20, E-3
+     - 254.9 ps and 35.5 ps at most (``scan_clk`` in shift, slow corner), on
+       release 1.3.1 and on release 1.4
+     - S-23
    * - back-to-back APB accesses
      - ``make apb-back-to-back``, ``make apb-back-to-back-fails``, the ``apb``
        run
-     - pass on 1.4, 1.3.1 rejected; 445 back-to-back accesses checked
-     - E-3, S-22
+     - pass on 1.4, 1.3.1 rejected; 445 back-to-back accesses and 126 after
+       1 to 3 idle cycles checked
+     - B-3, S-23
 
 Testbench
 ---------
@@ -662,6 +665,8 @@ lane open.
    1.3.1    default  29 of 30     19 of 20     25, 109                 S-19, S-20
    1.3.1    second   26 of 30     19 of 20     7, 15, 23, 24, 91       working
    1.4      default  29 of 30     20 of 20     25                      E-3, S-22
+   1.4.1    default  29 of 30     20 of 20     25 (28 of 30 and 8 at   S-23
+                                               the faster grade)
    1.4      second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2
    1.4.1    second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2, S-23
    =======  =======  ===========  ===========  ======================  ==========
@@ -1066,7 +1071,7 @@ left out of the list for ``func_a`` and a ``clk_c`` added, and must see all
 three rejected. On release 1.3.1 every domain stays within 254.9 ps of insertion
 and 35.5 ps of skew, both at ``scan_clk`` in shift, at both grades (run S-20).
 Release 1.4 keeps those trees but for one new ``pclk`` register, and its report
-passes within 350 ps and 80 ps (run E-3).
+gives the same 254.9 ps and 35.5 ps (run S-23).
 
 Latency bench
 -------------
@@ -1352,6 +1357,16 @@ them is a sign-off item.
        upsized to ``ICGx8DC`` (about 90 ps of enable setup) and less margin on
        the paths into them, still passing in the flow's own timing. Runs repeat
        exactly at a fixed count.
+   * - mutant 8 of the default draw survives in release 1.4's faster
+       configuration with the release 1.4.1 testbench
+     - A bit of the Gray decode of ``u_elastic.read_pointer_seen`` stuck at 1
+       moves the write side's view of the read pointer, which matters only
+       when the buffer fills. The ``elastic`` run, whose slow ``clk_fec`` fills
+       it, catches the mutant in the other three configurations, and caught it
+       here with release 1.4's testbench (run S-22), but not at 855.615 ps with
+       the divider and the new APB master (run S-23, 28 of 30 against a bar of
+       26). It can change the point at which an overflow is counted, so a
+       better test is open: one that checks the fill at the first overflow.
    * - mutant 25 of the default draw survives in releases 1.3.1 and 1.4, and
        109 in 1.3.1
      - Neither changes any port (Coverage and mutants, Survivors). The design

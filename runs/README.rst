@@ -351,6 +351,16 @@ without the SRAMs.
      - 0
      - 41,745
      - 6,438
+   * - S-23
+     - b384622
+     - ``make signoff``: release 1.4.1, 1.3.1 and 1.4 at both grades, 1.4 at the release bars, all PASS
+     - +95.2 / +46.4
+     - 0
+     - +6.5
+     - that of S-21, not measured again
+     - 0
+     - 41,745
+     - 6,438
    * - B-3
      - 6540db0, 6cd4469
      - testbench with ``clk_fec`` from its divider and the freer APB master, fill of the buffer
@@ -446,7 +456,8 @@ power against release 1.3's bound), S-19 (``make signoff`` on a commit before re
 against two faults of its lost-lock cases), S-20 (``make signoff`` on the commit of release 1.3.1), S-21 (release 1.3.1), R-2 (two
 builds of one commit, and the names changed from 1.3.1), E-3 (the ECO of release 1.4), B-3 (the testbench of release 1.4.1: ``clk_fec`` from its divider, the APB master and
 the buffer's fill), M-2 (a second draw of mutants on release 1.4), S-22 (``make signoff`` on the
-commit of release 1.4, with its release runs), H-1 (hunt at 8,
+commit of release 1.4, with its release runs), S-23 (``make signoff`` on the commit of release 1.4.1, with the release
+runs of 1.4), H-1 (hunt at 8,
 16 and 32 offsets), M-1 (a second draw of mutants and DRC windows), N-1 (netlist checks), U-1 (released training space and
 its 1.1 patch), V-1 (timing models against the routed block) and V-2 (hand-off constraints in a plain timer against
 sign-off). The RTL
