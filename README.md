@@ -35,7 +35,6 @@ release, its changes and how to build it.
 | S-23 | `make signoff` of 1.4.1 on b384622, four SIGNOFF PASS in 3 h 1 min |
 | B-3, M-2 | the testbench of 1.4.1 and the buffer's fill; the second draw of mutants on 1.4 |
 | CI | `.ci/run` passed in 16 min 12 s on a993bbf, which differs from b384622 in documents and `runs/signoff.csv` only |
-| S-22, E-3 | release 1.4's sign-off and its ECO |
 
 ## Targets and results of release 1.4.1
 
@@ -100,16 +99,20 @@ The verification plan (Open items) gives the reason for each.
 | `make eco` | release 1.4 as an ECO on that layout, from the patches in `eco/` |
 | `make signoff` | every level from a clean checkout: 1.3.1 and 1.4 with all own checks and views, then the four sign-off runs, about 3 hours |
 | `make views`, `make eco-views` | hand-off GDS, LEF, netlist, SPEF, SDCs and timing models of 1.3.1 or 1.4, checked against the layout |
-| `make handoff-views`, `make eco-handoff-views` | copy the abstract and timing models into `views/release_1_3_1/` or `views/` |
 | `make fec-fill` | the elastic buffer's fill once reading has started, with `clk_fec` from its divider and as an even clock, in modes A and B at both grades |
-| `make release-path GRADE=fast` | times the training release path stage by stage (`GRADE=standard` for the other grade) |
 
 Link `build/` to a folder outside the checkout before you build. The flow runs
 with 8 threads (`FLOW_THREADS`), and its results repeat exactly only at a fixed
-count. The integration notes tell the chip team how to use the views. You need the `signoff` command (version 1.6d), the synthesis, layout,
-simulation and equivalence tools listed in `tools/README.rst`, OpenROAD,
-Verilator, KLayout, git, ImageMagick with a DejaVu font (for the pictures) and
-the ASAP7 kit with the OpenROAD flow platform in `$FLOW_HOME`.
+count. The integration notes tell the chip team how to use the views.
+
+## Required tools
+
+The machine's `signoff` command (version 1.6d) is the project's sign-off; only
+its SIGNOFF PASS counts as signed off. You also need the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` lists with their
+versions and steps, OpenROAD, Verilator, KLayout, git, ImageMagick with a DejaVu
+font (for the pictures), and the ASAP7 kit with the OpenROAD flow platform in
+`$FLOW_HOME`.
 
 ## Where things are
 
