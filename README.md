@@ -12,23 +12,18 @@ and scan shift.
 
 ![Placement of release 1.4](doc/layout_eco.png)
 
-Cells of release 1.4's routed block, drawn without wires, on the 137.2 x 105.8 um die. The eight SRAMs of the
-elastic buffer stand in three columns on the east side, the PLL B keep-out is
-the square in the south-west corner, and the 84 cells that the ECO added are
-marked in magenta inside the APB registers' placement guide (blue). Pins run
-along the west (`rx_`), east (`fec_`), north (`est_`) and south (clocks, APB,
-scan) edges. `make eco-picture` draws it from the ECO's layout.
+Release 1.4's routed block without its wires, 137.2 x 105.8 um: the eight
+SRAMs in three columns on the east side, the PLL B keep-out in the south-west
+corner and, in magenta, the 84 cells that the ECO added inside the APB
+registers' placement guide (`make eco-picture`).
 
 ## Status
 
 Release 1.4.1 (commit b384622, `ID` 0x4446_5204) is release 1.4's design with
-a new testbench: `clk_fec` from its fractional divider in every run, a freer
-APB master, a review of the configuration hand-over across a rate switch and a
-second draw of mutants. No RTL, layout or view changed. It is signed off at
-both grades: `make signoff` from a clean checkout ended in SIGNOFF PASS in all
-four configurations, those of release 1.4 at the release bars, and
-`signoff/pending` is empty. The release notes (`doc/releases.rst`) give every
-release, its changes and how to build it.
+a new testbench and no RTL, layout or view change. `make signoff` from a clean
+checkout ended in SIGNOFF PASS in all four configurations, release 1.4's at the
+release bars, and `signoff/pending` is empty. The release notes
+(`doc/releases.rst`) give every release, its changes and how to build it.
 
 | run | what it gives |
 |---|---|
@@ -38,10 +33,8 @@ release, its changes and how to build it.
 
 ## Targets and results of release 1.4.1
 
-Sign-off figures come from the `signoff` command and the rest from the
-project's own checks. Where the two grades share a figure, it is given once.
-SRAM paths use the typical-only SRAM view with a 10% derate, so their slack,
-the power and the IR drop are estimates.
+Where the two grades share a figure, it is given once. SRAM slack, power and IR
+drop are estimates from the typical-only SRAM view with a 10% derate.
 
 | target | limit | standard grade | faster grade | run |
 |---|---|---|---|---|
@@ -57,8 +50,6 @@ the power and the IR drop are estimates.
 | static IR drop per rail | <= 2% | 0.97% (6.8 mV) | 1.07% (7.5 mV) | S-23 |
 | power | estimate | 96.0 mW at TT | 102.6 mW at TT | S-23 |
 | ECO size | goals of the ECO configurations | 84 cells added (at most 95), 41 removed (45), 0 moved, 0 resized, 315 nets routed again (360) | the same | S-23 |
-| utilization | 48% at start | 48.1% of the frozen core, 59.9% routed | the same | S-23 |
-| outline, pins, clock trees, placement | those of 1.3.1 | kept but for the new flop and the 41 removed gates | the same | S-23 |
 | SLVT cells | <= 35% | 2.0% synthesized, 3.0% routed | the same | S-23 |
 | latency, input to SRAM write | <= 11 clk_rx edges | longest exactly 11 in every phase of 14 latency runs (modes A and B, gaps counted in words, rate switches, flushes); a 12-edge build rejected | one run at 855.615 ps | S-23 (1.3.1 RTL) |
 | clk_rx phase at the switch | >= half the clk_a period | 470.6 ps in the netlist runs | 427.808 ps | S-23 |
