@@ -29,7 +29,7 @@ release bars, and `signoff/pending` is empty. The release notes
 |---|---|
 | S-23 | `make signoff` of 1.4.1 on b384622, four SIGNOFF PASS in 3 h 1 min |
 | B-3, M-2 | the testbench of 1.4.1 and the buffer's fill; the second draw of mutants on 1.4 |
-| CI | `.ci/run` passed in 16 min 12 s on a993bbf, which differs from b384622 in documents and `runs/signoff.csv` only |
+| CI | `.ci/run` passed in 16 min 12 s on a993bbf and in 19 min 49 s on 90c5af0, which differ from b384622 in documents and `runs/signoff.csv` only |
 
 ## Targets and results of release 1.4.1
 
