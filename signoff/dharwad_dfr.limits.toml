@@ -9,7 +9,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 2.0
+# 2% of the 0.63 V rail at the SS corner, 12.6 mV, as a share of the kit's 0.70 V supply
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
