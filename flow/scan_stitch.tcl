@@ -93,6 +93,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set moved [lindex $members $last]
     set members [linsert [lreplace $members $last $last] end $moved]
   }
+
+  # End each domain's part of the chain the same way, since a lockup latch follows it
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set domain [lindex $members $index 1]
+    if {$domain eq [lindex $members [expr {$index + 1}] 1] || ![is_first_stage [lindex $members $index 0]]} { continue }
+    for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+      if {[lindex $members $earlier 1] ne $domain} { set earlier -1; break }
+      if {![is_first_stage [lindex $members $earlier 0]]} { break }
+    }
+    if {$earlier < 0} { error "stitch: chain $chain leaves domain $domain from synchronizer first stages only" }
+    set moved [lindex $members $earlier]
+    set members [linsert [lreplace $members $earlier $earlier] $index $moved]
+  }
   lappend chains $members
 }
 
