@@ -315,8 +315,8 @@ check-chains-fails: tests/cases/bad_chains.def tests/cases/bad_chains.tsv
 SIGNOFF_CONFIG := signoff/dharwad_dfr.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci ci-checks ci-function ci-eco ci-benches receive-bench hunt-bench clock-buffer-registers ci-early vt-share vt-share-fails \
-  signoff signoff-1-3-1 signoff-eco-build signoff-eco
+.PHONY: ci ci-checks ci-function ci-eco ci-release-flow ci-benches receive-bench hunt-bench clock-buffer-registers ci-early vt-share \
+  vt-share-fails signoff signoff-1-3-1 signoff-eco
 
 SIGNOFF_FAST_CONFIG := signoff/dharwad_dfr_fast.toml
 SIGNOFF_ECO_CONFIG := signoff/dharwad_dfr_eco.toml
@@ -330,16 +330,20 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 	@echo "ci: every check passed"
 
-ci-checks: receive-bench ci-function ci-eco ci-flow ci-benches equiv equiv-fails ci-early vt-share vt-share-fails
+ci-checks: receive-bench ci-function ci-eco ci-release-flow ci-benches vt-share-fails
 
-ci-function: design-grades-check design-grades-fails
-	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+ci-function: design-grades-check design-grades-fails $(ECO_DIR)/source.done
+	signoff run $(SIGNOFF_ECO_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# Release 1.4's patched bench on its patched RTL, by the sign-off command, and its back-to-back APB runs
+# The register block's back-to-back APB runs and fault cases, and the buffer reset and STATUS cases of the release
 ci-eco: $(ECO_DIR)/source.done
-	$(MAKE) apb-back-to-back apb-back-to-back-fails apb-pslverr-fails
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_bench
+	$(MAKE) apb-back-to-back apb-back-to-back-fails apb-pslverr-fails release-cases release-cases-fails
+
+# The release's flow through scan stitching with its checks, equivalence of the stitched netlist, the early
+# sign-off check and the SLVT share
+ci-release-flow: $(ECO_DIR)/source.done
+	$(RELEASE_MAKE) ci-flow equiv equiv-fails ci-early vt-share
 
 # The receive bench's build is the longest single job, so it is a target of its own that CI starts first
 ci-benches: receive-bench extract-restart extract-restart-fails clock-switch-fails latency latency-fails hunt-bench clock-buffer-registers \
@@ -507,45 +511,33 @@ $(FOOTPRINT_DIR)/final.def:
 	@cp $(FOOTPRINT_DIR)/source/build/flow/final.def $@
 	@grep -E '^(DIEAREA|PINS) ' $@
 
-# Whole sign-off from a clean build: the footprint, the 1.3.1 block at the faster grade with its own checks at
-# both grades, the unit benches and the views that the sign-off holds the committed ones to; then the sign-off
-# command on the standard and the faster configuration of 1.3.1 while the ECO of release 1.4 is built on that
-# block with its own checks at both grades and its views; then the sign-off command on the ECO's configurations at
-# the release bars. The machine runs one whole sign-off at a time, so the ECO's build goes beside the first two runs.
+# Whole sign-off from a clean build: the footprint, the release built from its patched copy at the faster grade
+# with its own checks at both grades, the unit benches and the views that the sign-off holds the committed ones
+# to, then the sign-off command on the release's standard and faster configurations at the release bars
 signoff:
 	rm -rf build/synth build/flow build/views build/eco build/signoff build/footprint build/netsim
 	$(MAKE) footprint
-	$(MAKE) all
+	$(MAKE) eco
 	$(MAKE) design-grades-check
-	$(MAKE) equiv equiv-fails rate-switch reset-x vt-share
-	$(MAKE) equiv EQUIV_STAGE=final
-	$(MAKE) rate-switch GATE_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) rate-switch rate-switch-fails BENCH_GRADE=fast
-	$(MAKE) rate-switch BENCH_GRADE=fast GATE_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) reset-x GATE_NETLIST=$(FLOW_DIR)/final.v
-	python3 scripts/vt_share.py $(FLOW_DIR)/final.v
+	$(RELEASE_MAKE) equiv equiv-fails
+	$(RELEASE_MAKE) equiv EQUIV_STAGE=final
+	BENCH_DIR=$(CURDIR)/$(ECO_DIR)/tb $(RELEASE_MAKE) rate-switch-fails reset-x-fails BENCH_DESIGN=eco/design.json
+	$(MAKE) eco-rate-switch BENCH_GRADE=fast
+	$(MAKE) eco-clock-report GRADE=standard
 	$(MAKE) -j 3 --output-sync=target ci-benches extract-restart-space receive-fewer-offsets misses-lost-lock-fails \
-	  apb-back-to-back-fails fec-fill
-	$(MAKE) clock-report GRADE=standard
-	$(MAKE) release-path release-path-fails GRADE=fast
-	$(MAKE) release-path GRADE=standard
-	$(MAKE) -j 6 views VIEW_THREADS=2
-	$(MAKE) -j 2 signoff-1-3-1 signoff-eco-build
+	  apb-back-to-back-fails apb-pslverr-fails fec-fill release-cases release-cases-fails
+	$(RELEASE_MAKE) release-path release-path-fails GRADE=fast
+	$(RELEASE_MAKE) release-path GRADE=standard
+	$(MAKE) -j 3 eco-views VIEW_THREADS=2
+	signoff run $(SIGNOFF_ECO_CONFIG) --only mutants --seed 2 --out build/signoff/eco_mutants_seed2
 	$(MAKE) signoff-eco
 
+# Release 1.3.1's configurations, on the block that make all builds from rtl/
 signoff-1-3-1:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_THREADS)
 
-signoff-eco-build:
-	$(MAKE) eco
-	$(MAKE) apb-pslverr-fails
-	signoff run $(SIGNOFF_ECO_CONFIG) --only mutants --seed 2 --out build/signoff/eco_mutants_seed2
-	$(MAKE) eco-rate-switch BENCH_GRADE=fast
-	$(MAKE) eco-clock-report GRADE=standard
-	$(MAKE) -j 3 eco-views VIEW_THREADS=2
-
-# Release 1.4's configurations are judged at the release bars, with nothing open
+# The release's configurations are judged at the release bars, with nothing open
 signoff-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_ECO_FAST_CONFIG) --release -j $(SIGNOFF_THREADS)
@@ -557,6 +549,7 @@ include tests/handover.mk
 include tests/bench.mk
 include flow/views.mk
 include flow/eco.mk
+include tests/release.mk
 
 # Endpoints under a slack (SLACK_BELOW_PS, 0 by default) of a stage, grouped by start and end register, in every
 # mode at the grade GRADE: make endpoint-classes STAGE=groute GRADE=fast

@@ -1,11 +1,11 @@
 # Worst slack of dharwad_dfr at sign-off, in ps, written by 'make handoff-sdc-figures'
-# run: E-3, signoff run signoff/dharwad_dfr_eco_fast.toml --only slack on the release 1.4 ECO layout
+# run: G-3, signoff run signoff/dharwad_dfr_eco_fast.toml --only crossings,slack,frozen on the release 1.5 layout
 # grade: fast
 # configuration: dharwad_dfr_eco_fast
 mode	corner	setup	hold	output_setup	output_hold
-func_a	ss	46.415	23.043	118.870	81.505
-func_a	ff	225.182	6.492	247.370	37.366
-func_b	ss	210.162	23.043	250.820	81.505
-func_b	ff	364.061	6.492	379.320	37.366
-shift	ss	4521.062	23.043	5223.400	80.505
-shift	ff	4600.341	6.492	5455.000	37.533
+func_a	ss	43.481	23.782	154.380	88.653
+func_a	ff	240.647	7.165	283.300	42.181
+func_b	ss	221.367	23.782	313.750	88.653
+func_b	ff	365.630	7.165	415.260	42.181
+shift	ss	4534.976	23.782	5365.200	87.459
+shift	ff	4611.361	7.165	5524.800	43.307

@@ -1,4 +1,4 @@
-# Release 1.4 at the faster speed grade of mode A: the same ECO netlist, DEF and GDS as
+# Release 1.5 at the faster speed grade of mode A: the same netlist, DEF and GDS as
 # signoff/dharwad_dfr_eco.toml, judged against the faster grade's limits. Its design description, generated
 # from eco/design.json by make design-grades, gives clk_a and clk_fec the faster periods.
 
@@ -11,49 +11,12 @@ synth = "build/eco/synth/dharwad_dfr.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# The ECO starts from the routed 1.3.1 block that make builds at the faster grade, and keeps its ports, pins,
-# outline, clock trees and placement
 [frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  # The flop added by the patch, which joins the pclk tree at the leaf net of the register beside it
-  "u_apb_regs.started$_SDFF_PP0_",
-  # Gates of the replaced cones that drive nothing once the new cones are in, as make eco lists them in
-  # build/eco/layout/reports/eco_patch.txt
-  "_33413_", "_33942_", "_34977_", "_34989_", "_34998_", "_55513_", "_34976_", "_34988_", "_34997_",
-  "_55415_", "_55511_", "_55512_", "_34967_", "_34975_", "_34983_", "_34987_", "_34993_", "_34994_",
-  "_34995_", "_34996_", "_34896_", "_34961_", "_34970_", "_34971_", "_34974_", "_34978_", "_34982_",
-  "_34984_", "_34985_", "_34986_", "_34990_", "_34992_", "_34960_", "_34981_", "_34991_", "_34911_",
-  "_34927_", "_34959_", "_34980_", "_34942_", "_34958_"
-]
-reason = "release 1.4 takes back-to-back APB accesses by a functional ECO on the routed 1.3.1 block"
+start = "build/footprint/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a respin keeps the block's outline and pins, so that chip integration only swaps the views"
 
-# The ECO's own bounds, from the size of the patch (run E-3): 83 gates and one flop in the new cones of the
-# nine changed endpoints, with up to 10 more for hold cells on the new paths; the 41 gates of the old cones;
-# no start cell moved or resized; and the 184 nets whose pins changed, with the 131 neighbouring nets whose
-# wires the router moved to make room for them (315 in all), and some margin.
-[[goal]]
-figure = "cells_added"
-max = 95
-
-[[goal]]
-figure = "cells_removed"
-max = 45
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 360
-
-# Committed hand-off views of release 1.4, held to the ones that make eco-views rebuilds from the ECO layout
+# Committed hand-off views of release 1.5, held to the ones that make eco-views rebuilds from the layout
 [[rebuilt]]
 committed = "views/dharwad_dfr.lef"
 built = "build/eco/views/dharwad_dfr.lef"
@@ -89,8 +52,8 @@ reason = "scan flops are swapped in and stitched into 16 chains after the first 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic.write_gray", "u_elastic.read_gray", "u_elastic.request", "u_elastic.acknowledge", "u_elastic.read_now", "u_apb_regs.config_toggle", "u_apb_regs.u_*_count.count_gray", "u_lock.state", "u_rate_sync.second_stage"]
-reason = "Gray pointers and event counts, handshake toggles and status bits, each into a two-stage dfr_sync"
+from = ["u_elastic.write_gray", "u_elastic.read_gray", "u_elastic.request", "u_elastic.acknowledge", "u_elastic.read_now", "u_apb_regs.config_toggle", "u_apb_regs.u_*_count.count_gray", "u_apb_regs.state_ring", "u_rate_sync.second_stage", "u_reset_buffer_rx.u_second", "u_reset_buffer_fec.u_second"]
+reason = "Gray pointers and event counts, the lock state in a Johnson code, handshake toggles, status bits and the release of each side's buffer reset, each into a two-stage dfr_sync; each of these changes at most one bit between two captures"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,6 +65,12 @@ reason = "the clk_rx domain takes the rate select through its own dfr_sync"
 scheme = "reset"
 from = ["rst_rx_n", "rst_fec_n", "presetn"]
 reason = "each domain reset clears only the stages of dfr_reset_sync and is released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_rx.u_second"]
+to = ["u_reset_status.*"]
+reason = "the clk_rx domain's reset reaches the pclk domain only through the stages of a dfr_reset_sync, whose output shows STATUS.STATE as hunt from its assertion and clears the state's synchronizer; the state's Johnson code is cleared one clk_rx cycle into the reset, later than this assertion, which the one-period bound on rst_rx_n covers"
 
 [[crossing]]
 scheme = "qualified"
