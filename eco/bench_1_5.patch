@@ -502,7 +502,32 @@
    // this many input words of the event that started the flush may be lost with it.
 --- a/tests/unit/apb_regs_tb.sv
 +++ b/tests/unit/apb_regs_tb.sv
-@@ -186,7 +186,7 @@
+@@ -16,6 +16,7 @@
+   logic        rst_fec_n = 1'b1;
+   logic        reset_n;
+   logic        reset_rx_n;
++  logic        status_reset_n;
+   logic        reset_fec_n;
+   logic        scan_en = 1'b0;
+ 
+@@ -78,9 +79,16 @@
+     .reset_n    (reset_fec_n)
+   );
+ 
++  dfr_reset_sync u_reset_status (
++    .clk        (pclk),
++    .reset_in_n (reset_rx_n),
++    .reset_n    (status_reset_n)
++  );
++
+   dfr_apb_regs dut (
+     .clk               (pclk),
+     .reset_n           (reset_n),
++    .status_reset_n    (status_reset_n),
+     .scan_en           (scan_en),
+     .apb_psel          (apb_psel),
+     .apb_penable       (apb_penable),
+@@ -186,7 +194,7 @@
    function automatic void reset_model();
      model = '{default: '0};
      writable_mask = '{default: '0};
