@@ -59,10 +59,11 @@ gds: $(FLOW_DIR)/final.gds
 
 # Stamps change only when the content of their inputs does, so a stage reruns for a real change alone.
 # $(call content_stamp,EXTRA) hashes every prerequisite but FORCE, and EXTRA, such as a tool version.
+# Each shell writes its own temporary file, since makes of the release's copy can renew one stamp side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS_ODB[,SDC]) runs one stage and keeps its log
