@@ -337,9 +337,11 @@ ci-function: design-grades-check design-grades-fails $(ECO_DIR)/source.done
 	signoff run $(SIGNOFF_ECO_FAST_CONFIG) --only lock,bench --out build/signoff/ci_bench_fast
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# The register block's back-to-back APB runs and fault cases, and the buffer reset and STATUS cases of the release
+# The register block's back-to-back APB runs and fault cases, the buffer reset and STATUS cases of the release,
+# and the STATUS crossing with forced skew
 ci-eco: $(ECO_DIR)/source.done
-	$(MAKE) apb-back-to-back apb-back-to-back-fails apb-pslverr-fails release-cases release-cases-fails
+	$(MAKE) apb-back-to-back apb-back-to-back-fails apb-pslverr-fails release-cases release-cases-fails status-crossing \
+	  status-crossing-fails
 
 # The release's flow through scan stitching with its checks, equivalence of the stitched netlist, the early
 # sign-off check and the SLVT share
@@ -551,6 +553,7 @@ include tests/bench.mk
 include flow/views.mk
 include flow/eco.mk
 include tests/release.mk
+include tests/status.mk
 
 # Endpoints under a slack (SLACK_BELOW_PS, 0 by default) of a stage, grouped by start and end register, in every
 # mode at the grade GRADE: make endpoint-classes STAGE=groute GRADE=fast
