@@ -312,8 +312,8 @@ is used.
    * - ``clk_rx`` and ``clk_fec``, both ways
      - func_a, func_b
      - ``clk_rx`` period
-     - Gray pointers and the flush request and acknowledge, each into a
-       two-stage synchronizer
+     - Gray pointers, the flush request and acknowledge, and the release of
+       each side's buffer reset, each into a two-stage synchronizer
    * - ``pclk`` to ``clk_rx`` and ``clk_fec``
      - func_a, func_b
      - ``clk_rx`` period
@@ -322,7 +322,9 @@ is used.
    * - ``clk_rx`` and ``clk_fec`` to ``pclk``
      - func_a, func_b
      - ``clk_rx`` period
-     - Gray event counts and status bits, each into a two-stage synchronizer
+     - Gray event counts, the lock state in a Johnson code and status bits,
+       each into a two-stage synchronizer; the clk_rx domain's reset into the
+       reset synchronizer that holds the lock state's copy
    * - ``rst_rx_n``, ``rst_fec_n``
      - func_a, func_b
      - ``clk_rx`` period
@@ -341,8 +343,8 @@ is used.
      - 6,000
      - as above, against ``scan_clk``
 
-Each bound is one period of the faster clock of the pair. A Gray count can then
-change by at most one bit between two captures, even when it steps on every
+Each bound is one period of the faster clock of the pair. A Gray count or the
+Johnson code can then change by at most one bit between two captures, even when it steps on every
 cycle of its own clock, and held data settles one receiving period after it
 changes, long before the synchronized toggle loads it. An asynchronous input is
 bounded to one period of the fastest clock that samples it. In shift these

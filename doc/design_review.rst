@@ -745,3 +745,105 @@ comes at most six ``clk_b`` periods (6.86 ns) after the toggle, and at most
      - The 20 ns rule of HO-03 keeps ``rate_sel`` away from that window. The
        case stays open for a later review.
      - none
+
+Release 1.5: buffer reset with a clock stopped, and STATUS.STATE
+----------------------------------------------------------------
+
+Release 1.5 changes the RTL in two places (``eco/rtl_1_5.patch``). In the
+elastic buffer, each side of the buffer control leaves reset only after it has
+seen the other side's reset synchronizer release, through a two-stage
+synchronizer cleared by its own reset, so neither side acts on a pointer or
+toggle that the other published before a reset in which its clock stood still.
+In the register block, the lock state crosses to ``pclk`` as a three-bit Johnson
+code kept in ``clk_rx``, so every state change moves one bit. Two reviewers who
+had no part in the change worked it through, one after the other, in
+cycle-trace benches of the elastic buffer and the register block with stopped
+and restarted clocks, and with bit and reset skew forced where the constraints
+allow it. Release 1.4 failed the buffer cases (136 to 270 errors a run) and
+the fast hunt and verify case. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-01
+     - The elastic unit bench counts a word as written from the release of the
+       write side's reset synchronizer. The write side now stays in reset two
+       more ``clk_rx`` edges, drops the words offered then, as the interface
+       allows, and the bench fails 8 of 8 runs. The register unit bench and the
+       model still expect ``ID`` 0x4446_5204.
+     - must fix
+     - The release's bench patch starts a new epoch when the write side leaves
+       reset and expects ``ID`` 0x4446_5205.
+     - the elastic and register unit benches on release 1.5
+   * - RS-02
+     - The first form cleared the Johnson code to 000 at the first edge of
+       ``rst_rx_n``, which changes two or three bits at once (from 011, 110 or
+       111). With one bit 600 ps late, which the one-period bound allows, a
+       ``pclk`` sample read lock while the machine was in hunt (6 of 400
+       resets).
+     - must fix
+     - The code is cleared one ``clk_rx`` cycle into the reset, and a ``pclk``
+       reset synchronizer of the clk_rx domain's reset holds the copy cleared
+       from the assertion until after the release.
+     - the review's status bench, 400 resets with the skew, 0 errors;
+       ``make status-crossing`` and ``status-crossing-fails`` (run B-4)
+   * - RS-03
+     - ``presetn`` cleared the ``pclk`` copies of ``STATUS`` and of the
+       counters, so a read just after it returned ``STATE`` hunt and
+       ``LOCK_COUNT`` 0 while the block was locked with a count of 3 (as in
+       every earlier release).
+     - should fix
+     - The copies of ``MODE``, ``READING`` and the counters have no reset, and
+       that of ``STATE`` is cleared only by the clk_rx domain's reset.
+     - the review's status bench, 0x0000_0112 and ``LOCK_COUNT`` 3 read at
+       once after ``presetn``; ``make status-crossing``
+   * - RS-04
+     - The crossing entries named ``u_lock.state``, which no longer crosses,
+       and not the new crossings.
+     - must fix
+     - The release's configurations name ``u_apb_regs.state_ring``, both
+       buffer reset synchronizers and the reset of ``u_reset_status``.
+     - ``crossings`` check, run G-3
+   * - RS-05
+     - The second form cleared the ``STATE`` copy synchronously with a reset
+       that is asserted at any time, so its bits could be cleared at different
+       ``pclk`` edges, and a mix of the old code and zeros read lock (shown
+       with 50 ps of reset skew, every reset from 111 and 110).
+     - must fix
+     - ``STATE`` reads hunt whenever that reset is asserted, gated by its level.
+       Verify and lock each differ from hunt in one bit, so a read that meets
+       the assertion returns the old state or hunt.
+     - the review's status bench with the reset skew, seeds 1 to 4, 0 errors;
+       ``make status-crossing`` and ``status-crossing-fails`` (run B-4)
+   * - RS-06
+     - ``MODE``, ``READING`` and the counters read unknown values in a
+       four-state simulation before ``clk_rx`` and ``clk_fec`` have run.
+     - note
+     - The interface states it.
+     - reading of the interface
+   * - RS-07
+     - No constraint states that the ``pclk`` hold is asserted before the code
+       is cleared.
+     - note
+     - The code is cleared one ``clk_rx`` period after the assertion, and the
+       path from ``rst_rx_n`` through both reset synchronizers is bounded to
+       one ``clk_rx`` period. The crossing's reason says so.
+     - ``crossings`` check and the bound on ``rst_rx_n`` (run G-3)
+
+The reviewers found no deadlock (each side waits only for the other side's
+reset synchronizer), no asynchronous release into a running domain and no flop
+without a scan twin. The buffer passed a ``rst_fec_n`` pulse of 0.2 ns swept in
+0.1 ns steps across a rate switch, a switch held 300 ns by a stopped PLL with
+either reset in it, resets while ``clk_fec`` stood still, power-up with either
+clock stopped, pulses of 0.1 ns, back-to-back and nested resets and resets
+inside a flush. Reset pulses shorter than the cells' minimum width and
+metastability itself cannot be shown in RTL simulation and were not checked.
+The review benches stay outside the project, and the project's
+``tests/unit/status_tb.sv`` repeats the ``STATE`` cases with the same skews. The
+release's own tests are those of the verification plan (Release 1.5).

@@ -68,10 +68,10 @@ the east outputs (Timing constraints, Speed grades).
 Views
 -----
 
-``make eco-views`` writes the hand-off views of release 1.4, at both speed
-grades, to ``build/eco/views`` from the ECO layout that ``make eco`` builds on the
-routed block of release 1.3.1. ``make views`` writes those of release 1.3.1 to
-``build/views`` from the routed block of ``make all``. Run either with
+``make eco-views`` writes the hand-off views of release 1.5, at both speed
+grades, to ``build/eco/views`` from the layout that ``make eco`` builds from the
+patched RTL. ``make views`` writes those of release 1.3.1 to ``build/views``
+from the routed block of ``make all``. Run either with
 ``make -j 6``, which takes a few minutes; one session at a time takes about 18.
 The files are the same for both releases:
 
@@ -105,13 +105,12 @@ The files are the same for both releases:
        every value resolved (see Constraints below). The two ``shift`` files
        differ only in their title.
 
-The abstract and the ten timing models of release 1.4 are also committed in
+The abstract and the ten timing models of release 1.5 are also committed in
 ``views/``, where ``make eco-handoff-views`` copies them, and those of release
 1.3.1 in ``views/release_1_3_1/`` (``make handoff-views``). Each release's
 sign-off configurations compare them with the ones rebuilt from the layout that
 they sign off. The GDS, the netlist, the parasitics and the constraints are not
-committed: build them with ``make eco-views`` or ``make views``. Release 1.4's
-abstract equals release 1.3.1's byte for byte.
+committed: build them with ``make eco-views`` or ``make views``.
 
 Each timing model is written in a session of its own, with one corner loaded,
 from the routed database, the layout's own parasitics and the mode's
@@ -400,17 +399,18 @@ x = 24.208 um, each net at a 7.2 um pitch, so no strap lies over the west
 20 um of the block. Join every strap to the chip grid. The block has one supply
 domain and no power switch.
 
-The static IR drop of the block is 0.97% of the supply (6.8 mV at 0.63 V) at
-the standard grade and 1.07% (7.5 mV) at the faster grade, in the sign-off of
-release 1.3.1 (runs S-20 and S-21), with every point of the M9 straps held at the supply
-and each SRAM drawing its own Liberty power plus 3 mW. The block draws 96.3 mW
-on the standard grade's workload and 102.9 mW on the same workload with
-``clk_a`` at 855.615 ps. These
-figures are estimates because the SRAM power comes from its typical view. Drops
-of the levels add up, so the 2% limit is shared between the block and the chip
-grid that feeds it. If 2% is your limit from the bump to the cell, the chip
-grid may drop at most 0.93% (5.9 mV) at the block's M9 straps for a part of
-the faster grade, and 1.03% (6.5 mV) for one of the standard grade.
+The static IR drop of the block is 6.55 mV at the standard grade and 7.12 mV at
+the faster grade, 1.04% and 1.13% of 0.63 V, in the sign-off of release 1.5
+(run S-24), with every point of the M9 straps held at the supply and each SRAM
+drawing its own Liberty power plus 3 mW. The sign-off reports them as 0.935% and
+1.017% of the typical corner's 0.70 V, against which 2% of 0.63 V (12.6 mV) is
+1.8%. The block draws 95.8 mW on the standard grade's workload and 102.4 mW on
+the same workload with ``clk_a`` at 855.615 ps. These figures are estimates
+because the SRAM power comes from its typical view. Drops of the levels add up,
+so the 2% limit is shared between the block and the chip grid that feeds it. If
+2% of 0.63 V (12.6 mV) is your limit from the bump to the cell, the chip grid
+may drop at most 6.0 mV (0.96%) at the block's M9 straps for a part of the
+standard grade, and 5.5 mV (0.87%) for one of the faster grade.
 
 Clocks
 ------
@@ -728,7 +728,7 @@ the change and resumes 100 cycles after it, with the default framing.
      - released
      - ``B_`` in use
      - The block hunts and verifies the training over two superframes. It was
-       locked 547.5 ns after the change to mode B and 804.1 ns after the change
+       locked 547.5 ns after the change to mode B and 804.3 ns after the change
        back to mode A.
    * - 6
      - PLL B running
@@ -736,20 +736,20 @@ the change and resumes 100 cycles after it, with the default framing.
      - released
      - ``B_`` in use
      - Output starts at the next superframe boundary once ``START`` words are
-       in the buffer. The first FEC word came 718.0 ns after the change to
-       mode B and 1,063.5 ns after the change back to mode A, and then one word
+       in the buffer. The first FEC word came 719.9 ns after the change to
+       mode B and 1,063.9 ns after the change back to mode A, and then one word
        on every ``clk_fec`` cycle.
 
-With ``clk_fec`` from a model of its divider that moves at a drawn point of
-step 4 (126 ``clk_rx`` cycles after the change to mode B and 19 after the change
-back, run S-23), the same routed netlist locked 547.5 ns and 803.9 ns after the
-changes, and the first FEC word came 719.9 ns and 1,063.5 ns after them.
+These times are those of release 1.5's routed netlist (run S-24), with
+``clk_fec`` from a model of its divider that moves at a drawn point of step 4.
 
-The output follows the new mode within eight superframes of it, which is
-1,143 ns in mode B and 1,882 ns in mode A with the default framing. The times
-of steps 5 and 6 follow from where the next training sequence arrives, so they
-vary with the traffic. ``clk_rx`` stayed low for at most 4.1 ns during each
-switch in the same run. ``STATUS.MODE`` shows the mode in use.
+With 32 hunt offsets and the default framing, the output follows the new mode
+within eight superframes of it, which is 1,143 ns in mode B and 1,882 ns in mode
+A. A build with 16 or 8 offsets can take one or three superframes longer to find
+the training. The times of steps 5 and 6 follow from where the next training
+sequence arrives, so they vary with the traffic. ``clk_rx`` stayed low for at
+most 4.1 ns during each switch in the same run. ``STATUS.MODE`` shows the mode
+in use.
 
 If a step is left out:
 
@@ -820,10 +820,11 @@ until the estimator takes it.
 ``TRAIN_DROPS`` therefore counts only sequences that found the FIFO full by
 that rule, and its count follows from how long your estimator holds
 ``est_train_ready`` low. With T = 32 the FIFO holds two sequences, and because
-a sequence is held until its lock decision, a few sequences are dropped at N
-below 164 even with ``est_train_ready`` always high. Below N = 128, outside the
-range of ``LENGTH``, the block behaves as the specification (Training)
-describes, and a sequence can be lost without being counted.
+a sequence is held until its lock decision, about one sequence in three is
+dropped at N from 128 to 150 with ``est_train_ready`` always high, fewer up to
+N = 163, and none from 164. Below N = 128, outside the range of ``LENGTH``, the
+block behaves as the specification (Training) describes, and a sequence can be
+lost without being counted.
 
 Replacing release 1.3.1 by 1.4
 ------------------------------

@@ -40,7 +40,8 @@ asserted.
      - out
      - 512
      - clk_fec
-     - 32 payload symbols, packed in stream order, lane 0 earliest
+     - 32 payload symbols, lane i in bits 16i+15 to 16i, packed in stream
+       order, lane 0 earliest
    * - ``fec_valid``
      - out
      - 1
@@ -174,7 +175,8 @@ A pilot entry holds the pilots of one input word, one or two because the pilot
 spacing P is at least 16. ``est_pilot_index`` is the superframe position of the
 first pilot. The second pilot normally lies at position index + P. When index + P
 is N or more, the second pilot belongs to the next superframe, at position
-T + P - 1 of it. This happens only when T + P is below 32.
+T + P - 1 of it. This happens only when T + P is below 32. With the FIFO empty,
+the pilot entry of the word on ``rx_data`` at edge e is offered from edge e + 5.
 
 A training sequence of T symbols is sent as ceil(T/8) beats of eight symbols.
 The first beat has ``est_train_first`` high. Symbols beyond T in the last beat
@@ -184,10 +186,12 @@ The specification (Training) gives which sequences are extracted and which
 beats are held when a sequence is admitted. Let the word that holds the first
 symbol of a sequence be on ``rx_data`` at rising edge e. The admission cycle
 then ends at edge e + 2, and a beat that the estimator takes at edge e + 1 or
-earlier is free in it. A sequence that is not extracted is released in the
-cycle that ends at edge e + 5. When its first symbol is on lanes 25 to 31, that
-cycle ends at edge f + 5 at the latest, where f is the edge at which the next
-valid word is on ``rx_data``.
+earlier is free in it. With input back to back and no older beat waiting, the
+first beat of an extracted sequence is offered from edge e + 7, or from edge
+e + 8 when its first symbol is on lanes 25 to 31. A sequence that is not
+extracted is released in the cycle that ends at edge e + 5. When its first
+symbol is on lanes 25 to 31, that cycle ends at edge f + 5 at the latest, where
+f is the edge at which the next valid word is on ``rx_data``.
 
 APB interface
 ~~~~~~~~~~~~~
@@ -224,8 +228,8 @@ domain uses the registers of the mode that ``rate_sel`` selects.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4446_5204
-     - block identity and version (version 4: release 1.4)
+     - 0x4446_5205
+     - block identity and version (version 5: release 1.5)
    * - 0x004
      - ``BUFFER``
      - RW
@@ -319,15 +323,26 @@ domain uses the registers of the mode that ``rate_sel`` selects.
 Values outside a field's stated range give undefined framing but never stop the
 block; a new write recovers it. The counters count in the domain where their
 event happens (``OVERFLOWS`` and the lock, miss and drop counters in clk_rx,
-``UNDERFLOWS`` in clk_fec), wrap at 2^16, and are Gray-coded across to pclk, so a
-read can lag an event by up to four pclk cycles. No write clears them. Take the
-difference of two reads instead. ``STATUS`` crosses through synchronizers and can
-lag by the same amount.
+``UNDERFLOWS`` in clk_fec), wrap at 2^16, and are Gray-coded across to pclk. A
+read returns every event that happened four pclk cycles or more before the
+rising edge that ends the access. No write clears them. Take the difference of
+two reads instead. ``STATUS`` crosses through synchronizers with the same lag.
+``STATE`` shows hunt or verify within that lag after a lock ends, however fast
+the lock machine changes state, and every value it shows is a state that the
+machine held. ``STATE`` reads hunt while the clk_rx domain is in reset. The
+copies in pclk are not reset by ``presetn``, so a read just after it returns
+what the domains hold. ``MODE``, ``READING`` and the counters read undefined
+values until ``clk_rx`` and ``clk_fec`` have run during their resets.
 
 A write to a read-write register reaches the clk_rx and clk_fec domains through a
-toggle handshake. The toggle moves one pclk cycle after the write ends, and the
-clk_rx domain takes both modes' registers at the fourth rising edge of ``clk_rx``
-after that at the latest, called the load edge below, and compares those of the mode in use with what it held before.
+toggle handshake. The toggle moves one pclk cycle after the write ends. The
+clk_rx domain takes both modes' registers at the third or fourth rising edge of
+``clk_rx`` after that, called the load edge below, and compares those of the
+mode in use with what it held before. The clk_fec domain takes ``START`` at the
+third or fourth rising edge of ``clk_fec`` after the toggle. ``clk_fec`` may
+stop. A domain takes a write only while its clock runs, and after two writes
+while its clock stands still it can keep the values from before both, so repeat
+the last write once the clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -489,16 +504,25 @@ reset its ports accept nothing and its valid and ready outputs are low.
        domains (pointers, their synchronizers, flush toggles and the read state)
      - the word present at the third rising clk_rx edge after ``rst_rx_n`` rises
        is the first one taken; ready inputs are ignored until then. The domain
-       reloads the programmed registers, not their reset values.
+       reloads the programmed registers, not their reset values. Each side of
+       the buffer control leaves reset only after it has seen, through a
+       two-stage synchronizer, the other side's reset end. The buffer
+       therefore leaves reset only after at least two edges of each clock after
+       ``rst_rx_n`` rises, and stays in reset while ``clk_fec`` stands still.
    * - ``rst_fec_n``
      - the clk_fec domain: read side, output register, ``UNDERFLOWS``; the buffer
        control in both domains. The clk_rx domain keeps its lock, and the words
        it packs while the buffer control is in reset are dropped.
-     - reading starts again once the fill reaches ``START``
+     - the buffer control leaves reset as after ``rst_rx_n`` and stays in reset
+       while ``clk_rx`` stands still, so through a rate switch the read side
+       starts only after ``clk_rx`` runs again. Reading starts again once the
+       fill reaches ``START``.
    * - ``presetn``
-     - the pclk domain: every register returns to its reset value, and the other
-       domains take up the values as after a write. The counters count in their
-       own domains and keep their values.
+     - the pclk domain: every register returns to its reset value. The other
+       domains take up the reset values as after a write that ends when the
+       pclk domain leaves reset, and can take them from the first rising pclk
+       edge after ``presetn`` is asserted. The counters count in their own
+       domains and keep their values.
      - an access started before the domain leaves reset is held with
        ``apb_pready`` low and completes normally once it has left. It is first
        sampled at the third rising pclk edge after ``presetn`` rises, as an input
@@ -513,9 +537,10 @@ reset values until ``presetn`` is released, when they take the reset values
 (design review, HO-02). Assert ``presetn`` from a register clocked by ``pclk``
 to avoid this.
 
-Because the buffer control is reset by either ``rst_rx_n`` or ``rst_fec_n``,
-both pointers restart at 0 together, and no stale or repeated word leaves with
-``fec_valid`` high.
+Because the buffer control is reset by either ``rst_rx_n`` or ``rst_fec_n``, and
+neither side then acts on a pointer or toggle that the other published before
+the reset, both pointers restart at 0 and no stale or repeated word leaves with
+``fec_valid`` high, also when one clock stood still during the reset.
 
 Rate switch
 -----------
@@ -524,12 +549,16 @@ Rate switch
 before it changes again. The clock switch stops ``clk_rx`` for a few cycles and
 restarts it from the other PLL, and never produces a high or low phase shorter
 than half a ``clk_a`` period. The upstream block switches on the same
-``rate_sel``, so expect missing or invalid words around a switch. The clk_rx
-domain synchronizes ``rate_sel`` itself. The change returns the lock machine to
-hunt, selects the other mode's registers and flushes the buffer. The output
-follows the new mode within eight superframes. Hold ``rst_rx_n`` asserted until
-both PLLs run, because the switch needs a few cycles of each clock to settle
-after power-up.
+``rate_sel``, so expect missing or invalid words around a switch. Send no valid
+word from the change of ``rate_sel`` until 20 ns after it. The new mode starts
+with the first valid word after that. The clk_rx domain synchronizes
+``rate_sel`` itself. The change returns the lock machine to hunt, selects the
+other mode's registers and flushes the buffer. With 32 hunt offsets and the
+default framing, the output follows the new mode within eight superframes. A
+build with 16 or 8 offsets can take one or three superframes longer to find the
+training. At power-up, hold ``rst_rx_n`` asserted until both PLLs run, because
+the switch needs a few cycles of each clock to settle. A later reset needs only
+the PLL in use.
 
 The 20 ns rule keeps a configuration write away from ``presetn``: with three
 changes of ``rate_sel`` inside one load, a write can reach ``clk_rx`` just as
@@ -587,3 +616,15 @@ Read ``ID`` to tell the releases apart.
        last access's ready cycle directly ends without its wait state and
        returns the last access's read data and ``apb_pslverr``, and if it is a
        write, it changes nothing and reports no error.
+   * - 1.5
+     - 0x4446_5205
+     - After ``rst_fec_n`` or ``rst_rx_n`` no old word leaves with ``fec_valid``
+       high, also when ``clk_rx`` or ``clk_fec`` stood still during the reset.
+       In releases 1.0 to 1.4 a reset while ``clk_rx`` stood still, as in a
+       rate switch, could send words again or send a word that belongs to no
+       window. ``STATE`` shows every state that lasts four ``pclk`` cycles and
+       reads hunt while the clk_rx domain is in reset. In releases 1.0 to 1.4
+       it could show lock for as long as the lock machine alternated between
+       hunt and verify faster than every two ``pclk`` cycles. A read just
+       after ``presetn`` returns ``STATUS`` and the counters as the domains
+       hold them, where releases 1.0 to 1.4 returned 0.

@@ -16,6 +16,12 @@ off only after a SIGNOFF PASS of ``signoff run`` on each of its configurations.
      - ``ID``
      - change
      - sign-off
+   * - 1.5
+     - 2c55bab
+     - 0x4446_5205
+     - buffer reset with a stopped clock, ``STATUS.STATE`` crossing; built from
+       the patched RTL
+     - both grades, run S-24
    * - 1.4.1
      - b384622
      - 0x4446_5204
@@ -52,6 +58,59 @@ off only after a SIGNOFF PASS of ``signoff run`` on each of its configurations.
      - 0x4446_5201
      - first release
      - runs S-7 and S-8
+
+Release 1.5
+-----------
+
+Release 1.5 repairs two faults seen at the ports of every earlier release
+(design review, Release 1.5).
+
+- A reset of the buffer control (``rst_fec_n`` or ``rst_rx_n``) while
+  ``clk_rx`` stood still, as it does for a few nanoseconds in every rate switch
+  and for as long as a stopped PLL holds a switch up, could send old words again
+  with ``fec_valid`` high, or a word that belongs to no window. The write side
+  kept publishing its old pointer and request toggle until ``clk_rx`` ran again,
+  and the read side, out of reset, acted on them. Each side of the buffer
+  control now leaves reset only after it has seen the other side's reset
+  synchronizer release, through a two-stage synchronizer cleared by its own
+  reset.
+- ``STATUS.STATE`` crossed to ``pclk`` bit by bit and was shown only after two
+  equal samples, so it could show lock long after the lock ended while the lock
+  machine alternated between hunt and verify. The state now crosses as a
+  three-bit Johnson code kept in ``clk_rx``, which moves one bit at each change
+  of state. ``STATE`` reads hunt while the clk_rx domain is in reset. The
+  ``pclk`` copies of ``STATUS`` and the counters are no longer cleared by
+  ``presetn``, so a read just after it returns what the domains hold.
+- ``ID`` reads 0x4446_5205.
+- The testbench gains the cases of both faults (``+test=switch_resets``,
+  ``stalled_switch`` and ``status_state``, inside the ``resets`` and ``misses``
+  runs). ``make release-cases`` runs them on release 1.5 and ``make
+  release-cases-fails`` requires each to reject release 1.4 with its own
+  message, at both grades.
+- ``rtl/`` stays release 1.3.1's RTL. The changes are the patches
+  ``eco/rtl_1_5.patch`` and ``eco/bench_1_5.patch``, applied after release 1.4's.
+  The buffer change alters the reset of about 50 control flops, so the release
+  is a new implementation rather than an ECO: ``make eco`` applies the four
+  patches to a copy and builds it by the same flow as ``rtl/``, at the faster
+  grade, on release 1.0's footprint (run G-3). The scan stitcher now also keeps
+  synchronizer first stages off the ends of each domain's part of a chain.
+- Release 1.4's ECO scripts (``flow/eco_patch.tcl``, ``flow/eco_route.tcl``,
+  ``scripts/eco_diff.py``, ``scripts/eco_cut.py``, ``scripts/eco_endpoints.sh``
+  and the point list of the equivalence tools) are not used by release 1.5.
+  They stay in the tree, outside the build and CI, and run at commit b384622
+  (``make eco`` there).
+
+Release 1.5 is judged by ``signoff/dharwad_dfr_eco.toml`` (standard grade) and
+``signoff/dharwad_dfr_eco_fast.toml`` (faster grade), both on the same netlist,
+DEF and GDS, at the release bars, with the static IR drop bar at 1.8% of the
+typical corner's 0.70 V (2% of 0.63 V). On commit 2c55bab, ``make signoff``
+from a clean checkout built the footprint and release 1.5, ran every own check
+at both grades and both configurations with ``--release``, and both ended in
+SIGNOFF PASS with nothing open, in 1 hour 36 minutes (run S-24).
+``signoff/pending`` is empty. CI passed from a fresh clone with an empty HOME
+in 10 min 24 s on the same commit. The commits after 2c55bab add the unit bench
+of the ``STATE`` crossing with forced skew, which runs in CI (run B-4), and
+change documents and run records.
 
 Release 1.4.1
 -------------
@@ -143,8 +202,8 @@ empty HOME in 14 min 35 s on commit ab30567, beside that run. The commits after
 
    The APB registers' placement guide (blue) after the ECO of release 1.4, with
    the 84 new cells in magenta along its upper half, where the replaced cones
-   stood. ``eco_region_1_3_1.png`` shows the region before the ECO, and ``make
-   eco-region-pictures`` draws both.
+   stood. ``eco_region_1_3_1.png`` shows the region before the ECO. ``make
+   eco-region-pictures`` draws both at commit b384622.
 
 Release 1.3.1
 -------------
@@ -355,35 +414,26 @@ Building a release
 ------------------
 
 In this checkout, ``make`` (``make all``) builds the routed block of release
-1.3.1, whose RTL is ``rtl/``, and ``make eco`` builds release 1.4 on it. The
-functional ECO stages are in ``flow/eco.mk``. ``make eco`` applies
-``ECO_PATCH`` (by default ``eco/rtl.patch`` and ``eco/bench.patch``) to a copy
-of the sources in ``build/eco``, synthesizes the patched RTL, patches the routed
-database of ``ECO_BASE`` (by default ``build/flow``), routes the changed nets
-and runs the ECO's checks. The 1.3.1 layout built here equals that of commit
-f6c99c4 but for the names of the 32 scan-in delay cells (run R-2), and its LEF
-and timing models equal the ones in ``views/release_1_3_1/``. ``make footprint``
-builds the routed DEF of release 1.0 from its commit into ``build/footprint``
-without touching the rest of the build.
+1.3.1, whose RTL is ``rtl/``, and ``make eco`` builds release 1.5. ``make eco``
+applies ``ECO_PATCH`` (by default ``eco/rtl.patch``, ``eco/bench.patch``,
+``eco/rtl_1_5.patch`` and ``eco/bench_1_5.patch``) to a copy of the sources in
+``build/eco``, runs the flow of ``make all`` on the copy into
+``build/eco/synth`` and ``build/eco/layout``, and runs the release's checks
+(``flow/eco.mk``). ``make footprint`` builds the routed DEF of release 1.0 from
+its commit into ``build/footprint`` without touching the rest of the build.
 
-``make signoff`` builds the footprint start and the 1.3.1 block with its own
-checks: equivalence of the RTL with the stitched and the routed netlists, the
-rate switch on both netlists at both grades, the four-state reset check, scan
-shift through every chain, the clock and release path reports at both grades,
-the SLVT share, the floorplan and chain checks, the unit benches, ``make
-misses-lost-lock-fails`` and ``make apb-back-to-back-fails``, and from
-release 1.4.1 ``make fec-fill``, ``make handover`` and ``make
-handover-fails``. It writes the
-views and runs the whole sign-off of the standard and then of the faster 1.3.1
-configuration. Beside those two runs it builds release 1.4 with ``make eco`` and
-its own checks: the unit benches on the patched copy, ``make apb-back-to-back``,
-equivalence of the routed netlist with the patched RTL, the rate switch on both
-netlists at both grades, the four-state reset check on both netlists, scan
-shift through every chain, the clock report at both grades, the SLVT share, the
-floorplan and chain checks, the views, and from release 1.4.1 ``make
-apb-pslverr-fails`` and the second draw of mutants (``--seed 2``). It then runs both configurations of
-release 1.4 with ``--release``. The machine runs one whole sign-off at a time,
-so the four runs follow each other.
+``make signoff`` builds the footprint start and release 1.5 with its own
+checks: the flow's floorplan, chain, clock and scan checks, equivalence of the
+patched RTL with the stitched and the routed netlists, the rate switch on both
+netlists at both grades, the four-state reset check, the clock and release path
+reports at both grades, the SLVT share, the unit benches, ``make
+release-cases`` and ``make release-cases-fails``, ``make
+misses-lost-lock-fails``, ``make apb-back-to-back-fails``, ``make
+apb-pslverr-fails``, ``make fec-fill``, ``make handover`` and ``make
+handover-fails``. It writes the views, runs the second draw of mutants
+(``--seed 2``) and then both configurations of release 1.5 with ``--release``,
+one after the other. The configurations of release 1.3.1 are not run there:
+``make all`` and ``make signoff-1-3-1`` run them.
 
 To build an earlier release, check out its commit and run ``make signoff``
 there.
@@ -411,6 +461,8 @@ there.
    * - 79eb8af
      - builds the 1.0 footprint, release 1.3.1 and the 1.4 ECO, and signs off
        both releases at both grades (run S-22)
+   * - b384622
+     - the same for release 1.4.1 (run S-23)
 
 Builds of release 1.3.1 and earlier name the 32 scan-in delay cells from the
 Tcl clock, so two such builds of one commit differ in those names in their DEF

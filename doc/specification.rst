@@ -125,10 +125,12 @@ extracted, its first pilot is the first pilot extracted, and its first payload
 symbol starts the first payload word. A superframe is output whole, from its
 boundary, while the machine stays in lock. Writing resumes only once the flush
 of the previous window has completed, so with very short superframes (N below
-about 128) the first words of a new window can be missing from the output. When the check at a boundary returns
-the machine to hunt, nothing from that boundary on is output. The reference
-model follows the same rules, so the output after a lock can be compared word for
-word.
+about 128) the first words of a new window can be missing from the output. When
+the check at a boundary returns the machine to hunt, nothing from that boundary
+on is output. The flush that follows discards the words of the superframe before
+that boundary that are still in the buffer, about ``START`` of them. The
+reference model follows the same rules, so the output after a lock can be
+compared word for word.
 
 Extraction
 ----------
@@ -205,7 +207,8 @@ Eight SRAMs of 64 words of 64 bits hold 64 words of 512 bits. Macro k holds lane
 4k to 4k + 3. The write pointer (clk_rx) and the read pointer (clk_fec) have 7
 bits, 6 address bits and a wrap bit, and each crosses to the other domain
 Gray-coded through a two-stage synchronizer. The fill seen by a side is its own
-pointer less the other's synchronized pointer.
+pointer less the other's synchronized pointer. The read side counts a word in
+its fill within four clk_fec cycles of its SRAM write.
 
 Writing
   Every packed word is written at the write pointer, which then advances. A word
@@ -220,22 +223,35 @@ Reading
 
 Flush
   A lost lock, a rate switch, a framing change and an overflow start a flush,
-  which is a toggle handshake. The write side stops writing at once and flips its
-  request toggle one cycle later, when its pointer is stable. The read side,
-  on seeing the request, stops reading and waits two cycles. It then copies the
-  synchronized write pointer into its read pointer, waits two more cycles so
-  that the new read pointer has settled in the synchronizer, and flips its
-  acknowledge toggle. Until the write side sees the acknowledge, it ignores the
-  synchronized read pointer. It then writes again from the next full word that
-  compaction delivers. Words that were in the buffer are discarded.
+  which is a toggle handshake. The request and acknowledge toggles cross
+  through two-stage synchronizers. The write side stops writing at once and
+  flips its request toggle one cycle later, when its pointer is stable. The read
+  side, on seeing the request, stops reading and waits two cycles. It then
+  copies the synchronized write pointer into its read pointer, waits two more
+  cycles so that the new read pointer has settled in the synchronizer, and flips
+  its acknowledge toggle. Until the write side sees the acknowledge, it ignores
+  the synchronized read pointer. It then writes again from the next full word
+  that compaction delivers. Words that were in the buffer are discarded. A read
+  side that empties the buffer before it sees the request counts one underflow.
 
 The two waits keep the handshake safe against a synchronizer that resolves the
 toggle one cycle before a pointer bit, and against the read pointer's jump, which
 is not a Gray step.
 
+Either ``rst_rx_n`` or ``rst_fec_n`` resets the buffer control on both sides.
+Each side leaves reset only after its own reset synchronizer has released it
+and it has seen the other side's release through a two-stage synchronizer (on
+``clk_rx`` for the write side, on ``clk_fec`` for the read side). Each of these
+synchronizers is held clear while its own side's reset is asserted. Neither
+side therefore acts on a pointer or toggle that the other published before the
+reset, even when one clock stood still, and both pointers restart at 0. A side
+whose clock stands still holds the other in reset until its clock runs again,
+so a buffer reset completes only after at least two edges of each clock.
+
 Because the reset framing removes exactly 1 symbol in 50 and ``clk_fec`` runs at
 49/50 of ``clk_rx``, the fill stays within a few words of ``START`` once reading
-has started, and no gap appears in ``fec_valid`` while lock holds.
+has started, and with ``START`` of 2 or more no gap appears in ``fec_valid``
+while lock holds.
 
 Latency bound
 ~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ Checks and current figures
 --------------------------
 
 The table gives each check, the target or script that runs it, and its current
-figure for release 1.4.1 with the run that made it. The run records hold the
+figure for release 1.5 with the run that made it. The run records hold the
 logs and the figures of earlier releases.
 
 .. list-table::
@@ -27,92 +27,99 @@ logs and the figures of earlier releases.
    * - function on the RTL
      - top-level testbench, 12 runs, in the sign-off's ``bench`` check
      - 12 runs pass at 941.2 and 855.615 ps with ``clk_fec`` from its divider;
-       2,800 and 2,642 words matched on release 1.4, 2,875 and 2,736 on 1.3.1,
-       0 gap cycles
-     - S-23
+       2,800 and 2,642 words matched, 0 gap cycles
+     - S-24
    * - function on netlists
      - the same runs on the synthesized and routed netlists (``gatesim``)
      - 24 of 24 items at each grade
-     - S-23
+     - S-24
    * - coverage
      - the sign-off's ``coverage`` check
-     - 99.7% of lines, 97.7% of branches
-     - S-23
+     - 99.75% of lines, 97.77% of branches
+     - S-24
    * - mutants
      - the sign-off's ``mutants`` check, default draw
-     - 29 of 30, 20 of 20 in control logic (19 of 20 on release 1.3.1); 28
-       of 30 in release 1.4's faster configuration (mutant 8, Open items)
-     - S-23
-   * - mutants, second draw on release 1.4
+     - 29 of 30, 20 of 20 in control logic (survivor 25); 28 of 30 in the
+       faster configuration (mutant 8 too, Open items)
+     - S-24
+   * - mutants, second draw
      - ``--only mutants --seed 2`` on ``dharwad_dfr_eco``
      - 26 of 30, 19 of 20 in control logic, survivors 7, 15, 23, 24 and 91
-     - M-2, S-23
+     - S-24
+   * - buffer reset with a clock stopped, ``STATUS.STATE``
+     - ``make release-cases``, ``make release-cases-fails``
+     - the three cases pass on release 1.5 and reject release 1.4 with their
+       own messages at both grades
+     - S-24
+   * - ``STATUS.STATE`` crossing with forced skew
+     - ``make status-crossing``, ``make status-crossing-fails``
+     - 16 of 16 runs pass with no skew and three skews; both earlier forms
+       rejected in 6 of 6 runs
+     - B-4
    * - ``clk_fec`` from the fractional divider
      - every top-level run, the netlist rate switch and the elastic buffer's
        unit bench; ``make fec-fill``
      - every run passes, 0 gap cycles; fill 19 to 22 words once reading has
        started, at least 19 to empty and 42 to full of 64
-     - B-3, S-23
+     - B-3, S-24
    * - ``apb_pslverr`` outside ready and under ``presetn``
      - ``make apb-pslverr-fails``
      - both faults rejected, each by its own message
-     - B-3, S-23
+     - S-24
    * - configuration hand-over across a rate switch
      - ``make handover``, ``make handover-fails``, ``make handover-reset-skew``
        (a listed miss)
      - no load within 150 ps of a reload for one switch or one reversal
        (longest 6.18 and 8.47 ns); three changes collide (39 of 3,334 trials);
        the forced reset skew leaves a mixed copy
-     - S-23
+     - S-24
    * - hunt at 8, 16 and 32 offsets
      - hunt bench (``tests/run_bench.sh``)
      - lock within 32/``HUNT_OFFSETS`` + 3 superframes at every start lane
-     - H-1, S-23
+     - H-1, S-24
    * - receive datapath
      - ``tests/unit/run_receive.sh``, ``make receive-fewer-offsets``
      - every case passes at 32, 16 and 8 offsets
-     - S-23
+     - S-24
    * - training admission and space
      - ``make extract-restart``, ``extract-restart-space``,
        ``extract-restart-fails``
      - every admission and drop as predicted; the broken copy rejected
-     - S-23
+     - S-24
    * - lost-lock cases of ``misses``
      - ``make misses-lost-lock-fails``
      - both faults rejected at both periods
-     - B-2, S-23
+     - B-2, S-24
    * - latency, input to SRAM write
      - ``make latency``, ``make latency-fails``
      - longest exactly 11 edges in every phase of 14 runs; 12 edges rejected
-     - S-23
+     - S-24
    * - rate switch on netlists
      - ``make rate-switch`` at both grades
      - shortest ``clk_rx`` phase 470.6 and 427.808 ps
-     - S-23
+     - S-24
    * - unknowns after reset
      - ``make reset-x`` on both netlists
      - pass
-     - S-23
+     - S-24
    * - scan shift
      - shift simulation through every chain
-     - 16 chains of 540 to 542 flops pass
-     - S-23
+     - 16 chains of 541 to 542 flops pass
+     - S-24
    * - equivalence
-     - stitched and routed netlists against the RTL, the ECO's routed netlist
-       against the patched RTL
-     - proved equal in 24 s
-     - S-23
+     - stitched and routed netlists against the patched RTL
+     - proved equal in 10 to 13 s
+     - S-24
    * - insertion and skew
      - ``make clock-report`` at both grades
-     - 254.9 ps and 35.5 ps at most (``scan_clk`` in shift, slow corner), on
-       release 1.3.1 and on release 1.4
-     - S-23
+     - 255.6 ps and 28.4 ps at most (``scan_clk`` in shift, slow corner)
+     - S-24
    * - back-to-back APB accesses
      - ``make apb-back-to-back``, ``make apb-back-to-back-fails``, the ``apb``
        run
-     - pass on 1.4, 1.3.1 rejected; 445 back-to-back accesses and 126 after
+     - pass on 1.5, 1.3.1 rejected; 445 back-to-back accesses and 126 after
        1 to 3 idle cycles checked
-     - B-3, S-23
+     - B-3, S-24
 
 Testbench
 ---------
@@ -669,6 +676,9 @@ lane open.
                                                the faster grade)
    1.4      second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2
    1.4.1    second   26 of 30     19 of 20     7, 15, 23, 24, 91       M-2, S-23
+   1.5      default  29 of 30     20 of 20     25 (28 of 30 and 8 at   S-24
+                                               the faster grade)
+   1.5      second   26 of 30     19 of 20     7, 15, 23, 24, 91       S-24
    =======  =======  ===========  ===========  ======================  ==========
 
 The two rows of each 1.0 draw are before and after the bench changes listed
@@ -1071,7 +1081,9 @@ left out of the list for ``func_a`` and a ``clk_c`` added, and must see all
 three rejected. On release 1.3.1 every domain stays within 254.9 ps of insertion
 and 35.5 ps of skew, both at ``scan_clk`` in shift, at both grades (run S-20).
 Release 1.4 keeps those trees but for one new ``pclk`` register, and its report
-gives the same 254.9 ps and 35.5 ps (run S-23).
+gives the same 254.9 ps and 35.5 ps (run S-23). Release 1.5's own trees stay
+within 255.6 ps of insertion and 28.4 ps of skew, both at ``scan_clk`` in shift,
+at both grades (run S-24).
 
 Latency bench
 -------------
@@ -1300,16 +1312,88 @@ Second draw of mutants on release 1.4
   ``presetn`` is asserted (design review, HO-02). The bench runs at the
   standard grade's periods only.
 
+Release 1.5
+-----------
+
+Release 1.5 changes the reset of the buffer control and the crossing of
+``STATUS.STATE`` (design review, Release 1.5). Its testbench is release 1.4.1's
+with ``eco/bench_1_5.patch`` applied after ``eco/bench.patch``.
+
+Buffer reset in a rate switch
+  ``+test=switch_resets`` runs 60 rate switches with the output running and the
+  upstream's last valid word in the cycle before ``rate_sel`` changes. In each,
+  a 0.2 ns pulse on ``rst_fec_n`` (0.25 to 5.0 ns after the change, in 0.25 ns
+  steps, towards mode B and back to A) or on ``rst_rx_n`` (every 0.5 ns) falls
+  while ``clk_rx`` stands still, and ``clk_fec`` moves 20 to 60 ns after the
+  change. From the pulse on, the first word out must be word 0 of a window that
+  opened after the switch, once the model has packed ``START`` words of it, and
+  the scoreboard then checks every word. A word seen again, an old word or a
+  word of no window fails the run. ``+test=stalled_switch`` holds PLL B stopped,
+  sets ``rate_sel`` to 1 and drives ``rst_fec_n`` low from 59.4 ns after the
+  change for 9.9 ns. No word may leave until PLL B runs again and the new window
+  starts. Both run at the end of the ``resets`` run.
+
+``STATUS.STATE``
+  ``+test=status_state`` sets mode B with N = 148, T = 20, P = 20, ``HIT`` 32,
+  ``MISSES`` 9 and ``START`` 40 and ``est_pilot_ready`` low, locks, ends the
+  lock with ten training sequences with one or two wrong sign bits, and then
+  sends sequences that score 30 to 32 at random, so that the lock machine
+  passes between hunt and verify every 4.6 to 16 ns. ``STATUS`` is read back
+  to back, and each ``STATE`` read must be a state that the model held within
+  four ``pclk`` cycles, plus eight ``clk_b`` cycles for the design's lag behind
+  the model, before the edge that ends the access. It runs four times at the
+  end of the ``misses`` run.
+
+Seen failing
+  ``make release-cases-fails`` builds release 1.4's RTL with this testbench and
+  requires each of the three cases to fail with its own message at both grades,
+  for example "fec_valid with window 0 word 64 again, after rst_fec_n in a
+  switch to mode B held up by a stopped PLL B" and "STATUS.STATE reads lock at
+  the edge at 737000 ps, a state that the lock machine did not hold in the four
+  pclk cycles before". ``make release-cases`` requires them to pass on release
+  1.5. Both run in CI and ``make signoff``. Over seeds 1 to 8, ``switch_resets``
+  rejected release 1.4 in 16 of 16 runs, ``status_state`` in 7 of 7 and
+  ``stalled_switch`` at both grades, and release 1.5 passed all of them. In
+  ``switch_resets`` release 1.4 is caught mostly by the ``rst_rx_n`` pulses:
+  the ``rst_fec_n`` pulses alone caught it in 5 of 8 seeds at the standard
+  grade and 3 of 8 at the faster one, because the fault needs a pulse about 2.9
+  to 3.9 ns after a switch towards mode A. The stalled switch catches
+  ``rst_fec_n`` every time.
+
+Unit benches
+  The elastic buffer's unit bench starts a new epoch when the write side leaves
+  reset, since the write side now stays in reset two more ``clk_rx`` edges and
+  drops the words offered then. The register unit bench expects ``ID``
+  0x4446_5205.
+
+``STATE`` crossing with forced skew
+  ``make status-crossing`` runs the register block's unit bench
+  ``tests/unit/status_tb.sv`` with the clocks of modes A and B. Every
+  ``STATUS`` read and every ``pclk`` sample of ``STATE`` must be a state that
+  the lock machine held within the four ``pclk`` cycles before, with hunt
+  counted from the assertion of ``rst_rx_n``, in the fast hunt and verify case,
+  3,000 random changes, 400 ``rst_rx_n`` resets from every code, ``clk_rx``
+  stopped around ``rst_rx_n``, ``presetn`` during ``rst_rx_n``, the first read
+  after ``presetn`` (0x0000_0112 and ``LOCK_COUNT`` 3) and ``presetn`` pulses
+  during back-to-back reads. It runs with no skew, with bit 2 of the Johnson
+  code 600 ps late, and with the clear of the ``STATE`` copy 50 ps late at one
+  part of its synchronizer or the other, each injected by a sed script on a
+  copy (16 of 16 pass). ``make status-crossing-fails`` requires the two earlier
+  forms of the design review (RS-02, RS-05) to be rejected under those skews,
+  and all 6 runs are. Skew is modelled as fixed delays, so metastability itself
+  and the ordering of RS-07 are not simulated. Both run in CI (run B-4).
+
 Open items
 ----------
 
 ``make extract-restart-space``, which failed on releases 1.0 and 1.1, passes on
-release 1.2 and later. In releases 1.3.1 and 1.4 ``signoff/pending`` is empty:
+release 1.2 and later. In releases 1.3.1 to 1.5 ``signoff/pending`` is empty:
 the faster configurations' power workload runs ``clk_a`` at 855.615 ps, so the
 sign-off measures the faster grade's power and IR drop itself. Release 1.4
 takes back-to-back APB accesses, which every earlier release failed (design
-review, RB-01). The weaknesses below remain, each with its reason, and none of
-them is a sign-off item.
+review, RB-01), and release 1.5 repairs the buffer reset with a stopped clock
+and the ``STATUS.STATE`` crossing. The weaknesses below remain, each with its
+reason, and none of them is a sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -1323,12 +1407,22 @@ them is a sign-off item.
        of release 1.4, and the ``apb_pslverr`` check is seen failing. Writes
        held across ``presetn`` still go only to mode B's registers while mode
        A is in use, release 1.3.1's lock-register reads keep one idle cycle,
-       and STATUS and the counters are checked only where a run knows their
-       values.
+       and the counters are checked only where a run knows their values.
+   * - the ``rst_fec_n`` pulses of ``switch_resets`` catch release 1.4 in only
+       some seeds
+     - The fault needs a pulse about 2.9 to 3.9 ns after a switch towards mode
+       A, and the 0.25 ns steps caught it in 5 of 8 seeds at the standard grade
+       and 3 of 8 at the faster one (Release 1.5). The ``rst_rx_n`` pulses and
+       ``stalled_switch`` reject release 1.4 in every seed.
+   * - the unit benches of the latency, the fill, the lost-lock cases, the
+       receive datapath, the extraction and the clock switch run on ``rtl/``
+     - ``rtl/`` is release 1.3.1. Release 1.5 changes only the buffer control
+       and the register block, whose own unit benches, the hand-over bench and
+       the top-level testbench run on the patched copy.
    * - ``presetn`` asserted asynchronously can leave a mixed configuration in
        the clk_rx and clk_fec domains until it is released
-     - Design review HO-02, should fix, not fixed in 1.4.1, which changes no
-       RTL. ``make handover-reset-skew`` fails on it with the skew forced. The
+     - Design review HO-02, should fix, not fixed in 1.5, which repairs other
+       faults only. ``make handover-reset-skew`` fails on it with the skew forced. The
        interface and the integration notes state it and how to avoid it.
    * - the configuration hand-over needs ``rate_sel`` held 20 ns after a change
        and no ``clk_fec`` period over 7 ns
@@ -1357,15 +1451,15 @@ them is a sign-off item.
        upsized to ``ICGx8DC`` (about 90 ps of enable setup) and less margin on
        the paths into them, still passing in the flow's own timing. Runs repeat
        exactly at a fixed count.
-   * - mutant 8 of the default draw survives in release 1.4's faster
-       configuration with the release 1.4.1 testbench
+   * - mutant 8 of the default draw survives in the faster configuration of
+       releases 1.4 and 1.5 with the release 1.4.1 testbench and later
      - A bit of the Gray decode of ``u_elastic.read_pointer_seen`` stuck at 1
        moves the write side's view of the read pointer, which matters only
        when the buffer fills. The ``elastic`` run, whose slow ``clk_fec`` fills
        it, catches the mutant in the other three configurations, and caught it
        here with release 1.4's testbench (run S-22), but not at 855.615 ps with
-       the divider and the new APB master (run S-23, 28 of 30 against a bar of
-       26). It can change the point at which an overflow is counted, so a
+       the divider and the new APB master (runs S-23 and S-24, 28 of 30
+       against a bar of 26). It can change the point at which an overflow is counted, so a
        better test is open: one that checks the fill at the first overflow.
    * - mutant 25 of the default draw survives in releases 1.3.1 and 1.4, and
        109 in 1.3.1
@@ -1406,8 +1500,9 @@ them is a sign-off item.
    * - scan capture is not timed
      - Only shift is a sign-off mode. A capture cycle with ``scan_en`` at 0
        belongs to no mode.
-   * - hold at the west, APB and scan inputs is 6.8 to 12.5 ps at the fast
-       corner (``rx_data`` in shift the least, runs S-5 and S-7)
+   * - hold at the west, APB and scan inputs is small at the fast corner
+       (4.7 ps at the west inputs and 15.1 ps at the APB inputs in release
+       1.5's view check, run S-24)
      - The inputs carry a minimum input delay of 0, so the chip team's own
        input hold time adds to this.
    * - below N = 128 a training sequence can be lost without a count in

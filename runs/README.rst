@@ -441,6 +441,36 @@ without the SRAMs.
      - 
      - 
      - 
+   * - G-3
+     - 9cc1aca to 478037c
+     - release 1.5 built from its patched RTL, working sign-off runs
+     - +106.4 / +43.5
+     - 0
+     - +7.2
+     - not measured
+     - 0
+     - 40,602
+     - 6,348
+   * - S-24
+     - 2c55bab
+     - ``make signoff``: release 1.5 at both grades, at the release bars, both PASS
+     - +106.4 / +43.5
+     - 0
+     - +7.2
+     - not measured
+     - 0
+     - 40,602
+     - 6,348
+   * - B-4
+     - b806293
+     - unit bench of the ``STATE`` crossing with forced skew
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
 
 Each run has a record named after it in this folder: T-1 (trial synthesis and
 placement: size, outline and the SRAM fallback), L-1 (first routed pass: the
@@ -467,9 +497,9 @@ written by the sign-off command's ``--record`` with the checks that give them,
 on the layout of S-15 and S-16, which is also that of S-19 and S-20. The faster
 configuration's FEC words and power were written again once its bench ran at
 855.615 ps (commit 9ad9871). The rows of ``dharwad_dfr_eco`` and
-``dharwad_dfr_eco_fast`` hold those of release 1.4, written in run E-3 by
-``--record`` with ``--only`` and the checks that give them (bench, size,
-placement, routing, slack, exceptions, power and constrained), on the ECO
-layout of that run. With release 1.4.1's testbench the FEC words and
-power of all four configurations were written again (run B-3, ``--only
-bench,power --record`` on commit 6cd4469).
+``dharwad_dfr_eco_fast`` hold those of release 1.5, written in run G-3 by a
+whole ``signoff run signoff/dharwad_dfr_eco.toml --record`` and by the faster
+configuration's ``--only bench,power,placement,routing,slack,exceptions,size
+--record`` on the layout that S-24 rebuilt byte for byte (commit 478037c). The
+faster row's ``timed_endpoints`` stays release 1.4's 56,547, within 2% of the
+56,592 that S-24 measured. The records G-3, S-24 and B-4 cover release 1.5.
