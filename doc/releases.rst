@@ -108,7 +108,7 @@ from a clean checkout built the footprint and release 1.5, ran every own check
 at both grades and both configurations with ``--release``, and both ended in
 SIGNOFF PASS with nothing open, in 1 hour 36 minutes (run S-24).
 ``signoff/pending`` is empty. CI passed from a fresh clone with an empty HOME
-in 10 min 24 s on the same commit. The commits after 2c55bab add the unit bench
+in 10 min 24 s on the same commit, and in 10 min 41 s on a77f82f. The commits after 2c55bab add the unit bench
 of the ``STATE`` crossing with forced skew, which runs in CI (run B-4), and
 change documents and run records.
 

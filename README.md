@@ -29,7 +29,7 @@ give every release, its changes and how to build it.
 |---|---|
 | S-24 | `make signoff` of 1.5 on 2c55bab, two SIGNOFF PASS in 1 h 36 min |
 | G-3, B-4 | the first layout of 1.5 and its crossing fix; the STATE crossing with forced skew |
-| CI | `.ci/run` passed in 10 min 24 s on 2c55bab |
+| CI | `.ci/run` passed in 10 min 24 s on 2c55bab, and in 10 min 41 s on a77f82f, which adds the STATE crossing bench and documents |
 
 ## Targets and results of release 1.5
 
